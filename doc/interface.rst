@@ -138,9 +138,11 @@ Each bank also has two flags that decide what a record must carry:
 ~~~~~~~~~~~~~~
 
 A command that the programmed policy predicts is only counted, and forms no
-record. A command is predicted when its bank is known, the bank's full flag is
-clear, tracing is enabled for its subchannel and rank, the command breaks no
-rule of section 3, and one of these holds:
+record. A command is predicted when tracing is enabled for its subchannel and
+rank, the command breaks no rule of section 3, and one of the conditions below
+holds. An ACT or PREpb is predicted only if its bank is known and the bank's
+full flag is clear. A refresh does not depend on the state of the bank that
+its address fields name.
 
 - ACT, with act_predict set, to a closed bank whose row sent flag is set and
   whose stored row equals the command's row.
@@ -152,12 +154,21 @@ rule of section 3, and one of these holds:
   mod 4 after every REFsb of the rank, predicted or not, and is set to 0 by
   mc_rst_n and at every resynchronization.
 
+A refresh is not predicted while its rank's refresh count is not 0 and holds
+refreshes of the other kind (after a policy write), so one count never mixes
+REFab and REFsb.
+
 RD, WR, RDA, WRA, PREsb, PREab and other commands are never predicted.
 A predicted ACT or PREpb sets the bank's pending ACT or PRE flag, which the
-next record of that bank carries and clears. At most one of each can occur
-between two records of a bank. A predicted refresh adds one to its rank's
-refresh count, which the next command or error record of that rank carries
-and clears. When a predicted refresh brings a count to 255, a refresh count
+next record of that bank carries and clears. A record of PREsb, PREab, REFsb
+or REFab also carries and clears the pending ACT flags of every bank that it
+names (section 4.3), and leaves their pending PRE flags. At most one of each
+can occur between two records of a bank. A pending PRE carried by a
+single-bank record therefore took place before every multi-bank record that
+named the bank since the bank's previous single-bank record, and a pending
+ACT took place after all of them. A predicted refresh adds one to its rank's refresh count, which
+the next command or error record of that rank carries and clears, except a
+record of PREab or REFab. When a predicted refresh brings a count to 255, a refresh count
 record is formed in that cycle instead, and the count is cleared. Pending
 flags and refresh counts are cleared by a resynchronization after a loss or a
 flush, and are kept through a policy resynchronization.
@@ -205,8 +216,8 @@ Bit  Rule    Command checked   Earlier command
 4    tRC     ACT               last ACT to the bank
 5    tRRD    ACT               last ACT in the same group and rank (tRRD_L), in any other group of the rank (tRRD_S)
 6    tFAW    ACT               the fourth most recent ACT of the rank
-7    tCCD    RD, RDA, WR, WRA  last column command in the same group and rank (tCCD_L), in any other group (tCCD_S)
-8    tWTR    RD, RDA           last WR or WRA in the same group and rank (tWTR_L), in any other group (tWTR_S)
+7    tCCD    RD, RDA, WR, WRA  last column command in the same group and rank (tCCD_L), in any other group of the rank (tCCD_S)
+8    tWTR    RD, RDA           last WR or WRA in the same group and rank (tWTR_L), in any other group of the rank (tWTR_S)
 9    tRTP    PREpb             last RD or RDA to the bank, if the bank is open
 9    tRTP    PREsb, PREab      last RD or RDA to any bank of the index (PREsb) or rank (PREab)
 10   tWR     PREpb             last WR or WRA to the bank, if the bank is open
@@ -291,6 +302,10 @@ has_col)                   13        row unknown: a column command to an unknown
 refresh (has_refresh)      15        kind of the predicted refreshes (0 REFab, 1 REFsb)
 \                          14:8      0
 \                          7:0       count of predicted refreshes of the record's rank
+pending (PREsb, REFsb)     7:0       bit g: pending ACT of the named bank in bank group g
+\                          15:8      0
+pending (PREab, REFab),    15:0      bit k of unit j: pending ACT of the bank with address
+two units                            {bg, bank} = 16j + k (j = 0, 1)
 violations (ERR only)      15:0      violation bitmap (section 3.1)
 =========================  ========  ===========================================================
 
@@ -303,7 +318,10 @@ depend on the command:
   set when the bank is unknown.
 - every other command: neither is set.
 
-A CMD record is 2 to 6 units long and an ERR record 3 to 7.
+The pending units are always present in records of PREsb and REFsb (one unit)
+and of PREab and REFab (two units), and in no other record. In these records
+bits 9 and 8 of unit 1 are 0. A CMD record is 2 to 6 units long and an ERR
+record 3 to 7.
 
 4.4 Sync record
 ~~~~~~~~~~~~~~~
@@ -387,7 +405,10 @@ handled with the new policy word. At that cycle the encoder resynchronizes as
 above, except that pending flags and refresh counts are kept, and a SYNC
 record with reason policy and that cycle's timestamp is written. If a SYNC is
 already waiting, the two are merged into one: the reasons are combined, the
-earlier time and the newer policy word are kept.
+earlier time and the newer policy word are kept. A SYNC that waits when a
+flush begins is kept and merged with the flush SYNC in the same way. A flush
+that begins after the reset SYNC has left the window can discard it, and the
+flush SYNC then gives the absolute time.
 
 5 Registers
 -----------
@@ -447,7 +468,8 @@ Address      Register              Access  Reset         Fields
 0x120        STATUS                RO      1             [0] trace buffer empty, [1] full, [24:16] packets held
 ===========  ====================  ======  ============  =================================================
 
-The counters are 32 bits wide and wrap. Every counter and every RW register
+The counters are 32 bits wide and wrap. After a flush, COUNT_LOSS can reach
+its final value up to WINDOW_DEPTH cycles after the flush SYNC has formed. Every counter and every RW register
 returns to its reset value only through mc_rst_n. apb_rst_n leaves the
 registers unchanged.
 

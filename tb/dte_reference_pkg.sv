@@ -1,0 +1,1363 @@
+// ----------------------------------------------------------------------------
+// dte_reference_pkg.sv : encoder reference model and trace decoder
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+package dte_reference_pkg;
+  import dte_pkg::*;
+
+  // ==========================================================================
+  // Constants and failure reporting
+  // ==========================================================================
+  localparam longint NEVER      = -(longint'(1) <<< 40);
+  localparam longint CHECK_SPAN = longint'(1) <<< 14;
+  localparam longint IDLE_SPAN  = longint'(1) <<< 20;
+
+  // SYNC reasons, as bits 8:4 of the header
+  localparam int REASON_FLUSH  = 0;
+  localparam int REASON_IDLE   = 1;
+  localparam int REASON_POLICY = 2;
+  localparam int REASON_LOSS   = 3;
+  localparam int REASON_RESET  = 4;
+
+  localparam bit [15:0] POLICY_RESET = 16'h00F6;
+
+  localparam byte OUTCOME_PENDING   = -1;
+  localparam byte OUTCOME_FILTERED  = 0;
+  localparam byte OUTCOME_PREDICTED = 1;
+  localparam byte OUTCOME_RECORDED  = 2;
+
+  int unsigned failures = 0;
+  bit          verbose  = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 60) $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    if (verbose) $display("%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic bit is_column(bit [3:0] op);
+    return op == OP_RD || op == OP_RDA || op == OP_WR || op == OP_WRA;
+  endfunction
+
+  function automatic bit is_single(bit [3:0] op);
+    return op <= OP_PREPB;
+  endfunction
+
+  function automatic string op_name(bit [3:0] op);
+    case (op)
+      OP_ACT:   return "ACT";
+      OP_RD:    return "RD";
+      OP_RDA:   return "RDA";
+      OP_WR:    return "WR";
+      OP_WRA:   return "WRA";
+      OP_PREPB: return "PREpb";
+      OP_PRESB: return "PREsb";
+      OP_PREAB: return "PREab";
+      OP_REFAB: return "REFab";
+      OP_REFSB: return "REFsb";
+      default:  return $sformatf("OP%0d", op);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Commands and records
+  // ==========================================================================
+  typedef struct packed {
+    longint     ts;
+    bit         sub;
+    bit [3:0]   op;
+    bit         rank;
+    bit [2:0]   bg;
+    bit [1:0]   index;
+    bit [17:0]  row;
+    bit [10:0]  col;
+    bit [15:0]  violations;
+    bit         known;
+    bit         open;
+    bit         accessed;
+    bit [17:0]  stored_row;
+  } command_entry_t;
+
+  typedef struct packed {
+    bit [3:0]   kind;
+    longint     ts;
+    longint     delta;
+    bit         sub;
+    bit [3:0]   op;
+    bit [5:0]   bank;
+    bit         rank;
+    bit         pend_pre;
+    bit         pend_act;
+    bit         has_long;
+    bit         has_row;
+    bit         has_col;
+    bit         has_refresh;
+    bit [17:0]  row;
+    bit [10:0]  col;
+    bit         row_unknown;
+    bit         refresh_kind;
+    bit [7:0]   refresh_count;
+    bit [15:0]  violations;
+    bit [4:0]   reasons;
+    bit [15:0]  policy;
+    bit [15:0]  dropped;
+  } trace_record_t;
+
+  function automatic command_t make_command(bit [3:0] op, bit rank, bit [2:0] bg, bit [1:0] index,
+                                            bit [17:0] row = 0, bit [10:0] col = 0);
+    command_t c;
+    c.op   = op;
+    c.rank = rank;
+    c.bg   = bg;
+    c.bank = index;
+    c.row  = row;
+    c.col  = col;
+    return c;
+  endfunction
+
+  function automatic string record_text(trace_record_t r);
+    string text;
+    case (r.kind)
+      REC_SYNC: return $sformatf("SYNC time=%0d reasons=%05b policy=0x%04h dropped=%0d",
+                                 r.ts, r.reasons, r.policy, r.dropped);
+      REC_REFCNT: return $sformatf("REFCNT ts=%0d s%0d rank=%0d kind=%0d count=%0d",
+                                   r.ts, r.sub, r.rank, r.refresh_kind, r.refresh_count);
+      default: ;
+    endcase
+    text = $sformatf("%s ts=%0d s%0d %s bank=0x%02h pre=%0d act=%0d",
+                     r.kind == REC_ERR ? "ERR" : (r.kind == REC_CMD ? "CMD" : "TYPE?"),
+                     r.ts, r.sub, op_name(r.op), r.bank, r.pend_pre, r.pend_act);
+    if (r.has_row)     text = {text, $sformatf(" row=0x%05h", r.row)};
+    if (r.has_col)     text = {text, $sformatf(" col=0x%03h", r.col)};
+    if (r.row_unknown) text = {text, " row-unknown"};
+    if (r.has_refresh) text = {text, $sformatf(" ref=%0d/%0d", r.refresh_kind, r.refresh_count)};
+    if (r.kind == REC_ERR) text = {text, $sformatf(" viol=0x%04h", r.violations)};
+    return text;
+  endfunction
+
+  function automatic string command_text(command_entry_t c);
+    return $sformatf("ts=%0d s%0d %s rank=%0d bg=%0d bank=%0d row=0x%05h col=0x%03h viol=0x%04h",
+                     c.ts, c.sub, op_name(c.op), c.rank, c.bg, c.index, c.row, c.col, c.violations);
+  endfunction
+
+  // Fields that the reference fixes for each record kind
+  function automatic bit same_record(trace_record_t a, trace_record_t b);
+    if (a.kind != b.kind || a.ts != b.ts || a.sub != b.sub) return 0;
+    if (a.kind == REC_REFCNT)
+      return a.rank == b.rank && a.refresh_kind == b.refresh_kind && a.refresh_count == b.refresh_count;
+    if (a.op != b.op || a.bank != b.bank || a.pend_pre != b.pend_pre || a.pend_act != b.pend_act) return 0;
+    if (a.has_row != b.has_row || a.has_col != b.has_col || a.has_refresh != b.has_refresh) return 0;
+    if (a.has_row && a.row != b.row) return 0;
+    if (a.has_col && a.col != b.col) return 0;
+    if (a.row_unknown != b.row_unknown) return 0;
+    if (a.has_refresh && (a.refresh_kind != b.refresh_kind || a.refresh_count != b.refresh_count)) return 0;
+    if (a.kind == REC_ERR && a.violations != b.violations) return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Bank state and legality rules
+  // ==========================================================================
+  class dram_model;
+    timing_t   timing;
+
+    bit        known       [2][64];
+    bit        open        [2][64];
+    bit        accessed    [2][64];
+    bit [17:0] row         [2][64];
+
+    longint    bank_act    [2][64];
+    longint    bank_pre    [2][64];
+    longint    bank_rd     [2][64];
+    longint    bank_wr     [2][64];
+
+    longint    group_act   [2][2][8];
+    longint    group_col   [2][2][8];
+    longint    group_wr    [2][2][8];
+    longint    recent_act  [2][2][4];
+
+    longint    index_act   [2][2][4];
+    longint    index_rd    [2][2][4];
+    longint    index_wr    [2][2][4];
+    longint    index_presb [2][2][4];
+    longint    index_pre   [2][2][4];
+    longint    index_refsb [2][2][4];
+
+    longint    rank_act    [2][2];
+    longint    rank_rd     [2][2];
+    longint    rank_wr     [2][2];
+    longint    rank_preab  [2][2];
+    longint    rank_pre    [2][2];
+    longint    rank_refab  [2][2];
+
+    function new();
+      timing = TIMING_RESET;
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (known[s, b]) begin
+        known[s][b]    = 0;
+        open[s][b]     = 0;
+        accessed[s][b] = 0;
+        row[s][b]      = 0;
+        bank_act[s][b] = NEVER;
+        bank_pre[s][b] = NEVER;
+        bank_rd[s][b]  = NEVER;
+        bank_wr[s][b]  = NEVER;
+      end
+      foreach (group_act[s, r, g]) begin
+        group_act[s][r][g] = NEVER;
+        group_col[s][r][g] = NEVER;
+        group_wr[s][r][g]  = NEVER;
+      end
+      foreach (index_act[s, r, i]) begin
+        recent_act[s][r][i]  = NEVER;
+        index_act[s][r][i]   = NEVER;
+        index_rd[s][r][i]    = NEVER;
+        index_wr[s][r][i]    = NEVER;
+        index_presb[s][r][i] = NEVER;
+        index_pre[s][r][i]   = NEVER;
+        index_refsb[s][r][i] = NEVER;
+      end
+      foreach (rank_act[s, r]) begin
+        rank_act[s][r]   = NEVER;
+        rank_rd[s][r]    = NEVER;
+        rank_wr[s][r]    = NEVER;
+        rank_preab[s][r] = NEVER;
+        rank_pre[s][r]   = NEVER;
+        rank_refab[s][r] = NEVER;
+      end
+    endfunction
+
+    static function bit near(longint earlier, longint now, logic [PARAM_BITS-1:0] limit);
+      longint distance;
+      distance = now - earlier;
+      return distance < CHECK_SPAN && distance < longint'(limit);
+    endfunction
+
+    function bit [15:0] check(bit sub, bit [3:0] op, bit rank, bit [2:0] bg, bit [1:0] index, longint now);
+      bit [15:0] v;
+      int        b;
+      bit        kn;
+      longint    distance;
+      v  = 0;
+      b  = {rank, bg, index};
+      kn = known[sub][b];
+      case (op)
+        OP_ACT: begin
+          if (kn && open[sub][b]) v[V_STATE] = 1;
+          if ((kn && near(bank_pre[sub][b], now, timing.t_rp)) ||
+              near(index_presb[sub][rank][index], now, timing.t_rp) ||
+              near(rank_preab[sub][rank], now, timing.t_rp)) v[V_TRP] = 1;
+          if (kn && near(bank_act[sub][b], now, timing.t_rc)) v[V_TRC] = 1;
+          if (near(group_act[sub][rank][bg], now, timing.t_rrd_l)) v[V_TRRD] = 1;
+          for (int g = 0; g < 8; g++)
+            if (g != bg && near(group_act[sub][rank][g], now, timing.t_rrd_s)) v[V_TRRD] = 1;
+          if (near(recent_act[sub][rank][3], now, timing.t_faw)) v[V_TFAW] = 1;
+          if (near(rank_refab[sub][rank], now, timing.t_rfc) ||
+              near(index_refsb[sub][rank][index], now, timing.t_rfcsb)) v[V_TRFC] = 1;
+        end
+        OP_RD, OP_RDA, OP_WR, OP_WRA: begin
+          if (kn && !open[sub][b]) v[V_STATE] = 1;
+          if (kn && near(bank_act[sub][b], now, timing.t_rcd)) v[V_TRCD] = 1;
+          if (near(group_col[sub][rank][bg], now, timing.t_ccd_l)) v[V_TCCD] = 1;
+          for (int g = 0; g < 8; g++)
+            if (g != bg && near(group_col[sub][rank][g], now, timing.t_ccd_s)) v[V_TCCD] = 1;
+          if (op == OP_RD || op == OP_RDA) begin
+            if (near(group_wr[sub][rank][bg], now, timing.t_wtr_l)) v[V_TWTR] = 1;
+            for (int g = 0; g < 8; g++)
+              if (g != bg && near(group_wr[sub][rank][g], now, timing.t_wtr_s)) v[V_TWTR] = 1;
+          end
+        end
+        OP_PREPB: begin
+          if (kn && open[sub][b]) begin
+            if (near(bank_act[sub][b], now, timing.t_ras)) v[V_TRAS] = 1;
+            if (near(bank_rd[sub][b], now, timing.t_rtp))  v[V_TRTP] = 1;
+            if (near(bank_wr[sub][b], now, timing.t_wr))   v[V_TWR]  = 1;
+          end
+        end
+        OP_PRESB: begin
+          if (near(index_act[sub][rank][index], now, timing.t_ras)) v[V_TRAS] = 1;
+          if (near(index_rd[sub][rank][index], now, timing.t_rtp))  v[V_TRTP] = 1;
+          if (near(index_wr[sub][rank][index], now, timing.t_wr))   v[V_TWR]  = 1;
+        end
+        OP_PREAB: begin
+          if (near(rank_act[sub][rank], now, timing.t_ras)) v[V_TRAS] = 1;
+          if (near(rank_rd[sub][rank], now, timing.t_rtp))  v[V_TRTP] = 1;
+          if (near(rank_wr[sub][rank], now, timing.t_wr))   v[V_TWR]  = 1;
+        end
+        OP_REFAB: begin
+          for (int k = 0; k < 32; k++)
+            if (known[sub][{rank, 5'(k)}] && open[sub][{rank, 5'(k)}]) v[V_STATE] = 1;
+          if (near(rank_pre[sub][rank], now, timing.t_rp)) v[V_TRP] = 1;
+          if (near(rank_refab[sub][rank], now, timing.t_rfc)) v[V_TRFC] = 1;
+          for (int i = 0; i < 4; i++)
+            if (near(index_refsb[sub][rank][i], now, timing.t_rfcsb)) v[V_TRFC] = 1;
+          distance = now - rank_refab[sub][rank];
+          if (distance < CHECK_SPAN && distance > longint'(timing.t_refi_max)) v[V_TREFI] = 1;
+        end
+        OP_REFSB: begin
+          for (int g = 0; g < 8; g++)
+            if (known[sub][{rank, 3'(g), index}] && open[sub][{rank, 3'(g), index}]) v[V_STATE] = 1;
+          if (near(index_pre[sub][rank][index], now, timing.t_rp)) v[V_TRP] = 1;
+          if (near(rank_refab[sub][rank], now, timing.t_rfc) ||
+              near(index_refsb[sub][rank][index], now, timing.t_rfcsb)) v[V_TRFC] = 1;
+        end
+        default: ;
+      endcase
+      return v;
+    endfunction
+
+    function void update(bit sub, bit [3:0] op, bit rank, bit [2:0] bg, bit [1:0] index,
+                         bit [17:0] act_row, longint now);
+      int b;
+      b = {rank, bg, index};
+      case (op)
+        OP_ACT: begin
+          known[sub][b]    = 1;
+          open[sub][b]     = 1;
+          accessed[sub][b] = 0;
+          row[sub][b]      = act_row;
+          bank_act[sub][b] = now;
+          group_act[sub][rank][bg] = now;
+          recent_act[sub][rank][3] = recent_act[sub][rank][2];
+          recent_act[sub][rank][2] = recent_act[sub][rank][1];
+          recent_act[sub][rank][1] = recent_act[sub][rank][0];
+          recent_act[sub][rank][0] = now;
+          index_act[sub][rank][index] = now;
+          rank_act[sub][rank] = now;
+        end
+        OP_RD, OP_RDA, OP_WR, OP_WRA: begin
+          if (op == OP_RD || op == OP_RDA) begin
+            bank_rd[sub][b] = now;
+            index_rd[sub][rank][index] = now;
+            rank_rd[sub][rank] = now;
+          end else begin
+            bank_wr[sub][b] = now;
+            index_wr[sub][rank][index] = now;
+            rank_wr[sub][rank] = now;
+            group_wr[sub][rank][bg] = now;
+          end
+          group_col[sub][rank][bg] = now;
+          if (op == OP_RDA || op == OP_WRA) begin
+            known[sub][b] = 1;
+            open[sub][b]  = 0;
+          end else if (known[sub][b] && open[sub][b]) begin
+            accessed[sub][b] = 1;
+          end
+        end
+        OP_PREPB: begin
+          known[sub][b] = 1;
+          open[sub][b]  = 0;
+          bank_pre[sub][b] = now;
+          index_pre[sub][rank][index] = now;
+          rank_pre[sub][rank] = now;
+        end
+        OP_PRESB: begin
+          for (int g = 0; g < 8; g++) begin
+            known[sub][{rank, 3'(g), index}] = 1;
+            open[sub][{rank, 3'(g), index}]  = 0;
+          end
+          index_presb[sub][rank][index] = now;
+          index_pre[sub][rank][index] = now;
+          rank_pre[sub][rank] = now;
+        end
+        OP_PREAB: begin
+          for (int k = 0; k < 32; k++) begin
+            known[sub][{rank, 5'(k)}] = 1;
+            open[sub][{rank, 5'(k)}]  = 0;
+          end
+          for (int i = 0; i < 4; i++) index_pre[sub][rank][i] = now;
+          rank_preab[sub][rank] = now;
+          rank_pre[sub][rank] = now;
+        end
+        OP_REFAB: begin
+          for (int k = 0; k < 32; k++) begin
+            known[sub][{rank, 5'(k)}] = 1;
+            open[sub][{rank, 5'(k)}]  = 0;
+          end
+          rank_refab[sub][rank] = now;
+        end
+        OP_REFSB: begin
+          for (int g = 0; g < 8; g++) begin
+            known[sub][{rank, 3'(g), index}] = 1;
+            open[sub][{rank, 3'(g), index}]  = 0;
+          end
+          index_refsb[sub][rank][index] = now;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function command_entry_t take(bit sub, command_t c, longint now);
+      command_entry_t e;
+      int b;
+      b = {c.rank, c.bg, c.bank};
+      e.ts         = now;
+      e.sub        = sub;
+      e.op         = c.op;
+      e.rank       = c.rank;
+      e.bg         = c.bg;
+      e.index      = c.bank;
+      e.row        = c.row;
+      e.col        = c.col;
+      e.violations = check(sub, c.op, c.rank, c.bg, c.bank, now);
+      e.known      = known[sub][b];
+      e.open       = open[sub][b];
+      e.accessed   = accessed[sub][b];
+      e.stored_row = row[sub][b];
+      update(sub, c.op, c.rank, c.bg, c.bank, c.row, now);
+      return e;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Record formation
+  // ==========================================================================
+  class record_former;
+    bit [15:0] policy;
+    bit        full       [2][64];
+    bit        row_sent   [2][64];
+    bit        pend_pre   [2][64];
+    bit        pend_act   [2][64];
+    bit [7:0]  ref_count  [2][2];
+    bit        ref_kind   [2][2];
+    bit [1:0]  next_index [2][2];
+    longint    predicted  [2];
+    longint    errors;
+    longint    formed;
+
+    function new(bit [15:0] word);
+      policy = word;
+      resync(0);
+      predicted[0] = 0;
+      predicted[1] = 0;
+      errors = 0;
+      formed = 0;
+    endfunction
+
+    function void resync(bit keep_pending);
+      foreach (full[s, b]) begin
+        full[s][b]     = 1;
+        row_sent[s][b] = 0;
+        if (!keep_pending) begin
+          pend_pre[s][b] = 0;
+          pend_act[s][b] = 0;
+        end
+      end
+      foreach (ref_count[s, r]) begin
+        next_index[s][r] = 0;
+        if (!keep_pending) begin
+          ref_count[s][r] = 0;
+          ref_kind[s][r]  = 0;
+        end
+      end
+    endfunction
+
+    function byte form(command_entry_t c, output trace_record_t r, output bit has_record);
+      policy_t p;
+      int      b;
+      bit      enabled;
+      bit      predict;
+      p = policy_t'(policy);
+      b = {c.rank, c.bg, c.index};
+      r = '0;
+      has_record = 0;
+      enabled = p.trace_enable[2 * c.sub + c.rank];
+
+      // Filtered commands still move the refresh index and forget the row
+      if (!enabled) begin
+        if (c.op == OP_ACT) row_sent[c.sub][b] = 0;
+        if (c.op == OP_REFSB) next_index[c.sub][c.rank] = c.index + 2'd1;
+        return OUTCOME_FILTERED;
+      end
+
+      // Prediction
+      predict = 0;
+      if (c.known && !full[c.sub][b] && c.violations == 0) begin
+        case (c.op)
+          OP_ACT:   predict = p.act_predict && !c.open && row_sent[c.sub][b] &&
+                              c.stored_row == c.row && !pend_act[c.sub][b];
+          OP_PREPB: predict = p.closed_page && c.open && c.accessed && !pend_pre[c.sub][b];
+          OP_REFAB: predict = p.refresh_predict == 2'd1;
+          OP_REFSB: predict = p.refresh_predict == 2'd2 && c.index == next_index[c.sub][c.rank];
+          default:  predict = 0;
+        endcase
+      end
+      if (c.op == OP_REFSB) next_index[c.sub][c.rank] = c.index + 2'd1;
+
+      if (predict) begin
+        predicted[c.sub]++;
+        case (c.op)
+          OP_ACT:   pend_act[c.sub][b] = 1;
+          OP_PREPB: pend_pre[c.sub][b] = 1;
+          default: begin
+            ref_count[c.sub][c.rank] = ref_count[c.sub][c.rank] + 8'd1;
+            ref_kind[c.sub][c.rank]  = c.op == OP_REFSB;
+            if (ref_count[c.sub][c.rank] == 8'd255) begin
+              r.kind          = REC_REFCNT;
+              r.ts            = c.ts;
+              r.sub           = c.sub;
+              r.rank          = c.rank;
+              r.refresh_kind  = ref_kind[c.sub][c.rank];
+              r.refresh_count = 8'd255;
+              ref_count[c.sub][c.rank] = 0;
+              has_record = 1;
+              formed++;
+            end
+          end
+        endcase
+        return OUTCOME_PREDICTED;
+      end
+
+      // Command or error record
+      r.kind = c.violations != 0 ? REC_ERR : REC_CMD;
+      r.ts   = c.ts;
+      r.sub  = c.sub;
+      r.op   = c.op;
+      r.bank = 6'(b);
+      r.rank = c.rank;
+      if (is_single(c.op)) begin
+        r.pend_pre = pend_pre[c.sub][b];
+        r.pend_act = pend_act[c.sub][b];
+        pend_pre[c.sub][b] = 0;
+        pend_act[c.sub][b] = 0;
+      end
+      if (c.op == OP_ACT) begin
+        r.has_row = 1;
+        r.row     = c.row;
+        row_sent[c.sub][b] = 1;
+      end
+      if (is_column(c.op)) begin
+        r.has_col     = 1;
+        r.col         = c.col;
+        r.row_unknown = !c.known;
+        if (full[c.sub][b] && c.known && c.open) begin
+          r.has_row = 1;
+          r.row     = c.stored_row;
+          row_sent[c.sub][b] = 1;
+        end
+      end
+      if (ref_count[c.sub][c.rank] != 0) begin
+        r.has_refresh   = 1;
+        r.refresh_kind  = ref_kind[c.sub][c.rank];
+        r.refresh_count = ref_count[c.sub][c.rank];
+        ref_count[c.sub][c.rank] = 0;
+      end
+      if (is_single(c.op)) full[c.sub][b] = 0;
+      r.violations = c.violations;
+      if (c.violations != 0) errors++;
+      formed++;
+      has_record = 1;
+      return OUTCOME_RECORDED;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // One mc_clk reset epoch: commands, reference records, policy history
+  // ==========================================================================
+  class trace_epoch;
+    int             number;
+    dram_model      dram;
+    record_former   former;
+    command_entry_t log [$];
+    byte            outcome [$];
+    bit             matched [$];
+    int             slot [longint];
+    int             bank_list [2][64][$];
+    int             rank_list [2][2][$];
+    int             formed_upto;
+    trace_record_t  expected [$];
+    longint         policy_time [$];
+    bit [15:0]      policy_word [$];
+    longint         commands [2];
+    longint         dropped;
+    longint         packets;
+    bit             flushed;
+
+    function new(int n);
+      number      = n;
+      dram        = new();
+      former      = new(POLICY_RESET);
+      formed_upto = 0;
+      commands[0] = 0;
+      commands[1] = 0;
+      dropped     = 0;
+      packets     = 0;
+      flushed     = 0;
+      policy_time.push_back(0);
+      policy_word.push_back(POLICY_RESET);
+    endfunction
+
+    function void add(command_entry_t c);
+      int position;
+      position = log.size();
+      log.push_back(c);
+      outcome.push_back(OUTCOME_PENDING);
+      matched.push_back(0);
+      slot[c.ts * 2 + c.sub] = position;
+      if (c.op == OP_ACT || c.op == OP_PREPB) bank_list[c.sub][{c.rank, c.bg, c.index}].push_back(position);
+      if (c.op == OP_REFAB || c.op == OP_REFSB) rank_list[c.sub][c.rank].push_back(position);
+      commands[c.sub]++;
+    endfunction
+
+    function void advance(longint limit, bit inclusive);
+      trace_record_t r;
+      bit            has_record;
+      while (formed_upto < log.size() &&
+             (log[formed_upto].ts < limit || (inclusive && log[formed_upto].ts == limit))) begin
+        outcome[formed_upto] = former.form(log[formed_upto], r, has_record);
+        if (has_record) expected.push_back(r);
+        formed_upto++;
+      end
+    endfunction
+
+    function void advance_all();
+      advance(longint'(1) <<< 60, 1);
+    endfunction
+
+    function bit [15:0] policy_at(longint ts);
+      for (int k = policy_time.size() - 1; k >= 0; k--)
+        if (policy_time[k] <= ts) return policy_word[k];
+      return POLICY_RESET;
+    endfunction
+
+    function bit traced(command_entry_t c);
+      bit [15:0] word;
+      word = policy_at(c.ts);
+      return word[4 + 2 * c.sub + c.rank];
+    endfunction
+
+    function longint reproduced(longint lo, longint hi);
+      longint count;
+      count = 0;
+      foreach (log[k])
+        if (matched[k] && log[k].ts >= lo && log[k].ts <= hi) count++;
+      return count;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Stream decoder: beats, packets, records, commands
+  // ==========================================================================
+  typedef struct {
+    int        epoch;
+    longint    lo;
+    longint    hi;
+    bit [15:0] value;
+    bit        done;
+  } policy_write_t;
+
+  class stream_decoder;
+    trace_epoch    epochs [$];
+    int            active;
+    bit            timebase;
+    longint        now_ts;
+    longint        last_key;
+    longint        last_entry_ts;
+    longint        missing;
+    longint        first_missing;
+
+    bit            held;
+    bit [127:0]    held_beat;
+    bit            cut_allowed;
+    bit            want_flush_sync;
+
+    bit            row_known   [2][64];
+    bit [17:0]     row_value   [2][64];
+    longint        bank_after  [2][64];
+    int            bank_cursor [2][64];
+    longint        rank_after  [2][2];
+    int            rank_cursor [2][2];
+    bit [1:0]      next_index  [2][2];
+
+    policy_write_t writes [$];
+
+    longint        beats;
+    longint        packets;
+    longint        records;
+    longint        cut_packets;
+    longint        sync_count [5];
+    longint        dropped_total;
+    bit            capture;
+    trace_record_t seen [$];
+
+    function new();
+      active          = -1;
+      timebase        = 0;
+      held            = 0;
+      cut_allowed     = 0;
+      want_flush_sync = 0;
+      beats           = 0;
+      packets         = 0;
+      records         = 0;
+      cut_packets     = 0;
+      dropped_total   = 0;
+      capture         = 0;
+      missing         = 0;
+      for (int k = 0; k < 5; k++) sync_count[k] = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Events reported by the testbench
+    // ------------------------------------------------------------------------
+    function void trc_reset_event();
+      if (held) cut_allowed = 1;
+      want_flush_sync = 1;
+    endfunction
+
+    function void policy_write(int epoch, longint lo, longint hi, bit [15:0] value);
+      policy_write_t w;
+      w.epoch = epoch;
+      w.lo    = lo;
+      w.hi    = hi;
+      w.value = value;
+      w.done  = 0;
+      writes.push_back(w);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Beats and packets
+    // ------------------------------------------------------------------------
+    function void beat(bit [127:0] data, bit last);
+      beats++;
+      if (!last) begin
+        if (held) begin
+          if (!cut_allowed) fail("two first beats in a row with no trace reset between them");
+          cut_packets++;
+        end
+        held        = 1;
+        held_beat   = data;
+        cut_allowed = 0;
+      end else begin
+        if (!held) begin
+          fail("a last beat arrived with no first beat");
+          return;
+        end
+        held = 0;
+        packet({data, held_beat});
+      end
+    endfunction
+
+    function void packet(bit [255:0] data);
+      int            position;
+      int            length;
+      bit [15:0]     header;
+      bit [15:0]     units [8];
+      bit            any;
+      packets++;
+      if (active >= 0 && active < epochs.size()) epochs[active].packets++;
+      position = 0;
+      any      = 0;
+      while (position < 16) begin
+        header = data[16 * position +: 16];
+        if (header == 0) begin
+          for (int k = position; k < 16; k++)
+            if (data[16 * k +: 16] != 0) fail($sformatf("unit %0d after padding is 0x%04h", k, data[16 * k +: 16]));
+          break;
+        end
+        length = int'(header[11:9]) + 1;
+        if (position + length > 16) begin
+          fail($sformatf("record of %0d units at unit %0d straddles the packet", length, position));
+          break;
+        end
+        for (int k = 0; k < 8; k++) units[k] = k < length ? data[16 * (position + k) +: 16] : 16'h0;
+        decode(units, length);
+        any = 1;
+        position += length;
+      end
+      if (!any) fail("packet holds no record");
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Record fields
+    // ------------------------------------------------------------------------
+    function void decode(bit [15:0] units [8], int length);
+      trace_record_t r;
+      bit [15:0]     h;
+      int            k;
+      bit            has_address;
+      bit [15:0]     address;
+      bit [15:0]     refresh;
+      r = '0;
+      h = units[0];
+      r.kind = h[15:12];
+      records++;
+      case (r.kind)
+        REC_CMD, REC_ERR: begin
+          r.sub         = h[8];
+          r.op          = h[7:4];
+          r.has_long    = h[3];
+          r.has_row     = h[2];
+          r.has_col     = h[1];
+          r.has_refresh = h[0];
+          r.bank        = units[1][15:10];
+          r.rank        = units[1][15];
+          r.pend_pre    = units[1][9];
+          r.pend_act    = units[1][8];
+          r.delta       = longint'(units[1][7:0]);
+          k = 2;
+          if (r.has_long) begin
+            r.delta = r.delta | (longint'(units[k]) << 8);
+            k++;
+          end
+          if (r.has_row) begin
+            r.row[15:0] = units[k];
+            k++;
+          end
+          has_address = r.has_row || r.has_col;
+          if (has_address) begin
+            address = units[k];
+            k++;
+            r.row[17:16]  = address[15:14];
+            r.row_unknown = address[13];
+            r.col         = address[10:0];
+            if (address[12:11] != 0) fail($sformatf("address unit 0x%04h has bits 12:11 set", address));
+            if (!r.has_row && address[15:14] != 0) fail("row bits in an address unit without has_row");
+            if (!r.has_col && address[10:0] != 0) fail("column bits in an address unit without has_col");
+          end
+          if (r.has_refresh) begin
+            refresh = units[k];
+            k++;
+            r.refresh_kind  = refresh[15];
+            r.refresh_count = refresh[7:0];
+            if (refresh[14:8] != 0) fail($sformatf("refresh unit 0x%04h has bits 14:8 set", refresh));
+            if (refresh[7:0] == 0) fail("refresh unit with a count of 0");
+          end
+          if (r.kind == REC_ERR) begin
+            r.violations = units[k];
+            k++;
+            if (r.violations == 0) fail("ERR record with an empty violation bitmap");
+            if (r.violations[15:13] != 0) fail($sformatf("violation bitmap 0x%04h has bits 15:13 set", r.violations));
+          end
+          if (k != length) fail($sformatf("%s record: header gives %0d units, flags give %0d",
+                                          r.kind == REC_ERR ? "ERR" : "CMD", length, k));
+        end
+        REC_SYNC: begin
+          if (length != 5) fail($sformatf("SYNC record of %0d units", length));
+          if (h[3:0] != 0) fail($sformatf("SYNC header 0x%04h has bits 3:0 set", h));
+          r.reasons = h[8:4];
+          r.ts      = {32'h0, units[2], units[1]};
+          r.policy  = units[3];
+          r.dropped = units[4];
+          if (r.reasons == 0) fail("SYNC record without a reason");
+          if (r.policy[15:8] != 0) fail($sformatf("SYNC policy word 0x%04h has reserved bits set", r.policy));
+        end
+        REC_REFCNT: begin
+          r.sub          = h[8];
+          r.rank         = h[7];
+          r.refresh_kind = h[6];
+          r.has_long     = h[3];
+          if (h[5:4] != 0 || h[2:0] != 0) fail($sformatf("REFCNT header 0x%04h has reserved bits set", h));
+          if (length != (r.has_long ? 3 : 2)) fail($sformatf("REFCNT record of %0d units", length));
+          r.refresh_count = units[1][15:8];
+          r.delta = longint'(units[1][7:0]);
+          if (r.has_long) r.delta = r.delta | (longint'(units[2]) << 8);
+          if (r.refresh_count != 8'd255) fail($sformatf("REFCNT count %0d", r.refresh_count));
+        end
+        default: begin
+          fail($sformatf("record type %0d (header 0x%04h)", r.kind, h));
+          return;
+        end
+      endcase
+      if (r.kind != REC_SYNC) begin
+        if (r.has_long != (r.delta >= 256)) fail($sformatf("has_long is %0d for delta %0d", r.has_long, r.delta));
+        if (r.delta >= (longint'(1) <<< 21)) fail($sformatf("delta %0d reaches 2^21", r.delta));
+      end
+      consume(r);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stream order and reference comparison
+    // ------------------------------------------------------------------------
+    static function longint order_key(trace_record_t r);
+      return r.ts * 4 + (r.kind == REC_SYNC ? 0 : 1 + r.sub);
+    endfunction
+
+    function void consume(trace_record_t r);
+      if (want_flush_sync) begin
+        want_flush_sync = 0;
+        if (!(r.kind == REC_SYNC && ((r.reasons[REASON_FLUSH] && r.reasons[REASON_LOSS]) || r.reasons[REASON_RESET])))
+          fail($sformatf("first record after a trace reset is not a flush SYNC: %s", record_text(r)));
+      end
+      if (r.kind == REC_SYNC) sync_record(r);
+      else data_record(r);
+    endfunction
+
+    function void sync_record(trace_record_t r);
+      trace_epoch ep;
+      bit         loss;
+      bit         flush;
+      bit         found;
+      longint     allowed;
+      for (int k = 0; k < 5; k++) if (r.reasons[k]) sync_count[k]++;
+      dropped_total += r.dropped;
+      if (r.reasons[REASON_RESET]) seen.delete();
+      if (capture) seen.push_back(r);
+      note(record_text(r));
+
+      // Reset: the next epoch begins
+      if (r.reasons[REASON_RESET]) begin
+        if (r.ts != 0) fail($sformatf("reset SYNC with time %0d", r.ts));
+        if (r.dropped != 0) fail($sformatf("reset SYNC with %0d dropped records", r.dropped));
+        if (r.policy != POLICY_RESET) fail($sformatf("reset SYNC with policy 0x%04h", r.policy));
+        if (active + 1 >= epochs.size()) begin
+          fail("reset SYNC with no mc_clk reset before it");
+          return;
+        end
+        active++;
+        begin_epoch();
+        timebase      = 1;
+        now_ts        = 0;
+        last_key      = 0;
+        last_entry_ts = 0;
+        missing       = 0;
+        return;
+      end
+      if (!timebase) begin
+        fail($sformatf("SYNC before the reset SYNC: %s", record_text(r)));
+        return;
+      end
+      ep = epochs[active];
+
+      // Order and idle distance
+      if (r.ts < now_ts) fail($sformatf("SYNC time %0d is before the previous record at %0d", r.ts, now_ts));
+      if (r.ts * 4 < last_key) fail($sformatf("SYNC at %0d after a record of the same cycle", r.ts));
+      if (r.reasons[REASON_IDLE]) begin
+        if (r.ts - last_entry_ts < IDLE_SPAN - 16 || r.ts - last_entry_ts > IDLE_SPAN + 64)
+          fail($sformatf("idle SYNC at %0d, %0d cycles after the previous record", r.ts, r.ts - last_entry_ts));
+      end else if (r.ts - last_entry_ts > IDLE_SPAN + 64) begin
+        fail($sformatf("gap of %0d cycles before a SYNC without an idle SYNC", r.ts - last_entry_ts));
+      end
+
+      // Dropped records
+      ep.advance(r.ts, 0);
+      while (ep.expected.size() > 0) begin
+        if (missing == 0) first_missing = ep.expected[0].ts;
+        missing++;
+        void'(ep.expected.pop_front());
+      end
+      loss  = r.reasons[REASON_LOSS];
+      flush = r.reasons[REASON_FLUSH];
+      allowed = missing > 65535 ? 65535 : missing;
+      if (flush) begin
+        if (r.dropped > allowed) fail($sformatf("flush SYNC counts %0d dropped records, %0d are missing", r.dropped, missing));
+        ep.flushed = 1;
+      end else if (loss) begin
+        if (r.dropped != allowed) fail($sformatf("loss SYNC counts %0d dropped records, %0d are missing", r.dropped, missing));
+        if (r.dropped == 0) fail("loss SYNC with no dropped record");
+      end else begin
+        if (missing != 0) fail($sformatf("%0d records missing before a SYNC without loss (first at %0d)", missing, first_missing));
+        if (r.dropped != 0) fail($sformatf("SYNC without loss counts %0d dropped records", r.dropped));
+      end
+      ep.dropped += r.dropped;
+
+      // Policy word
+      if (r.reasons[REASON_POLICY]) begin
+        found = 0;
+        foreach (writes[k])
+          if (!found && !writes[k].done && writes[k].epoch == ep.number &&
+              r.ts >= writes[k].lo && r.ts <= writes[k].hi && writes[k].value == r.policy) begin
+            writes[k].done = 1;
+            found = 1;
+          end
+        if (!found) fail($sformatf("policy SYNC matches no POLICY write: %s", record_text(r)));
+      end else if (r.policy != ep.former.policy) begin
+        found = 0;
+        if (flush)
+          foreach (writes[k])
+            if (!found && !writes[k].done && writes[k].epoch == ep.number && writes[k].value == r.policy) begin
+              writes[k].done = 1;
+              found = 1;
+            end
+        if (!found) fail($sformatf("SYNC carries policy 0x%04h, 0x%04h is in force", r.policy, ep.former.policy));
+      end
+      if (flush)
+        foreach (writes[k])
+          if (writes[k].epoch == ep.number && writes[k].hi <= r.ts) writes[k].done = 1;
+
+      // Resynchronization
+      if (loss || flush) begin
+        ep.former.resync(0);
+        resync(r.ts, 0);
+      end else if (r.reasons[REASON_POLICY]) begin
+        ep.former.resync(1);
+        resync(r.ts, 1);
+      end
+      ep.former.policy = r.policy;
+      ep.policy_time.push_back(r.ts);
+      ep.policy_word.push_back(r.policy);
+      now_ts        = r.ts;
+      last_entry_ts = r.ts;
+      last_key      = r.ts * 4;
+      missing       = 0;
+    endfunction
+
+    function void data_record(trace_record_t r);
+      trace_epoch ep;
+      longint     key;
+      if (!timebase) begin
+        fail($sformatf("record before the reset SYNC: %s", record_text(r)));
+        return;
+      end
+      ep   = epochs[active];
+      r.ts = now_ts + r.delta;
+      key  = order_key(r);
+      if (capture) seen.push_back(r);
+      note(record_text(r));
+      if (key <= last_key)
+        fail($sformatf("record out of order: %s", record_text(r)));
+      if (r.ts - last_entry_ts > IDLE_SPAN + 64)
+        fail($sformatf("gap of %0d cycles without an idle SYNC before %s", r.ts - last_entry_ts, record_text(r)));
+
+      ep.advance(r.ts, 1);
+      while (ep.expected.size() > 0 && order_key(ep.expected[0]) < key) begin
+        if (missing == 0) first_missing = ep.expected[0].ts;
+        missing++;
+        void'(ep.expected.pop_front());
+      end
+      if (missing > 0 && r.ts != first_missing)
+        fail($sformatf("record at %0d follows records dropped from %0d: %s", r.ts, first_missing, record_text(r)));
+      if (ep.expected.size() == 0 || order_key(ep.expected[0]) != key) begin
+        fail($sformatf("record that the reference did not form: %s", record_text(r)));
+      end else begin
+        if (!same_record(ep.expected[0], r))
+          fail($sformatf("record differs\n    expected %s\n    decoded  %s", record_text(ep.expected[0]), record_text(r)));
+        void'(ep.expected.pop_front());
+      end
+      reconstruct(ep, r);
+      now_ts        = r.ts;
+      last_entry_ts = r.ts;
+      last_key      = key;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Command reconstruction from the trace alone
+    // ------------------------------------------------------------------------
+    function void begin_epoch();
+      resync(-1, 0);
+      foreach (bank_cursor[s, b]) bank_cursor[s][b] = 0;
+      foreach (rank_cursor[s, r]) rank_cursor[s][r] = 0;
+    endfunction
+
+    function void resync(longint ts, bit policy_only);
+      foreach (row_known[s, b]) begin
+        if (!policy_only) begin
+          row_known[s][b]  = 0;
+          bank_after[s][b] = ts - 1;
+        end
+      end
+      foreach (next_index[s, r]) begin
+        next_index[s][r] = 0;
+        if (!policy_only) rank_after[s][r] = ts - 1;
+      end
+    endfunction
+
+    function void reconstruct(trace_epoch ep, trace_record_t r);
+      int             position;
+      command_entry_t c;
+      int             b;
+      longint         slot_key;
+      if (r.kind == REC_REFCNT) begin
+        check_refresh(ep, r.sub, r.rank, r.ts, 255, r.refresh_kind, 1);
+        rank_after[r.sub][r.rank] = r.ts;
+        return;
+      end
+      slot_key = r.ts * 2 + r.sub;
+      if (!ep.slot.exists(slot_key)) begin
+        fail($sformatf("no command was taken at the time of %s", record_text(r)));
+        return;
+      end
+      position = ep.slot[slot_key];
+      c = ep.log[position];
+      b = r.bank;
+      if (c.op != r.op || {c.rank, c.bg, c.index} != r.bank ||
+          (c.op == OP_ACT && r.row != c.row) || (is_column(c.op) && r.col != c.col))
+        fail($sformatf("decoded command differs\n    offered %s\n    decoded %s", command_text(c), record_text(r)));
+      if (!ep.traced(c)) fail($sformatf("record of a command whose trace is disabled: %s", record_text(r)));
+
+      if (is_single(c.op)) check_bank(ep, r.sub, b, r.ts, r.pend_pre, r.pend_act);
+      check_refresh(ep, r.sub, c.rank, r.ts, r.has_refresh ? int'(r.refresh_count) : 0, r.refresh_kind, 0);
+      if (ep.matched[position]) fail($sformatf("command decoded twice: %s", command_text(c)));
+      ep.matched[position] = 1;
+
+      if (c.op == OP_ACT) begin
+        row_known[r.sub][b] = 1;
+        row_value[r.sub][b] = r.row;
+      end
+      if (is_column(c.op)) begin
+        if (r.has_row) begin
+          row_known[r.sub][b] = 1;
+          row_value[r.sub][b] = r.row;
+        end
+        if (c.known && c.open) begin
+          if (!row_known[r.sub][b])
+            fail($sformatf("column command to an open bank whose row the trace never gave: %s", record_text(r)));
+          else if (row_value[r.sub][b] != c.stored_row)
+            fail($sformatf("trace gives row 0x%05h for bank 0x%02h, row 0x%05h is open",
+                           row_value[r.sub][b], b, c.stored_row));
+        end
+      end
+      if (c.op == OP_REFSB) next_index[r.sub][c.rank] = c.index + 2'd1;
+      if (is_single(c.op)) bank_after[r.sub][b] = r.ts;
+      rank_after[r.sub][c.rank] = r.ts;
+    endfunction
+
+    function void check_bank(trace_epoch ep, bit sub, int b, longint ts, bit pend_pre, bit pend_act);
+      int             found [$];
+      int             position;
+      command_entry_t c;
+      int             want;
+      int             cursor;
+      cursor = bank_cursor[sub][b];
+      while (cursor < ep.bank_list[sub][b].size() && ep.log[ep.bank_list[sub][b][cursor]].ts < ts) begin
+        position = ep.bank_list[sub][b][cursor];
+        cursor++;
+        if (ep.log[position].ts <= bank_after[sub][b]) continue;
+        if (!ep.traced(ep.log[position])) continue;
+        found.push_back(position);
+      end
+      bank_cursor[sub][b] = cursor;
+      want = int'(pend_pre) + int'(pend_act);
+      if (found.size() != want) begin
+        fail($sformatf("s%0d bank 0x%02h before %0d: trace gives PRE=%0d ACT=%0d, %0d unrecorded ACT or PRE were taken",
+                       sub, b, ts, pend_pre, pend_act, found.size()));
+        return;
+      end
+      foreach (found[k]) begin
+        c = ep.log[found[k]];
+        if (pend_pre && k == 0) begin
+          if (c.op != OP_PREPB) fail($sformatf("trace gives a predicted PRE, %s was taken", command_text(c)));
+        end else begin
+          if (c.op != OP_ACT) fail($sformatf("trace gives a predicted ACT, %s was taken", command_text(c)));
+          else if (!row_known[sub][b]) fail($sformatf("ACT predicted from a row that the trace never gave: %s", command_text(c)));
+          else if (row_value[sub][b] != c.row)
+            fail($sformatf("predicted ACT decodes to row 0x%05h: %s", row_value[sub][b], command_text(c)));
+        end
+        ep.matched[found[k]] = 1;
+      end
+    endfunction
+
+    function void check_refresh(trace_epoch ep, bit sub, bit rank, longint ts, int count, bit kind, bit inclusive);
+      int             found [$];
+      int             position;
+      command_entry_t c;
+      int             cursor;
+      cursor = rank_cursor[sub][rank];
+      while (cursor < ep.rank_list[sub][rank].size() &&
+             (ep.log[ep.rank_list[sub][rank][cursor]].ts < ts ||
+              (inclusive && ep.log[ep.rank_list[sub][rank][cursor]].ts == ts))) begin
+        position = ep.rank_list[sub][rank][cursor];
+        cursor++;
+        if (ep.log[position].ts <= rank_after[sub][rank]) continue;
+        if (!ep.traced(ep.log[position])) continue;
+        found.push_back(position);
+      end
+      rank_cursor[sub][rank] = cursor;
+      if (found.size() != count) begin
+        fail($sformatf("s%0d rank %0d before %0d: trace gives %0d predicted refreshes, %0d were taken",
+                       sub, rank, ts, count, found.size()));
+        return;
+      end
+      foreach (found[k]) begin
+        c = ep.log[found[k]];
+        if (c.op != (kind ? OP_REFSB : OP_REFAB))
+          fail($sformatf("trace gives a predicted %s, %s was taken", kind ? "REFsb" : "REFab", command_text(c)));
+        else if (kind && c.index != next_index[sub][rank])
+          fail($sformatf("predicted REFsb decodes to index %0d: %s", next_index[sub][rank], command_text(c)));
+        if (kind) next_index[sub][rank] = next_index[sub][rank] + 2'd1;
+        ep.matched[found[k]] = 1;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Settled stream
+    // ------------------------------------------------------------------------
+    function void check_settled(string where);
+      trace_epoch ep;
+      if (active != epochs.size() - 1) begin
+        fail($sformatf("%s: the stream is in epoch %0d, the encoder in epoch %0d", where, active, epochs.size() - 1));
+        return;
+      end
+      ep = epochs[active];
+      ep.advance_all();
+      if (missing != 0)
+        fail($sformatf("%s: %0d records dropped from %0d with no loss SYNC", where, missing, first_missing));
+      if (ep.expected.size() != 0) begin
+        fail($sformatf("%s: %0d formed records never arrived, first %s", where, ep.expected.size(),
+                       record_text(ep.expected[0])));
+        ep.expected.delete();
+      end
+      if (held) fail($sformatf("%s: an unfinished packet is held", where));
+      foreach (writes[k])
+        if (!writes[k].done && writes[k].epoch == ep.number)
+          fail($sformatf("%s: POLICY write of 0x%04h gave no SYNC", where, writes[k].value));
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Traffic: legal DDR5-like commands with optional faults
+  // ==========================================================================
+  class traffic_source;
+    dram_model dram;
+    int unsigned state;
+    int        idle_permille;
+    int        fault_permille;
+    int        new_row_sixteenths;
+    int        auto_precharge_eighths;
+    bit        use_writes;
+    longint    refresh_interval;
+    longint    fallbacks;
+
+    int        remaining   [2][64];
+    bit        write_bank  [2][64];
+    bit [17:0] home_row    [2][64];
+    longint    last_col    [2];
+    longint    last_wr     [2];
+    longint    refresh_due [2][2];
+    bit        draining    [2][2];
+    bit        write_phase [2];
+    longint    phase_end   [2];
+    bit        blocked     [2][2];
+
+    function new(int unsigned seed);
+      state = seed == 0 ? 32'h1234_5678 : seed;
+      idle_permille          = 0;
+      fault_permille         = 0;
+      new_row_sixteenths     = 1;
+      auto_precharge_eighths = 1;
+      use_writes             = 1;
+      refresh_interval       = 3000;
+      fallbacks              = 0;
+      foreach (home_row[s, b]) home_row[s][b] = 18'(next_random());
+      restart(0);
+    endfunction
+
+    function int unsigned next_random();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next_random() % limit);
+    endfunction
+
+    function void restart(longint now);
+      foreach (remaining[s, b]) begin
+        remaining[s][b]  = 0;
+        write_bank[s][b] = 0;
+      end
+      for (int s = 0; s < 2; s++) begin
+        last_col[s]    = NEVER;
+        last_wr[s]     = NEVER;
+        write_phase[s] = 0;
+        phase_end[s]   = now + 150;
+        for (int r = 0; r < 2; r++) begin
+          refresh_due[s][r] = now + refresh_interval / 2 + 700 * r + 350 * s;
+          draining[s][r]    = 0;
+          blocked[s][r]     = 0;
+        end
+      end
+    endfunction
+
+    function command_t random_command();
+      command_t c;
+      c.op   = 4'(below(16));
+      c.rank = 1'(below(2));
+      c.bg   = 3'(below(8));
+      c.bank = 2'(below(4));
+      c.row  = below(2) == 0 ? home_row[0][{c.rank, c.bg, c.bank}] : 18'(next_random());
+      c.col  = 11'(next_random());
+      return c;
+    endfunction
+
+    function bit next(bit sub, longint now, output command_t c);
+      int start;
+      int b;
+      bit [3:0] op;
+      c = '0;
+      if (idle_permille > 0 && below(1000) < idle_permille) return 0;
+      if (fault_permille > 0 && below(1000) < fault_permille) begin
+        c = random_command();
+        c.row = home_row[sub][{c.rank, c.bg, c.bank}];
+        return 1;
+      end
+
+      // Refresh, one rank at a time
+      for (int r = 0; r < 2; r++)
+        if (!draining[sub][r] && now >= refresh_due[sub][r] && !draining[sub][1 - r]) draining[sub][r] = 1;
+      for (int r = 0; r < 2; r++) begin
+        if (draining[sub][r]) begin
+          bit closed;
+          closed = 1;
+          for (int k = 0; k < 32; k++) if (dram.open[sub][{1'(r), 5'(k)}]) closed = 0;
+          if (closed && dram.check(sub, OP_REFAB, 1'(r), 0, 0, now) == 0) begin
+            draining[sub][r]    = 0;
+            refresh_due[sub][r] = now + refresh_interval;
+            c = make_command(OP_REFAB, 1'(r), 0, 0);
+            return 1;
+          end
+        end
+      end
+
+      // Write and read phases
+      if (now >= phase_end[sub]) begin
+        write_phase[sub] = use_writes ? !write_phase[sub] : 0;
+        phase_end[sub]   = now + (write_phase[sub] ? 60 : 180);
+      end
+
+      // Column command
+      if (now - last_col[sub] >= longint'(dram.timing.t_ccd_s)) begin
+        start = below(64);
+        for (int k = 0; k < 64; k++) begin
+          b = (start + k) % 64;
+          if (remaining[sub][b] == 0 || !dram.open[sub][b]) continue;
+          op = write_bank[sub][b] ? OP_WR : OP_RD;
+          if (op == OP_RD && now - last_wr[sub] < longint'(dram.timing.t_wtr_l)) continue;
+          if (remaining[sub][b] == 1 && below(8) < auto_precharge_eighths) op = op == OP_WR ? OP_WRA : OP_RDA;
+          if (dram.check(sub, op, 1'(b >> 5), 3'(b >> 2), 2'(b), now) != 0) continue;
+          remaining[sub][b]--;
+          last_col[sub] = now;
+          if (op == OP_WR || op == OP_WRA) last_wr[sub] = now;
+          c = make_command(op, 1'(b >> 5), 3'(b >> 2), 2'(b), 0, 11'(next_random()));
+          return 1;
+        end
+      end
+
+      // Precharge of a finished bank
+      start = below(64);
+      for (int k = 0; k < 64; k++) begin
+        b = (start + k) % 64;
+        if (!dram.open[sub][b] || remaining[sub][b] != 0) continue;
+        if (dram.check(sub, OP_PREPB, 1'(b >> 5), 3'(b >> 2), 2'(b), now) != 0) continue;
+        c = make_command(OP_PREPB, 1'(b >> 5), 3'(b >> 2), 2'(b));
+        return 1;
+      end
+
+      // Activate
+      start = below(64);
+      for (int k = 0; k < 64; k++) begin
+        b = (start + k) % 64;
+        if (dram.open[sub][b] || draining[sub][b >> 5] || blocked[sub][b >> 5]) continue;
+        if (dram.check(sub, OP_ACT, 1'(b >> 5), 3'(b >> 2), 2'(b), now) != 0) continue;
+        if (below(16) < new_row_sixteenths) home_row[sub][b] = 18'(next_random());
+        remaining[sub][b]  = 1 + below(3);
+        write_bank[sub][b] = write_phase[sub];
+        c = make_command(OP_ACT, 1'(b >> 5), 3'(b >> 2), 2'(b), home_row[sub][b]);
+        return 1;
+      end
+
+      // Nothing legal is due: a command that names no bank
+      fallbacks++;
+      c = make_command(4'(10 + below(6)), 1'(below(2)), 3'(below(8)), 2'(below(4)));
+      return 1;
+    endfunction
+  endclass
+
+endpackage
