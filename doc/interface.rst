@@ -418,9 +418,14 @@ flush SYNC then gives the absolute time.
 
 The registers are reached through APB3 at byte addresses that are multiples
 of 4. Every access has at least one wait state, because it is carried out in
-the mc_clk domain. An access to an address not listed below, or any access
-while the mc_clk domain is in reset, completes with PSLVERR = 1, no effect and
-PRDATA = 0. Writes to read-only registers are ignored without an error. Bits
+the mc_clk domain (three wait states alone, five back to back). An access to
+an address not listed below, or an access that starts while the mc_clk domain
+is in reset, completes with PSLVERR = 1, no effect and PRDATA = 0. After
+mc_rst_n is released, an access whose setup phase is sampled at the third
+rising edge of apb_clk or later is served, and an earlier one can still end
+with PSLVERR. An access whose transfer into the mc_clk domain finished before
+the reset began can complete without an error, with data from before the
+reset. Writes to read-only registers are ignored without an error. Bits
 not listed read as 0 and ignore writes.
 
 5.2 Register map
@@ -532,7 +537,8 @@ trc_rst_n    stream output register, FIFO read side               m_axis_tvalid 
                                                                   packer, trace buffer and FIFO are emptied, and the stream resumes
                                                                   with a SYNC with reasons flush and loss
 apb_rst_n    APB bridge                                           registers keep their values; an access in flight may or may not
-                                                                  take effect
+                                                                  take effect, and a POLICY write repeated by a master that was
+                                                                  not reset can take effect twice
 ===========  ===================================================  ==================================================================
 
 A receiver must discard an unfinished packet: if a beat with m_axis_tlast = 0

@@ -44,7 +44,7 @@ module dte_apb_bridge (
   dte_sync #(
     .WIDTH  (1),
     .STAGES (2)
-  ) u_mc_reset_sync (
+  ) u_mc_ready_sync (
     .clk (apb_clk),
     .d   (mc_rst_n),
     .q   (mc_ready)
@@ -134,8 +134,8 @@ module dte_apb_bridge (
   // ==========================================================================
   // Held request fields
   // ==========================================================================
-  // These have no reset, so an apb_rst_n in mid-handshake cannot change the
-  // address or data while the register file may still be sampling them.
+  // These have no reset and load only outside reset, so an apb_rst_n in
+  // mid-handshake cannot change them while the register file samples them.
   always_ff @(posedge apb_clk) begin
     if (start && mc_ready) begin
       bus_write      <= pwrite;

@@ -34,6 +34,8 @@ module dte_packer
     formatted_t                result;
     logic                      has_long;
     logic                      has_address;
+    logic                      index_wide;
+    logic                      rank_wide;
     logic [2:0]                optional_count;
     logic [4:0][UNIT_BITS-1:0] optional;
     logic [UNIT_BITS-1:0]      address_unit;
@@ -69,6 +71,8 @@ module dte_packer
 
       default: begin
         has_address    = value.has_row || value.has_col;
+        index_wide     = (value.op == OP_PRESB) || (value.op == OP_REFSB);
+        rank_wide      = (value.op == OP_PREAB) || (value.op == OP_REFAB);
         address_unit   = {value.has_row ? value.row[17:16] : 2'd0, value.row_unknown, 2'd0,
                           value.has_col ? value.col : 11'd0};
         optional       = '0;
@@ -85,6 +89,16 @@ module dte_packer
         end
         if (value.has_refresh) begin
           optional[optional_count] = {value.refresh_kind, 7'd0, value.refresh_count};
+          optional_count           = optional_count + 3'd1;
+        end
+        if (index_wide) begin
+          optional[optional_count] = {8'd0, value.pending_acts[7:0]};
+          optional_count           = optional_count + 3'd1;
+        end
+        if (rank_wide) begin
+          optional[optional_count] = value.pending_acts[15:0];
+          optional_count           = optional_count + 3'd1;
+          optional[optional_count] = value.pending_acts[31:16];
           optional_count           = optional_count + 3'd1;
         end
         if (value.kind == REC_ERR) begin

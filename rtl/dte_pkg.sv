@@ -144,6 +144,7 @@ package dte_pkg;
     logic                      has_refresh;
     logic                      refresh_kind;
     logic [7:0]                refresh_count;
+    logic [31:0]               pending_acts;
     logic [VIOLATION_BITS-1:0] violations;
     logic [4:0]                sync_reason;
     logic [15:0]               policy_word;
@@ -154,23 +155,24 @@ package dte_pkg;
   // ==========================================================================
   // Timing parameters out of reset
   // ==========================================================================
-  localparam timing_t TIMING_RESET = '{
-    t_rcd      : 14'd13,
-    t_rp       : 14'd13,
-    t_ras      : 14'd26,
-    t_rc       : 14'd39,
-    t_rrd_s    : 14'd2,
-    t_rrd_l    : 14'd4,
-    t_faw      : 14'd11,
-    t_ccd_s    : 14'd2,
-    t_ccd_l    : 14'd4,
-    t_wtr_s    : 14'd6,
-    t_wtr_l    : 14'd12,
-    t_rtp      : 14'd6,
-    t_wr       : 14'd30,
-    t_rfc      : 14'd236,
-    t_rfcsb    : 14'd104,
-    t_refi_max : 14'd12480
+  // Fields in the order of timing_t, from t_rcd to t_refi_max
+  localparam timing_t TIMING_RESET = {
+    14'd13,
+    14'd13,
+    14'd26,
+    14'd39,
+    14'd2,
+    14'd4,
+    14'd11,
+    14'd2,
+    14'd4,
+    14'd6,
+    14'd12,
+    14'd6,
+    14'd30,
+    14'd236,
+    14'd104,
+    14'd12480
   };
 
 endpackage

@@ -48,11 +48,11 @@ module dte_rank_timing
   localparam int ACT_OTHER    = 76;   // 2, rank
   localparam int COLUMN_GROUP = 78;   // 16, 8 x rank + group
   localparam int WRITE_GROUP  = 94;   // 16, 8 x rank + group
-  localparam int COLUMN_LAST  = 110;
-  localparam int COLUMN_OTHER = 111;
-  localparam int WRITE_LAST   = 112;
-  localparam int WRITE_OTHER  = 113;
-  localparam int STAMPS       = 114;
+  localparam int COLUMN_LAST  = 110;  // 2, rank
+  localparam int COLUMN_OTHER = 112;  // 2, rank
+  localparam int WRITE_LAST   = 114;  // 2, rank
+  localparam int WRITE_OTHER  = 116;  // 2, rank
+  localparam int STAMPS       = 118;
 
   function automatic logic [1:0] next_age(input logic [1:0] age, input logic tick);
     if (tick && (age != 2'd3)) begin
@@ -125,8 +125,8 @@ module dte_rank_timing
   logic                epoch_tick;
   stamp_t              fresh;
   logic [1:0][2:0]     act_last_group;
-  logic [3:0]          column_last_group;
-  logic [3:0]          write_last_group;
+  logic [1:0][2:0]     column_last_group;
+  logic [1:0][2:0]     write_last_group;
 
   assign epoch_tick = (time_low == '0);
   assign fresh      = '{age: {1'b0, epoch_tick}, time_low: shadow_time};
@@ -169,6 +169,16 @@ module dte_rank_timing
       load[ACT_OTHER + r]       = is_act && here && (group != act_last_group[r]);
       load_value[ACT_OTHER + r] = '{age: next_age(stamp[FAW + 4 * r].age, epoch_tick),
                                     time_low: stamp[FAW + 4 * r].time_low};
+
+      // Latest column command and write, and the latest outside their group
+      load[COLUMN_LAST + r]        = is_column && here;
+      load[COLUMN_OTHER + r]       = is_column && here && (group != column_last_group[r]);
+      load_value[COLUMN_OTHER + r] = '{age: next_age(stamp[COLUMN_LAST + r].age, epoch_tick),
+                                       time_low: stamp[COLUMN_LAST + r].time_low};
+      load[WRITE_LAST + r]         = is_write && here;
+      load[WRITE_OTHER + r]        = is_write && here && (group != write_last_group[r]);
+      load_value[WRITE_OTHER + r]  = '{age: next_age(stamp[WRITE_LAST + r].age, epoch_tick),
+                                       time_low: stamp[WRITE_LAST + r].time_low};
     end
 
     // Rank and bank group
@@ -179,17 +189,6 @@ module dte_rank_timing
       load[COLUMN_GROUP + q] = is_column && here;
       load[WRITE_GROUP + q]  = is_write && here;
     end
-
-    // Latest column command and write, and the latest outside their group.
-    // tCCD_S and tWTR_S count a group of either rank as another group.
-    load[COLUMN_LAST]        = is_column;
-    load[COLUMN_OTHER]       = is_column && (rank_group != column_last_group);
-    load_value[COLUMN_OTHER] = '{age: next_age(stamp[COLUMN_LAST].age, epoch_tick),
-                                 time_low: stamp[COLUMN_LAST].time_low};
-    load[WRITE_LAST]         = is_write;
-    load[WRITE_OTHER]        = is_write && (rank_group != write_last_group);
-    load_value[WRITE_OTHER]  = '{age: next_age(stamp[WRITE_LAST].age, epoch_tick),
-                                 time_low: stamp[WRITE_LAST].time_low};
   end
 
   always_ff @(posedge clk) begin
@@ -202,12 +201,12 @@ module dte_rank_timing
         if (is_act && (rank == 1'(r))) begin
           act_last_group[r] <= group;
         end
-      end
-      if (is_column) begin
-        column_last_group <= rank_group;
-      end
-      if (is_write) begin
-        write_last_group <= rank_group;
+        if (is_column && (rank == 1'(r))) begin
+          column_last_group[r] <= group;
+        end
+        if (is_write && (rank == 1'(r))) begin
+          write_last_group[r] <= group;
+        end
       end
     end
   end
@@ -273,8 +272,8 @@ module dte_rank_timing
   stamp_t write_outside;
 
   assign act_outside    = (act_last_group[rank] != group) ? stamp[FAW + 4 * int'(rank)] : stamp[ACT_OTHER + int'(rank)];
-  assign column_outside = (column_last_group != rank_group) ? stamp[COLUMN_LAST] : stamp[COLUMN_OTHER];
-  assign write_outside  = (write_last_group != rank_group) ? stamp[WRITE_LAST] : stamp[WRITE_OTHER];
+  assign column_outside = (column_last_group[rank] != group) ? stamp[COLUMN_LAST + int'(rank)] : stamp[COLUMN_OTHER + int'(rank)];
+  assign write_outside  = (write_last_group[rank] != group) ? stamp[WRITE_LAST + int'(rank)] : stamp[WRITE_OTHER + int'(rank)];
 
   logic refab_rfc;
 

@@ -137,12 +137,16 @@ module dte_record
   // ==========================================================================
   logic [3:0]           op;
   logic                 rank;
+  logic [1:0]           index;
   logic [BANK_BITS-1:0] address;
   logic                 is_act;
   logic                 is_column;
   logic                 is_prepb;
   logic                 is_refresh;
   logic                 is_single;
+  logic                 is_index_wide;
+  logic                 is_rank_wide;
+  logic                 refresh_blocked;
   logic                 any_violation;
   logic                 predicted;
   logic                 forms_record;
@@ -151,6 +155,7 @@ module dte_record
 
   assign op         = check_command.op;
   assign rank       = check_command.rank;
+  assign index      = check_command.bank;
   assign address    = {check_command.rank, check_command.bg, check_command.bank};
   assign is_act     = (op == OP_ACT);
   assign is_column  = (op == OP_RD) || (op == OP_RDA) || (op == OP_WR) || (op == OP_WRA);
@@ -158,8 +163,11 @@ module dte_record
   assign is_refresh = (op == OP_REFAB) || (op == OP_REFSB);
   assign is_single  = is_act || is_column || is_prepb;
 
+  assign is_index_wide = (op == OP_PRESB) || (op == OP_REFSB);
+  assign is_rank_wide  = (op == OP_PREAB) || (op == OP_REFAB);
+
   assign any_violation     = |check_violations;
-  assign predicted         = check_valid && c2_traced && c2_candidate && !any_violation;
+  assign predicted         = check_valid && c2_traced && c2_candidate && !any_violation && !refresh_blocked;
   assign forms_record      = check_valid && c2_traced && !predicted;
   assign refresh_predicted = predicted && is_refresh;
 
@@ -171,12 +179,21 @@ module dte_record
   logic [1:0][7:0]  refresh_count;
   logic [1:0]       refresh_kind;
 
+  // A count never mixes the two kinds, so a refresh of the other kind is
+  // recorded while the count is not 0.
+  assign refresh_blocked   = is_refresh && (refresh_count[rank] != 8'd0) && (refresh_kind[rank] != (op == OP_REFSB));
   assign refresh_saturates = refresh_predicted && (refresh_count[rank] == REFRESH_FULL - 8'd1);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pending
     logic here;
+    logic same_rank;
+    logic same_index;
+    logic named_wide;
 
-    assign here = (address == BANK_BITS'(b));
+    assign here       = (address == BANK_BITS'(b));
+    assign same_rank  = (rank == b[5]);
+    assign same_index = same_rank && (index == b[1:0]);
+    assign named_wide = (is_index_wide && same_index) || (is_rank_wide && same_rank);
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear_pending) begin
@@ -184,6 +201,8 @@ module dte_record
         pending_act[b] <= 1'b0;
       end else if (here && forms_record && is_single) begin
         pending_pre[b] <= 1'b0;
+        pending_act[b] <= 1'b0;
+      end else if (named_wide && forms_record) begin
         pending_act[b] <= 1'b0;
       end else if (here && predicted && is_prepb) begin
         pending_pre[b] <= 1'b1;
@@ -193,6 +212,20 @@ module dte_record
     end
   end
 
+  // Pending ACTs of the banks that a multi-bank record names
+  logic [7:0]  index_acts;
+  logic [31:0] rank_acts;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      index_acts[g] = pending_act[{rank, 3'(g), index}];
+    end
+  end
+
+  assign rank_acts = pending_act[32 * int'(rank) +: 32];
+
+  // A record of PREab or REFab leaves the count to the next other record of
+  // the rank.
   for (genvar r = 0; r < 2; r++) begin : g_refresh
     logic here;
 
@@ -202,7 +235,7 @@ module dte_record
       if (!rst_n || clear_pending) begin
         refresh_count[r] <= 8'd0;
         refresh_kind[r]  <= 1'b0;
-      end else if (here && (forms_record || refresh_saturates)) begin
+      end else if (here && ((forms_record && !is_rank_wide) || refresh_saturates)) begin
         refresh_count[r] <= 8'd0;
       end else if (here && refresh_predicted) begin
         refresh_count[r] <= refresh_count[r] + 8'd1;
@@ -246,7 +279,12 @@ module dte_record
       if (is_column) begin
         record_next.col = check_command.col;
       end
-      if (carries_refresh) begin
+      if (is_index_wide) begin
+        record_next.pending_acts = {24'd0, index_acts};
+      end else if (is_rank_wide) begin
+        record_next.pending_acts = rank_acts;
+      end
+      if (carries_refresh && !is_rank_wide) begin
         record_next.has_refresh   = 1'b1;
         record_next.refresh_kind  = refresh_kind[rank];
         record_next.refresh_count = refresh_count[rank];

@@ -89,7 +89,9 @@ module dte_regs
     .q   (request_seen)
   );
 
-  // The access is done once, in the cycle before the acknowledge rises.
+  // The access is done once, in the cycle before the acknowledge rises. It is
+  // also blocked in reset, where the acknowledge is held low, to keep the
+  // read data still while the bridge may be sampling them.
   assign access       = rst_n && request_seen && !bus_acknowledge;
   assign write_access = access && bus_write;
 
@@ -154,33 +156,49 @@ module dte_regs
   // ==========================================================================
   // Trigger definitions
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
+  // Four words per definition, at ADDR_TRIGGER + 16n + 4k
+  logic        trigger_select;
+  logic [31:0] trigger_words [4][4];
+
+  assign trigger_select = (bus_address[11:6] == ADDR_TRIGGER[11:6]) && (bus_address[1:0] == 2'b00);
+
+  for (genvar n = 0; n < 4; n++) begin : g_trigger
+    logic definition_write;
+
+    assign definition_write = write_access && trigger_select && (bus_address[5:4] == 2'(n));
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        triggers[n]            <= '0;
-        triggers[n].enable     <= (n == 0);
-        triggers[n].violations <= (n == 0) ? 16'hFFFF : 16'h0000;
-      end else if (write_access) begin
-        case (bus_address)
-          ADDR_TRIGGER + 12'(16 * n): begin
+        triggers[n].enable      <= (n == 0);
+        triggers[n].match       <= '0;
+        triggers[n].mask        <= '0;
+        triggers[n].violations  <= (n == 0) ? 16'hFFFF : 16'h0000;
+        triggers[n].row_compare <= 1'b0;
+        triggers[n].row         <= '0;
+      end else if (definition_write) begin
+        case (bus_address[3:2])
+          2'd0: begin
             triggers[n].enable <= bus_write_data[31];
             triggers[n].match  <= bus_write_data[10:0];
           end
-          ADDR_TRIGGER + 12'(16 * n + 4): begin
+          2'd1: begin
             triggers[n].mask <= bus_write_data[10:0];
           end
-          ADDR_TRIGGER + 12'(16 * n + 8): begin
+          2'd2: begin
             triggers[n].violations <= bus_write_data[VIOLATION_BITS-1:0];
           end
-          ADDR_TRIGGER + 12'(16 * n + 12): begin
+          default: begin
             triggers[n].row_compare <= bus_write_data[31];
             triggers[n].row         <= bus_write_data[ROW_BITS-1:0];
-          end
-          default: begin
           end
         endcase
       end
     end
+
+    assign trigger_words[n][0] = {triggers[n].enable, 20'b0, triggers[n].match};
+    assign trigger_words[n][1] = {21'b0, triggers[n].mask};
+    assign trigger_words[n][2] = {16'b0, triggers[n].violations};
+    assign trigger_words[n][3] = {triggers[n].row_compare, 13'b0, triggers[n].row};
   end
 
   // ==========================================================================
@@ -284,28 +302,13 @@ module dte_regs
       default:               mapped     = 1'b0;
     endcase
 
-    for (int n = 0; n < 4; n++) begin
-      if (bus_address == ADDR_TRIGGER + 12'(16 * n)) begin
-        read_value = {triggers[n].enable, 20'b0, triggers[n].match};
-        mapped     = 1'b1;
-      end
-      if (bus_address == ADDR_TRIGGER + 12'(16 * n + 4)) begin
-        read_value = {21'b0, triggers[n].mask};
-        mapped     = 1'b1;
-      end
-      if (bus_address == ADDR_TRIGGER + 12'(16 * n + 8)) begin
-        read_value = {16'b0, triggers[n].violations};
-        mapped     = 1'b1;
-      end
-      if (bus_address == ADDR_TRIGGER + 12'(16 * n + 12)) begin
-        read_value = {triggers[n].row_compare, 13'b0, triggers[n].row};
-        mapped     = 1'b1;
-      end
+    if (trigger_select) begin
+      read_value = trigger_words[bus_address[5:4]][bus_address[3:2]];
+      mapped     = 1'b1;
     end
   end
 
-  // Read data have no reset, so an mc_rst_n during a handshake cannot change
-  // them while the bridge samples them.
+  // Read data have no reset for the same reason.
   always_ff @(posedge clk) begin
     if (access) begin
       bus_read_data <= (mapped && !bus_write) ? read_value : 32'h0;

@@ -226,8 +226,8 @@ module dte_shadow
   assign predict_pre   = is_prepb && closed_page && open_selected && accessed_selected;
   assign predict_refab = is_refab && (refresh_predict == 2'd1);
   assign predict_refsb = is_refsb && (refresh_predict == 2'd2) && index_match;
-  assign candidate     = known_selected && !full_selected && traced
-                      && (predict_act || predict_pre || predict_refab || predict_refsb);
+  assign candidate     = traced && ((known_selected && !full_selected && (predict_act || predict_pre))
+                                 || predict_refab || predict_refsb);
 
   // State rule
   logic [1:0]      rank_open;

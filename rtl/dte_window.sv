@@ -74,6 +74,7 @@ module dte_window
     logic                      has_refresh;
     logic                      refresh_kind;
     logic [7:0]                refresh_count;
+    logic [31:0]               pending_acts;
     logic [VIOLATION_BITS-1:0] violations;
     logic [TIME_BITS-1:0]      time_stamp;
   } entry_t;
@@ -104,6 +105,7 @@ module dte_window
     entry.has_refresh   = value.has_refresh;
     entry.refresh_kind  = value.refresh_kind;
     entry.refresh_count = value.refresh_count;
+    entry.pending_acts  = value.pending_acts;
     entry.violations    = value.violations;
     entry.time_stamp    = value.time_stamp;
     return entry;
@@ -126,6 +128,7 @@ module dte_window
     value.has_refresh   = entry.has_refresh;
     value.refresh_kind  = entry.refresh_kind;
     value.refresh_count = entry.refresh_count;
+    value.pending_acts  = entry.pending_acts;
     value.violations    = entry.violations;
     value.time_stamp    = entry.time_stamp;
     return value;
