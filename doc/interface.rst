@@ -16,41 +16,41 @@ clocking and floorplan are in the Ammolite-DTE Design Plan.
 The ports are listed below. Every input is sampled on the rising edge of its
 clock, and every output changes only after the rising edge of its clock.
 
-=====================  =====  ===  =======  =================================================
-Port                   Dir    Bits Clock    Function
-=====================  =====  ===  =======  =================================================
-mc_clk                 in     1    \-       main clock, 800 MHz
-mc_rst_n               in     1    \-       mc_clk domain reset, active low
-cmdS_valid             in     1    mc_clk   a command is present on subchannel S (S = 0, 1)
-cmdS_op                in     4    mc_clk   command code (section 2.1)
-cmdS_rank              in     1    mc_clk   rank
-cmdS_bg                in     3    mc_clk   bank group
-cmdS_bank              in     2    mc_clk   bank index within the bank group
-cmdS_row               in     18   mc_clk   row address (ACT)
-cmdS_col               in     11   mc_clk   column address (RD, RDA, WR, WRA)
-trig_out               out    4    mc_clk   trigger pulses (section 6)
-trc_clk                in     1    \-       trace clock, 500 MHz
-trc_rst_n              in     1    \-       trc_clk domain reset, active low
-m_axis_tdata           out    128  trc_clk  stream data
-m_axis_tvalid          out    1    trc_clk  stream data valid
-m_axis_tlast           out    1    trc_clk  last beat of a packet
-m_axis_tready          in     1    trc_clk  stream receiver ready
-apb_clk                in     1    \-       register bus clock, 100 MHz
-apb_rst_n              in     1    \-       apb_clk domain reset, active low
-apb_psel               in     1    apb_clk  APB3 select
-apb_penable            in     1    apb_clk  APB3 enable
-apb_pwrite             in     1    apb_clk  APB3 write
-apb_paddr              in     12   apb_clk  APB3 byte address
-apb_pwdata             in     32   apb_clk  APB3 write data
-apb_prdata             out    32   apb_clk  APB3 read data
-apb_pready             out    1    apb_clk  APB3 ready
-apb_pslverr            out    1    apb_clk  APB3 error
-scan_clk               in     1    \-       scan shift clock, 100 MHz
-scan_mode              in     1    \-       1 selects scan_clk on every clock root
-scan_en                in     1    scan_clk 1 shifts the scan chains
-scan_in                in     16   scan_clk scan chain inputs
-scan_out               out    16   scan_clk scan chain outputs
-=====================  =====  ===  =======  =================================================
+=====================  =====  ====  ========  =================================================
+Port                   Dir    Bits  Clock     Function
+=====================  =====  ====  ========  =================================================
+mc_clk                 in     1     \-        main clock, 800 MHz
+mc_rst_n               in     1     \-        mc_clk domain reset, active low
+cmdS_valid             in     1     mc_clk    a command is present on subchannel S (S = 0, 1)
+cmdS_op                in     4     mc_clk    command code (section 2.1)
+cmdS_rank              in     1     mc_clk    rank
+cmdS_bg                in     3     mc_clk    bank group
+cmdS_bank              in     2     mc_clk    bank index within the bank group
+cmdS_row               in     18    mc_clk    row address (ACT)
+cmdS_col               in     11    mc_clk    column address (RD, RDA, WR, WRA)
+trig_out               out    4     mc_clk    trigger pulses (section 6)
+trc_clk                in     1     \-        trace clock, 500 MHz
+trc_rst_n              in     1     \-        trc_clk domain reset, active low
+m_axis_tdata           out    128   trc_clk   stream data
+m_axis_tvalid          out    1     trc_clk   stream data valid
+m_axis_tlast           out    1     trc_clk   last beat of a packet
+m_axis_tready          in     1     trc_clk   stream receiver ready
+apb_clk                in     1     \-        register bus clock, 100 MHz
+apb_rst_n              in     1     \-        apb_clk domain reset, active low
+apb_psel               in     1     apb_clk   APB3 select
+apb_penable            in     1     apb_clk   APB3 enable
+apb_pwrite             in     1     apb_clk   APB3 write
+apb_paddr              in     12    apb_clk   APB3 byte address
+apb_pwdata             in     32    apb_clk   APB3 write data
+apb_prdata             out    32    apb_clk   APB3 read data
+apb_pready             out    1     apb_clk   APB3 ready
+apb_pslverr            out    1     apb_clk   APB3 error
+scan_clk               in     1     \-        scan shift clock, 100 MHz
+scan_mode              in     1     \-        1 selects scan_clk on every clock root
+scan_en                in     1     scan_clk  1 shifts the scan chains
+scan_in                in     16    scan_clk  scan chain inputs
+scan_out               out    16    scan_clk  scan chain outputs
+=====================  =====  ====  ========  =================================================
 
 In functional use scan_mode and scan_en are held at 0. The three functional
 clocks are asynchronous to each other, and each must run while its reset is
@@ -85,21 +85,21 @@ The command codes are listed below. A bank is addressed by rank, bank group
 and bank index, which together form the 6-bit bank address
 {rank, bg, bank}, so a subchannel has 64 banks.
 
-====  =======  ==================================================================
-Code  Command  Banks named
-====  =======  ==================================================================
-0     ACT      the addressed bank
-1     RD       the addressed bank
-2     RDA      the addressed bank, which is closed after the read
-3     WR       the addressed bank
-4     WRA      the addressed bank, which is closed after the write
-5     PREpb    the addressed bank
-6     PREsb    bank index cmdS_bank in every bank group of the rank
-7     PREab    every bank of the rank
-8     REFab    every bank of the rank
-9     REFsb    bank index cmdS_bank in every bank group of the rank
-10-15 other    none; recorded with its code and bank address only
-====  =======  ==================================================================
+=====  =======  ==================================================================
+Code   Command  Banks named
+=====  =======  ==================================================================
+0      ACT      the addressed bank
+1      RD       the addressed bank
+2      RDA      the addressed bank, which is closed after the read
+3      WR       the addressed bank
+4      WRA      the addressed bank, which is closed after the write
+5      PREpb    the addressed bank
+6      PREsb    bank index cmdS_bank in every bank group of the rank
+7      PREab    every bank of the rank
+8      REFab    every bank of the rank
+9      REFsb    bank index cmdS_bank in every bank group of the rank
+10-15  other    none; recorded with its code and bank address only
+=====  =======  ==================================================================
 
 2.2 Bank state
 ~~~~~~~~~~~~~~
@@ -342,7 +342,7 @@ Unit       Bits   Field
 \          3:0    0
 1          15:0   time[15:0]
 2          15:0   time[31:16]
-3          15:0   policy word in force from this record on
+3          15:0   policy word, the newest written before the record formed
 4          15:0   records dropped since the previous SYNC, saturating at 65535
 =========  =====  ==============================================
 
@@ -409,6 +409,15 @@ earlier time and the newer policy word are kept. A SYNC that waits when a
 flush begins is kept and merged with the flush SYNC in the same way. A flush
 that begins after the reset SYNC has left the window can discard it, and the
 flush SYNC then gives the absolute time.
+
+A merged SYNC keeps the place of the earlier one, so the records behind it
+can have been handled under an older policy word than the one it carries. A
+decoder therefore holds every bank as unknown after a SYNC with reason reset,
+loss, flush or policy, even when the trace enable of its rank is unchanged. A
+record of a rank that the SYNC's policy word disables can still follow such a
+SYNC, and it makes no bank of that rank known until a later SYNC enables the
+rank. Every bank's next record is full after these SYNC records, so the
+decoder rebuilds the state of each bank from that record.
 
 5 Registers
 -----------

@@ -2,11 +2,15 @@
 -- record_stream.m : trace record stream from encoder to decoder
 -- ----------------------------------------------------------------------------
 
+-- The decoder reads each record as it enters the window. It never acts back
+-- on the encoder, so reading at entry gives it the same sequence as reading at
+-- the stream port, and only the window occupancy is kept to time the drops
+-- and the SYNC positions.
+
 const
   BANKS  : 2;
   ROWS   : 2;
   WINDOW : 2;
-  LINK   : 1;
 
 type
   bank_t  : scalarset(BANKS);
@@ -15,8 +19,8 @@ type
   op_t    : enum { ACT, RD, RDA, PREPB, PREAB };
   kind_t  : enum { CMD, ERR, SYNC };
 
-  -- Encoder bank state. gap is a ghost flag: a record of the bank has been
-  -- lost since the last one that entered the window.
+  -- Encoder bank state. gap is a ghost flag: a record naming the bank was
+  -- lost after the last record of the bank that entered the window.
   bank_r : record
     state    : state_t;
     row      : row_t;
@@ -28,8 +32,7 @@ type
     gap      : boolean;
   end;
 
-  -- A record or SYNC. was_state and gap are ghost fields that the
-  -- decoder only compares against.
+  -- Record as the decoder sees it, with the ghost fields was_state and gap
   item_t : record
     kind        : kind_t;
     op          : op_t;
@@ -46,18 +49,22 @@ type
     flush       : boolean;
     closed_page : boolean;
     enable      : boolean;
+    group_act   : array[bank_t] of boolean;
     gap         : boolean;
     was_state   : state_t;
   end;
 
-  -- Decoder view of a bank. row is undefined until a record carries it,
-  -- and tracked says that a record of the bank came after the last SYNC
-  -- that reported a loss.
+  -- Decoder view of a bank. row is undefined until a record carries it.
+  -- group marks a PREab record since the bank's own last record, with the
+  -- state before it and the pending ACT that it carried. tracked marks a
+  -- record of the bank since the last SYNC that made the decoder forget.
   view_r : record
-    state   : state_t;
-    row     : row_t;
-    group   : boolean;
-    tracked : boolean;
+    state     : state_t;
+    row       : row_t;
+    group     : boolean;
+    before    : state_t;
+    first_act : boolean;
+    tracked   : boolean;
   end;
 
 var
@@ -66,15 +73,176 @@ var
   enable       : boolean;
   loss         : boolean;
   flush        : boolean;
-  window       : array[0..WINDOW-1] of item_t;
   window_count : 0..WINDOW;
-  sync         : item_t;
   sync_wait    : boolean;
   sync_ahead   : 0..WINDOW;
-  link         : array[0..LINK-1] of item_t;
-  link_count   : 0..LINK;
   view         : array[bank_t] of view_r;
   view_enable  : boolean;
+
+-- ============================================================================
+-- Decoder
+-- ============================================================================
+
+procedure Forget();
+begin
+  for b: bank_t do
+    view[b].state   := UNKNOWN;
+    view[b].group   := false;
+    view[b].tracked := false;
+    undefine view[b].row;
+    undefine view[b].before;
+    undefine view[b].first_act;
+  endfor;
+end;
+
+procedure DecodeBank(it: item_t);
+var
+  b : bank_t;
+  s : state_t;
+begin
+  b := it.bank;
+
+  -- no silent loss
+  assert !(it.gap & view[b].tracked) "a record of a bank is missing without a loss SYNC";
+  view[b].tracked := true;
+
+  -- pending predicted commands
+  if view[b].group then
+    -- the PRE came before the first PREab record, the ACT after the last
+    s := view[b].before;
+    if s != UNKNOWN then
+      if it.pend_pre then
+        assert s = OPEN "predicted PRE of a bank that the decoder held closed";
+        s := CLOSED;
+      endif;
+      if view[b].first_act then
+        assert s = CLOSED "ACT on a PREab record of a bank that the decoder held open";
+      endif;
+    endif;
+    if it.pend_act then
+      assert !isundefined(view[b].row) "predicted ACT to a row that the decoder never received";
+      view[b].state := OPEN;
+    endif;
+  elsif view[b].state != UNKNOWN then
+    if it.pend_pre then
+      assert view[b].state = OPEN "predicted PRE of a bank that the decoder holds closed";
+      view[b].state := CLOSED;
+    endif;
+    if it.pend_act then
+      assert view[b].state = CLOSED "predicted ACT of a bank that the decoder holds open";
+      assert !isundefined(view[b].row) "predicted ACT to a row that the decoder never received";
+      view[b].state := OPEN;
+    endif;
+  endif;
+  view[b].group := false;
+  undefine view[b].before;
+  undefine view[b].first_act;
+
+  -- expected state
+  if view[b].state != UNKNOWN then
+    assert view[b].state = it.was_state "decoder bank state differs from the encoder";
+    switch it.op
+    case ACT:
+      assert it.state_error = (view[b].state = OPEN) "ACT record against the decoder state";
+    case RD, RDA:
+      assert it.state_error = (view[b].state = CLOSED) "column record against the decoder state";
+      assert !it.row_unknown "row unknown mark on a bank that the decoder holds";
+      if it.has_row then
+        assert view[b].row = it.row "column record row differs from the decoder";
+      endif;
+    case PREPB:
+      assert !it.state_error "PRE record with a state error";
+    endswitch;
+  elsif it.op = RD | it.op = RDA then
+    if it.has_row then
+      view[b].state := OPEN;
+      view[b].row   := it.row;
+    elsif it.state_error then
+      view[b].state := CLOSED;
+    else
+      assert it.row_unknown "column record without its row to a bank that the decoder does not hold";
+    endif;
+  endif;
+
+  -- command
+  switch it.op
+  case ACT:
+    view[b].state := OPEN;
+    view[b].row   := it.row;
+  case RDA, PREPB:
+    view[b].state := CLOSED;
+  endswitch;
+end;
+
+procedure DecodeGroup(it: item_t);
+begin
+  for c: bank_t do
+    if it.group_act[c] & view[c].state != UNKNOWN then
+      assert !isundefined(view[c].row) "predicted ACT to a row that the decoder never received";
+    endif;
+    if !view[c].group then
+      view[c].group     := true;
+      view[c].before    := view[c].state;
+      view[c].first_act := it.group_act[c];
+    endif;
+    view[c].state := CLOSED;
+  endfor;
+end;
+
+-- Records behind a merged SYNC may come from before its last policy write,
+-- so every reason but idle makes the decoder forget.
+procedure Decode(it: item_t);
+begin
+  if it.kind = SYNC then
+    if it.reset | it.loss | it.flush | it.policy then
+      Forget();
+    endif;
+    view_enable := it.enable;
+  elsif !view_enable then
+    -- a rank that the newest policy word disables teaches nothing
+  elsif it.op = PREAB then
+    DecodeGroup(it);
+  else
+    DecodeBank(it);
+  endif;
+end;
+
+-- A pending PRE that waits after a PREab record was set before it, so it no
+-- longer moves the decoder's state.
+function Agrees(b: bank_t): boolean;
+var
+  s : state_t;
+begin
+  s := view[b].state;
+  if s = UNKNOWN then
+    return true;
+  endif;
+  if view[b].group then
+    if bank[b].pend_act then
+      s := OPEN;
+    endif;
+  else
+    if bank[b].pend_pre then
+      if s != OPEN then
+        return false;
+      endif;
+      s := CLOSED;
+    endif;
+    if bank[b].pend_act then
+      if s != CLOSED then
+        return false;
+      endif;
+      s := OPEN;
+    endif;
+  endif;
+  if s != bank[b].state then
+    return false;
+  endif;
+  if isundefined(view[b].row) then
+    return s != OPEN;
+  endif;
+  return !isundefined(bank[b].row) & view[b].row = bank[b].row;
+end;
 
 -- ============================================================================
 -- Encoder
@@ -82,9 +250,6 @@ var
 
 procedure Lose(it: item_t);
 begin
-  if it.kind = SYNC then
-    return;
-  endif;
   if it.op = PREAB then
     for c: bank_t do
       bank[c].gap := true;
@@ -110,40 +275,37 @@ begin
     entry.gap := bank[it.bank].gap;
     bank[it.bank].gap := false;
   endif;
-  window[window_count] := entry;
   window_count := window_count + 1;
+  Decode(entry);
 end;
 
-procedure LoseWindow();
-begin
-  for i: 0..WINDOW-1 do
-    if i < window_count then
-      Lose(window[i]);
-    endif;
-  endfor;
-  undefine window;
-  window_count := 0;
-end;
-
+-- A SYNC goes behind every record in the window. A new one merges into a
+-- waiting SYNC and keeps its place. The waiting SYNC has already made the
+-- decoder forget, and the records behind it were handled after an earlier
+-- policy write, so only a newer word that disables the rank changes what the
+-- decoder holds.
 procedure PostSync(reset: boolean; lost: boolean; policy: boolean; flushed: boolean);
+var
+  it : item_t;
 begin
   if sync_wait then
-    sync.reset  := sync.reset | reset;
-    sync.loss   := sync.loss | lost;
-    sync.policy := sync.policy | policy;
-    sync.flush  := sync.flush | flushed;
-  else
-    undefine sync;
-    sync.kind   := SYNC;
-    sync.reset  := reset;
-    sync.loss   := lost;
-    sync.policy := policy;
-    sync.flush  := flushed;
-    sync_wait   := true;
-    sync_ahead  := window_count;
+    view_enable := enable;
+    if !enable then
+      Forget();
+    endif;
+    return;
   endif;
-  sync.closed_page := closed_page;
-  sync.enable      := enable;
+  undefine it;
+  it.kind        := SYNC;
+  it.reset       := reset;
+  it.loss        := lost;
+  it.policy      := policy;
+  it.flush       := flushed;
+  it.closed_page := closed_page;
+  it.enable      := enable;
+  sync_wait      := true;
+  sync_ahead     := window_count;
+  Decode(it);
 end;
 
 procedure Resync(keep_pending: boolean);
@@ -178,7 +340,7 @@ begin
   bad_state := (op = ACT & bank[b].state = OPEN) |
                ((op = RD | op = RDA) & bank[b].state = CLOSED);
 
-  -- record, prediction or filter
+  -- filter, prediction or record
   if !enable then
     if op = ACT then
       bank[b].row_sent := false;
@@ -203,11 +365,12 @@ begin
     it.state_error := bad_state;
     it.has_row     := false;
     it.row_unknown := false;
+    it.pend_pre    := false;
+    it.pend_act    := false;
     if op = PREAB then
-      it.pend_pre := false;
-      it.pend_act := false;
       for c: bank_t do
-        bank[c].full := true;
+        it.group_act[c]  := bank[c].pend_act;
+        bank[c].pend_act := false;
       endfor;
     else
       it.pend_pre := bank[b].pend_pre;
@@ -254,134 +417,6 @@ begin
   endswitch;
 end;
 
--- ============================================================================
--- Decoder
--- ============================================================================
-
-procedure Forget();
-begin
-  for b: bank_t do
-    view[b].state := UNKNOWN;
-    view[b].group := false;
-    view[b].tracked := false;
-    undefine view[b].row;
-  endfor;
-end;
-
-procedure DecodeBank(it: item_t);
-var
-  b : bank_t;
-begin
-  b := it.bank;
-
-  -- no silent loss
-  assert !(it.gap & view[b].tracked) "a record of a bank is missing without a loss SYNC";
-  view[b].tracked := true;
-
-  -- pending predicted commands
-  if view[b].state != UNKNOWN & !view[b].group then
-    if it.pend_pre then
-      assert view[b].state = OPEN "predicted PRE of a bank that the decoder holds closed";
-      view[b].state := CLOSED;
-    endif;
-    if it.pend_act then
-      assert view[b].state = CLOSED "predicted ACT of a bank that the decoder holds open";
-      assert !isundefined(view[b].row) "predicted ACT to a row that the decoder never received";
-      view[b].state := OPEN;
-    endif;
-  endif;
-  view[b].group := false;
-
-  -- expected state
-  if view[b].state != UNKNOWN then
-    assert view[b].state = it.was_state "decoder bank state differs from the encoder";
-    switch it.op
-    case ACT:
-      assert it.state_error = (view[b].state = OPEN) "ACT record against the decoder state";
-    case RD, RDA:
-      assert it.state_error = (view[b].state = CLOSED) "column record against the decoder state";
-      assert !it.row_unknown "row unknown mark on a bank that the decoder holds";
-      if it.has_row then
-        assert view[b].row = it.row "column record row differs from the decoder";
-      endif;
-    case PREPB:
-      assert !it.state_error "PRE record with a state error";
-    endswitch;
-  elsif it.op = RD | it.op = RDA then
-    if it.has_row then
-      view[b].state := OPEN;
-      view[b].row   := it.row;
-    elsif it.state_error then
-      view[b].state := CLOSED;
-    else
-      assert it.row_unknown "column record without its row to a bank that the decoder does not hold";
-    endif;
-  endif;
-
-  -- command
-  switch it.op
-  case ACT:
-    view[b].state := OPEN;
-    view[b].row   := it.row;
-  case RDA, PREPB:
-    view[b].state := CLOSED;
-  endswitch;
-end;
-
-procedure Decode(it: item_t);
-begin
-  if it.kind = SYNC then
-    if it.reset | it.loss | it.flush | (it.policy & it.enable != view_enable) then
-      Forget();
-    endif;
-    view_enable := it.enable;
-  elsif it.op = PREAB then
-    assert view_enable "record of a disabled rank";
-    for c: bank_t do
-      view[c].state := CLOSED;
-      view[c].group := true;
-    endfor;
-  else
-    assert view_enable "record of a disabled rank";
-    DecodeBank(it);
-  endif;
-end;
-
-function Agrees(b: bank_t): boolean;
-var
-  s : state_t;
-begin
-  s := view[b].state;
-  if s = UNKNOWN then
-    return true;
-  endif;
-  if !view[b].group then
-    if bank[b].pend_pre then
-      if s != OPEN then
-        return false;
-      endif;
-      s := CLOSED;
-    endif;
-    if bank[b].pend_act then
-      if s != CLOSED then
-        return false;
-      endif;
-      s := OPEN;
-    endif;
-  endif;
-  if s != bank[b].state then
-    return false;
-  endif;
-  if isundefined(view[b].row) then
-    return s != OPEN;
-  endif;
-  return !isundefined(bank[b].row) & view[b].row = bank[b].row;
-end;
-
--- ============================================================================
--- Start and rules
--- ============================================================================
-
 procedure McReset();
 begin
   for b: bank_t do
@@ -391,34 +426,31 @@ begin
     bank[b].full     := true;
     bank[b].pend_pre := false;
     bank[b].pend_act := false;
+    bank[b].gap      := false;
     undefine bank[b].row;
   endfor;
-  closed_page := false;
-  enable      := true;
-  loss        := false;
-  flush       := false;
-  LoseWindow();
+  closed_page  := false;
+  enable       := true;
+  loss         := false;
+  flush        := false;
+  window_count := 0;
   sync_wait    := false;
   PostSync(true, false, false, false);
 end;
 
+-- ============================================================================
+-- Rules
+-- ============================================================================
+
 startstate
 begin
-  for b: bank_t do
-    bank[b].gap := false;
-  endfor;
-  undefine window;
-  window_count := 0;
-  undefine link;
-  link_count := 0;
-  McReset();
-  Forget();
   view_enable := true;
+  McReset();
 end;
 
 ruleset op: op_t; b: bank_t; r: row_t; late: boolean do
   rule "command"
-    (op = ACT | op = PREPB | !late)
+    true
   ==>
   begin
     Command(op, b, r, late);
@@ -427,7 +459,7 @@ end;
 
 ruleset page: boolean; on: boolean do
   rule "policy write"
-    !sync_wait
+    true
   ==>
   begin
     closed_page := page;
@@ -438,27 +470,17 @@ ruleset page: boolean; on: boolean do
 end;
 
 rule "window to stream"
-  link_count < LINK & (sync_wait | window_count > 0)
+  sync_wait | window_count > 0
 ==>
 begin
   if sync_wait & sync_ahead = 0 then
-    link[link_count] := sync;
     sync_wait := false;
-    undefine sync;
   else
-    link[link_count] := window[0];
-    for i: 0..WINDOW-1 do
-      if i < WINDOW-1 then
-        window[i] := window[i+1];
-      endif;
-    endfor;
-    undefine window[WINDOW-1];
     window_count := window_count - 1;
     if sync_wait then
       sync_ahead := sync_ahead - 1;
     endif;
   endif;
-  link_count := link_count + 1;
 end;
 
 rule "resynchronize after loss"
@@ -471,23 +493,6 @@ begin
   flush := false;
 end;
 
-rule "decode"
-  link_count > 0
-==>
-var
-  it : item_t;
-begin
-  it := link[0];
-  for i: 0..LINK-1 do
-    if i < LINK-1 then
-      link[i] := link[i+1];
-    endif;
-  endfor;
-  undefine link[LINK-1];
-  link_count := link_count - 1;
-  Decode(it);
-end;
-
 rule "mc reset"
   true
 ==>
@@ -495,31 +500,27 @@ begin
   McReset();
 end;
 
+-- Records already read by the decoder are flushed too. The flush SYNC makes
+-- the decoder forget every bank, so reading them early changes nothing.
 rule "trc reset"
   true
 ==>
 begin
-  for i: 0..LINK-1 do
-    if i < link_count then
-      Lose(link[i]);
-    endif;
+  for b: bank_t do
+    bank[b].gap := true;
   endfor;
-  undefine link;
-  link_count := 0;
-  LoseWindow();
-  undefine sync;
-  sync_wait := false;
-  loss      := true;
-  flush     := true;
+  window_count := 0;
+  sync_wait    := false;
+  loss         := true;
+  flush        := true;
 end;
 
 -- ============================================================================
 -- Properties
 -- ============================================================================
 
-invariant "decoder holds the encoder bank state once the stream drains"
-  (window_count = 0 & link_count = 0 & !sync_wait & !loss) ->
-  forall b: bank_t do Agrees(b) endforall;
+invariant "decoder holds the encoder bank state outside a loss"
+  !loss -> forall b: bank_t do Agrees(b) endforall;
 
 liveness "stream drains"
-  window_count = 0 & link_count = 0 & !sync_wait & !loss;
+  window_count = 0 & !sync_wait & !loss;

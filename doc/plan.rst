@@ -1,0 +1,573 @@
+Ammolite-DTE Design Plan
+========================
+
+1 Design
+--------
+
+Ammolite-DTE is the DRAM command trace encoder for one DDR5 channel. It takes
+up to one decoded command per mc_clk cycle from each of the two 32-bit
+subchannels, keeps the state of every bank, predicts the commands that the
+programmed page and refresh policy imply, and counts those. Every other
+command becomes a time-stamped record of 1 to 8 units of 16 bits. Legality
+checkers compare each command with the DRAM timing parameters and turn a
+violation into an error record and a trigger. The records of both
+subchannels are merged into 256-bit packets, held in an SRAM trace buffer and
+drained through an asynchronous FIFO as a 128-bit AXI4-Stream. What is seen
+at the ports and registers is given in the Ammolite-DTE Interface
+Specification. This plan gives the structure, clocking, floorplan and budgets
+behind it.
+
+The block is built in ASAP7 at 800 MHz as one flat level, ``ammolite_dte``,
+of about 50,000 placed cells and six macros. Its main sizes are listed below.
+
+==========================  ===========================================================
+Item                        Value
+==========================  ===========================================================
+Subchannels                 2, each of 2 ranks of 32 banks (8 bank groups of 4)
+Banks tracked               128, 64 per subchannel
+Commands accepted           2 per mc_clk cycle, sustained, never stalled
+Timestamp                   32-bit mc_clk cycle count, records carry deltas
+History memory              1 fakeregfile_64x64 per subchannel, one 64-bit word per bank
+Trace buffer                4 fakeram_256x64 in parallel, 256 packets of 256 bits
+Ordering window             WINDOW_DEPTH entries per subchannel, 8 (4 to 16 accepted)
+Clock-crossing FIFO         4 packets of 256 bits, mc_clk to trc_clk, two beats each
+Trigger latency             4 cycles, against a limit of 6
+==========================  ===========================================================
+
+2 Units and Pipeline
+--------------------
+
+Each subchannel has its own pipeline up to the ordering window. Stage Cn is
+the register written at rising edge n after the command is sampled at edge 0.
+The stages are listed below.
+
+=========  ==============================  ==================================================================
+Stage      Unit                            Work
+=========  ==============================  ==================================================================
+C0         dte_cmd_capture                 port register
+C1         dte_shadow                      bank lookup, row compare, prediction, bank update, history address
+C2         dte_history, dte_rank_timing    history read, same-bank bypass, per-bank and per-rank checks
+C3         dte_history, dte_record,        history write-back, record formation, trigger match
+           dte_trigger
+C4         dte_trigger                     trigger output register at the east edge
+C4 on      dte_window, dte_packer,         merge, packing, buffering, draining
+           dte_trace_buffer, dte_drain
+=========  ==============================  ==================================================================
+
+The other units are listed below.
+
+=====================  ===================================================================
+Unit                   Function
+=====================  ===================================================================
+dte_subchannel         one subchannel's C0 to C3 stages
+dte_rank_timing        tRRD, tFAW, tCCD, tWTR, tRFC, tREFI and the rank's multi-bank times
+dte_timebase           32-bit cycle count
+dte_regs               register file in the mc_clk domain
+dte_apb_bridge         APB3 slave and request and acknowledge handshake into mc_clk
+dte_async_fifo         4-packet FIFO from mc_clk to trc_clk
+dte_axis_out           output register holding one whole packet, and the two beats
+dte_clock_mux          scan clock select at each clock root
+dte_clock_gate         ICG wrapper, SE tied to scan_en
+dte_reset_sync         two-stage reset synchronizer
+dte_sync               two-stage data synchronizer
+dte_rf_64x64           history macro wrapper with its own behavioral model
+dte_sram_256x64        trace buffer macro wrapper with its own behavioral model
+=====================  ===================================================================
+
+The shadow keeps, for each bank, the open row (18 bits) and the open,
+accessed, known, row sent, full and pending flags in flip-flops. Each bank
+computes its own next state from its own registers and the decoded command,
+so the 64-way read mux only feeds the prediction and stays out of the update
+loop. The update is written at edge 1, and the next command to the bank sees
+it. PREsb, PREab, REFab and REFsb update every bank that they name in the same
+cycle.
+
+dte_rank_timing keeps, per rank and per bank index, the latest ACT, PRE,
+read and write times and the last PREsb and REFsb, and per rank the last
+PREab and REFab. A multi-bank command is checked against these. A per-bank
+check takes the later of the bank's own history time and the matching rank or
+index time, because the macro gives only one read and one write per cycle.
+
+The ordering window emits up to two records per cycle, oldest first and
+subchannel 0 first on a tie. The packer has two stages. The first registers
+the merged records with their deltas, lengths and unit offsets, and the second
+shifts up to two records into the open packet.
+
+3 Clocks and Modes
+------------------
+
+The four clocks are named in the constraints exactly as their ports. The
+functional clocks are asynchronous to each other. They are listed below.
+
+==========  =======  ==============  ==============  =====  ====================================================
+Clock       Period   Setup uncert.   Hold uncert.    Edge   Domain
+==========  =======  ==============  ==============  =====  ====================================================
+mc_clk      1.25 ns  35 ps           10 ps           west   command pipeline, window, packer, trace buffer,
+                                                            registers, FIFO write side
+trc_clk     2.0 ns   60 ps           10 ps           east   FIFO read side, AXI4-Stream output
+apb_clk     10 ns    300 ps          10 ps           north  APB3 bridge
+scan_clk    10 ns    300 ps          10 ps           north  scan shift only
+==========  =======  ==============  ==============  =====  ====================================================
+
+Each of the three functional roots passes through a dte_clock_mux that
+selects scan_clk when ``scan_mode`` is 1, so the functional trees carry the
+shift clock too. The two modes are given below.
+
+=====  ===========  =========  ========================================================
+Mode   scan_mode    scan_en    Clocks defined
+=====  ===========  =========  ========================================================
+func   0            0          mc_clk, trc_clk, apb_clk
+shift  1            1          scan_clk only, reaching every flop through the root muxes
+=====  ===========  =========  ========================================================
+
+Every flop is a plain D flop that scan replaces with SDFH. The flops are
+stitched into 16 chains, each within one clock domain, with synchronizer
+stages kept consecutive and no chain ending on a first stage.
+
+4 Resets
+--------
+
+4.1 Policy
+~~~~~~~~~~
+
+Each domain has an active-low reset input that is synchronized in its own
+domain by two stages and then used synchronously. Every clock gate's enable
+includes its domain's reset, so gated flops are cleared too. A reset of one
+domain clears the halves of the crossings that it shares through a
+synchronized copy in the other domain. The effects at the ports are given in
+the Resets section of the Ammolite-DTE Interface Specification, and the
+internal policy is listed below.
+
+===========  ===========================================================  ===============================================
+Reset        Clears                                                       Seen by the other domains
+===========  ===========================================================  ===============================================
+mc_rst_n     pipelines, shadow (every bank unknown), age counts           the bridge ends APB accesses with PSLVERR,
+             (every bank expired), window, packer, trace buffer           the FIFO is reset as one unit
+             pointers, registers, FIFO write side
+trc_rst_n    AXI output register, FIFO read side                          the FIFO is reset as one unit, and the mc_clk
+                                                                          side flushes its window, packer and buffer
+apb_rst_n    APB bridge                                                   registers keep their values
+===========  ===========================================================  ===============================================
+
+The FIFO is reset as one unit. Either reset clears both pointers, and its
+storage is never reset. Writes are blocked from the start of the reset until
+a synchronized flag shows that the read side is clear, about 3 trc_clk and 3
+mc_clk cycles later. The trc side holds a whole packet in its output
+register, so a packet that has started on the stream ends with its second beat
+after an mc_clk or apb_clk reset. A trc_clk reset cuts the stream off, and the
+receiver discards the unfinished packet.
+
+4.2 Minimum reset length
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset must be held for at least 16 apb_clk cycles (160 ns) with every
+functional clock running. The length must cover the slowest chain of
+synchronizers and handshakes that a reset has to clear before it is released.
+A synchronizer takes up to 3 cycles of its clock, two stages plus the cycle
+in which the asynchronous edge arrives. The chains are listed below.
+
+========================================================================  ========================  =======
+Chain                                                                     Cycles                    ns
+========================================================================  ========================  =======
+**mc_rst_n as seen by the APB bridge**
+mc_rst_n synchronizer in the mc_clk domain                                3 mc_clk                  3.75
+mc reset into the bridge through a two-stage synchronizer                 3 apb_clk                 30.00
+APB handshake abandoned: the access ends with PSLVERR and the             3 apb_clk                 30.00
+acknowledge toggle settles through its synchronizer
+one more request and acknowledge round trip for an access in flight       3 mc_clk + 3 apb_clk      33.75
+total                                                                                               97.50
+**trc_rst_n and the FIFO**
+trc_rst_n synchronizer                                                    3 trc_clk                 6.00
+FIFO reset handshake                                                      3 trc_clk + 3 mc_clk      9.75
+flush of the window, packer and trace buffer pointers                     2 mc_clk                  2.50
+total                                                                                               18.25
+**apb_rst_n**
+apb_rst_n synchronizer                                                    3 apb_clk                 30.00
+handshake abandoned                                                       3 apb_clk                 30.00
+total                                                                                               60.00
+========================================================================  ========================  =======
+
+The slowest chain is the mc_clk reset as seen by the bridge, at 97.5 ns. A
+length of 16 apb_clk cycles leaves 62.5 ns of margin. It is set in apb_clk
+cycles because that is the slowest functional clock.
+
+5 Memories
+----------
+
+Both macro types come from the ASAP7 platform. Their pins lie on the left edge
+on M4, and neither has a GDS, so they are black boxes in DRC and LVS. They are
+listed below.
+
+==================  ============================  ===============  ======================================================  ==================
+Macro               Use                           Size             Pins                                                    Access/setup/hold
+==================  ============================  ===============  ======================================================  ==================
+fakeregfile_64x64   history, 2 (1 per subch.)     8.36 x 28.0 um   rclk, wclk, raddr[5:0], waddr[5:0], wdata[63:0],        218 / 50 / 50 ps
+                                                                   wmask[63:0], ren, wen, rdata[63:0]
+fakeram_256x64      trace buffer, 4 in parallel   16.72 x 42.0 um  clk, addr[7:0], we, ce, wd[63:0], rd[63:0]              218 / 50 / 50 ps
+==================  ============================  ===============  ======================================================  ==================
+
+The history macro has 7 input pins timed by rclk (raddr, ren) and 135 by wclk
+(waddr, wdata, wmask, wen). The trace buffer macro has 74 input pins timed by
+clk. Their Liberty is one typical view, so every figure that rests on it is
+an estimate, and timing carries a 10% derate on the macro arcs. Each macro
+sits behind a wrapper with its own behavioral model, because the platform's
+models have wrong ports or OR the write data.
+
+6 History Pipeline
+------------------
+
+6.1 Read, bypass and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history word of a bank holds its last ACT, PRE, read and write times, 16
+bits each. The macro samples the read address from C0 at edge 1, and the data
+arrive 218 ps later. The checks and the merge use the word selected by a
+3-way bypass, and the merged word is registered in C2 at edge 2. The write
+port is driven from C2 and samples it at edge 3. C3 keeps a copy of the
+written word for one more cycle, because a read at the same edge as the write
+returns the old word. For two commands of one bank at distance d, the word
+that the second command uses is given below.
+
+==========  ======================  ==============================================
+Distance    Read sampled at edge    Source of the first command's word
+==========  ======================  ==============================================
+1           2                       C2 (not yet written)
+2           3                       C3 (written at the same edge, read returns old)
+3 or more   4 or later              macro
+==========  ======================  ==============================================
+
+The bypass order is C2, then C3, then the macro, so the youngest word wins.
+Every command writes its bank's word back, so the in-flight command owns the
+word from its read until its write.
+
+6.2 Age count
+~~~~~~~~~~~~~
+
+Times are stored in 16 bits and never alias. Each bank has a 2-bit age count
+in flops that counts 2^14-cycle epochs and saturates at 3, which means
+expired. The count restarts at the edge that registers the bank's merged word
+in C2, at 1 if an epoch boundary falls on that edge and at 0 otherwise. At
+each merge, a field 2^14 or more cycles old, or any field of an expired bank,
+is rewritten as exactly 2^14 cycles old. Every field is therefore at most
+2^14 cycles older than the command that restarts the count. A later command
+of the bank that still finds the count below 3 is less than 3 x 2^14 cycles
+younger than that command, so every field that it reads is less than 2^16
+cycles old. Every timing parameter is below 2^14
+cycles, so an expired field passes every check. Counts leave reset as
+expired.
+
+A word taken from C2 or C3 counts as age 0 in the checks and in the merge,
+whatever the bank's count reads. Without this rule, an ACT to an expired bank
+followed one cycle later by a RD would read the count as expired and miss the
+tRCD violation whenever the count restarts after the read. The count restarts
+at the C2 edge, which already covers distances 1 and 2, and the rule is kept
+so that the checks never depend on that timing.
+
+7 Sizes and Margins
+-------------------
+
+7.1 Record rates
+~~~~~~~~~~~~~~~~
+
+The AXI4-Stream drains 128 bits per trc_clk cycle, or 64 Gbit/s. That is 80
+bits, 5 units, per mc_clk cycle. Two commands per cycle can form up to two
+records, of 2 to 7 units each, so the record rate can exceed the drain rate
+by design. A workload whose records exceed 5 units per cycle loses records
+once the trace buffer is full, and the sustained workload is chosen below that
+rate. The trace buffer is single-ported, written with priority and read by the
+drain in the other cycles. At 5 units per cycle the writes take 5/16 of the
+cycles and the drain reads another 5/16, so the port is not the limit.
+
+7.2 Trace buffer
+~~~~~~~~~~~~~~~~
+
+The four macros in parallel hold 256 packets of 256 bits, 4,096 units. A
+burst that exceeds the drain rate by 1 unit per cycle (two 3-unit records per
+cycle) fills the buffer in about 4,100 cycles (5.1 us). The heaviest burst,
+two 7-unit error records per cycle, exceeds it by 9 units and fills the buffer
+in about 455 cycles. A full buffer stalls the window, and records are then
+dropped and counted.
+
+7.3 Ordering window
+~~~~~~~~~~~~~~~~~~~
+
+The window takes at most one record per subchannel per cycle and emits up to
+two, so it fills only while the packer or the buffer holds it back. A SYNC
+record takes one output slot, and a record that does not fit in the open
+packet waits a cycle for the next one. A window that fills starts a loss,
+which drops every record until both windows are empty, so a short stall must
+not fill it. Each entry holds one record as it enters the window, about 144
+bits. The depths are compared below, with area estimated at about 0.6 um2 per
+stored bit including its input mux.
+
+======  ========================  ==================  ======================
+Depth   Stall cycles absorbed     Flops (2 windows)   Estimated area
+======  ========================  ==================  ======================
+4       4                         1,152               about 700 um2
+8       8                         2,304               about 1,400 um2
+16      16                        4,608               about 2,800 um2
+======  ========================  ==================  ======================
+
+A depth of 8 absorbs a SYNC, a packet change and a buffer-full cycle in one
+burst with room left, at about a fifth of the 7,500 um2 cell estimate. A depth
+of 16 would add another 1,400 um2 for stalls that the buffer already covers.
+
+7.4 Clock-crossing FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet leaves as two beats, one per 2 ns trc_clk cycle, so the stream takes
+one packet every 4 ns. The write pointer reaches the read side after up to 3
+trc_clk cycles (6 ns), and the read pointer returns after up to 3 mc_clk
+cycles (3.75 ns). With the write cycle itself, the round trip is about 11 ns,
+just under three packet times, so 4 packets keep the stream busy.
+
+7.5 History read cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read cycle from edge 1 to edge 2 carries the macro access, the bypass,
+the checks and the merge. The history_read group receives its clock 100 ps
+early, so the data launch earlier. The budget is given below, where the
+items below the line are allotments that placed timing will measure.
+
+=====================================================  ========
+Item                                                   ps
+=====================================================  ========
+mc_clk period                                          1,250
+rclk scheduled 100 ps early                            +100
+setup uncertainty                                      -35
+available                                              1,315
+macro access, 218 ps with a 10% derate                 240
+3-way bypass select                                    80
+field differences and limit compares, 16 bits          450
+violation bitmap, merge and C2 setup                   300
+margin                                                 245
+=====================================================  ========
+
+7.6 Port budgets
+~~~~~~~~~~~~~~~~
+
+The external delays at the ports leave the internal budgets listed below.
+
+==================  =========  =======  ========  ===========  ========
+Interface           Clock      Period   External  Uncertainty  Internal
+==================  =========  =======  ========  ===========  ========
+command ports       mc_clk     1,250    500       35           715
+trig_out            mc_clk     1,250    625       35           590
+AXI4-Stream         trc_clk    2,000    900       60           1,040
+APB3                apb_clk    10,000   5,000     300          4,700
+scan                scan_clk   10,000   3,000     300          6,700
+==================  =========  =======  ========  ===========  ========
+
+All values are in ps. Every input is driven by BUFx4_ASAP7_75t_R and every
+output drives 10 fF. The command and trigger ports have a register next to the
+pin, so their internal paths are short.
+
+8 Scheduled Clock Skew
+----------------------
+
+The offsets of the mc_clk endpoint groups are listed below, relative to the
+mean arrival at the registers. Each is listed in the constraints with its
+endpoints and reason, and each group's mean arrival after routing must lie
+within 20 ps of its plan. The table is revised once, from placed timing,
+before the first full pass.
+
+==============  ==============================  =======  =====================================================
+Group           Endpoints                       Offset   Reason
+==============  ==============================  =======  =====================================================
+history_read    rclk of both history macros     -100 ps  the read cycle carries the access time, the bypass
+                                                         and the checks, and the 7 rclk inputs come from C0
+history_write   wclk of both history macros     -60 ps   50 ps hold at the 135 wclk inputs, which are driven
+                                                         from the C2 register
+trace_buffer    clk of the four buffer macros   -80 ps   50 ps hold at the 74 inputs, and the read data go to
+                                                         the drain register
+==============  ==============================  =======  =====================================================
+
+Every offset lies within the specification's limit of 120 ps. Insertion delay
+on mc_clk is at most 350 ps, and skew is at most 80 ps outside these groups.
+The mc_clk pin is on the west edge, so a buffered trunk takes the clock to a
+root near the centre of the die, about 95 um from the farthest sinks. The tree
+is built from there with M5 wire RC for clock nets and LVT clock buffers. The
+macros are detached before the tree is built and hung on taps of the right
+depth after it. The insertion delay is to be measured after routing.
+
+9 Floorplan
+-----------
+
+The die is a rectangle 1.6 times wider than tall, at 50% utilization, with
+cells and macros counted over the core. The macros take 2 x 234.1 um2 +
+4 x 702.2 um2 = 3,277 um2, and the cells are estimated at about 7,500 um2.
+At 50% this needs 21,550 um2, which gives a first estimate of 186 x 116 um
+(21,576 um2, 1.60:1). The outline is fixed at RTL freeze from the measured
+area. Data flow from west to east, and the regions are listed below.
+
+==================  =====================================================================================
+Region              Contents
+==================  =====================================================================================
+x 0 to 48.0         command capture and shadows, subchannel 0 in the south half, subchannel 1 in the north
+x 48.0 to 60.4      history macros (8.36 um plus 2 um halos), flush with the south and north core edges,
+                    pins facing east (MY)
+x 60.4 to 120.4     checkers and record formation, window and packer on the horizontal centre line
+x 120.4 to 157.8    trace buffer in two back-to-back columns (2 x 16.72 um plus halos), west column pins
+                    west (R0), east column pins east (MY), one macro of each column flush with the south
+                    edge and one with the north edge, leaving a centre channel of about 28 um
+x 157.8 to 186      drain, FIFO, AXI4-Stream register, trigger register
+north edge, centre  APB bridge, register file, scan ports
+==================  =====================================================================================
+
+All x values are in um. The strip edges follow from the macro widths and
+halos. Macros have a 2 um halo, and channels where pins face logic are at
+least 10 um wide. Soft blockages keep the placer out of narrow channels.
+
+Signals route on M1 to M7. The parent reserves a third of the M7 tracks over
+the block for controller-to-PHY buses, so the floorplan places M7 routing
+blockages as evenly spaced vertical bands covering 62 um of the 186 um width.
+
+10 Power Grid and IR Drop
+-------------------------
+
+The grid uses M1 and M2 follow-pins, M5 vertical and M6 horizontal straps, and
+M7 vertical straps between the reserved bands, which carry the block's supply
+pins. M8 and M9 belong to the parent. The IR budget is given below.
+
+=====================================  ===========================
+Item                                   Value
+=====================================  ===========================
+supply at SS                           0.63 V
+static IR drop limit, each rail        2%, 12.6 mV
+fakeram_256x64                         2.5 mW each, 10.0 mW for 4
+fakeregfile_64x64                      1.5 mW each, 3.0 mW for 2
+macros in total                        13.0 mW, about 20.6 mA
+standard cells                         to be measured from the sustained workload
+=====================================  ===========================
+
+The block's limit is its own share of the specification's 2% per rail, since
+the drops of the parent grid add to it.
+
+11 Implementation and Timing
+----------------------------
+
+The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
+each saving a database, driven by make. Synthesis maps to LVT first, uses RVT
+for slack recovery, and uses SLVT only where timing needs it, at most 28% of
+cells. The block is implemented flat, so the sign-off timing is flat timing of
+``ammolite_dte``, run at SS with max RC and at FF with min RC with 5% OCV.
+
+12 Protocol Models
+------------------
+
+12.1 Models and results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two Murphi models in model/ check the record protocol and the history
+pipeline before their RTL is trusted. ``make model`` runs them with rumur on 4
+threads, outside CI, and fails when a model errs or runs past five minutes.
+Their results are listed below.
+
+==================  ========================================  ===========  ========  ======
+Model               Size                                      States       Time      Result
+==================  ========================================  ===========  ========  ======
+record_stream       1 subchannel, 1 rank, 2 banks, 2 rows,    471,267      62 s      pass
+                    window of 2
+history_pipeline    2 banks, epoch of 4 cycles, 4-bit         176,520      1 s       pass
+                    fields, tRCD 2, tRC 3
+==================  ========================================  ===========  ========  ======
+
+12.2 Record stream
+~~~~~~~~~~~~~~~~~~
+
+The model holds the encoder's bank state with the known, row sent, full,
+accessed and pending flags, prediction of an ACT to the stored row and of a
+PRE after an access under closed page, a window that can fill and drop, loss
+and resynchronization, policy writes with SYNC merging, mc_rst_n and
+trc_rst_n, and a decoder that rebuilds every bank from the records. Each
+command may also break a timing rule, which makes it an error record. A
+record that the decoder's state does not expect is an error. The model checks
+that the decoder's view of every bank it holds (open, closed, row) equals the
+encoder's outside a loss, that no record of a bank is lost without a SYNC
+that reports it, that no bank gets two predicted ACTs or PREs between its
+records, and that the stream always drains.
+
+The writer had to decide the following:
+
+- The decoder reads each record as it enters the window. It never acts back
+  on the encoder, so it reads the same sequence as at the stream port, and
+  only the window occupancy is kept. A version that stored the window and the
+  FIFO explored more than 60 million states without finishing in five
+  minutes.
+- A merged SYNC keeps its earlier place, so the model lets a merge change the
+  decoder only when the newer word disables the rank.
+- A decoder forgets every bank at a SYNC with reason reset, loss, flush or
+  policy, and learns a bank again only from a full record.
+- A SYNC that waits when trc_rst_n arrives is dropped with the window, and the
+  flush SYNC stands for it.
+
+The model leaves out the second subchannel and the merge order between the
+windows, timestamps, deltas and idle SYNC records, refresh prediction and
+counts, PREsb, REFab and REFsb (PREab stands for the multi-bank commands),
+WR and WRA (they act on the state as RD and RDA do), the packet format, the
+dropped counts, and records still in the pipeline at a resynchronization,
+since each command is handled in one step. Each of these multiplies the state
+space without adding a new way for the decoder to lose a bank.
+
+12.3 History pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The model steps the pipeline one mc_clk edge at a time with its registers:
+C0, C1 with the read data sampled at edge 1, the bypass from C2 then C3 then
+the macro, the write from C2 at edge 3, the C3 copy, a read at the write edge
+that returns the old word, and the age counts and the merge rewrite at a
+scaled size (an epoch of 4 cycles for 2^14, 4-bit fields for 16 bits). It has
+no stalls, as the plan states none. It checks that the ACT time each check
+uses gives the true distance whenever that is below one epoch, and at least
+one epoch otherwise, that an expired bank never hides a recent ACT, that a
+bank's stored word holds its last ACT once its commands have left the
+pipeline, and therefore that a violation one cycle after an ACT is flagged.
+
+The writer had to decide the following:
+
+- Every stored time is kept as its age against the current cycle, which is
+  the same arithmetic as the design's modulo difference and removes the
+  absolute time from the state.
+- The word of an expired bank is made undefined, and the model asserts that
+  no check reads an undefined word. This also stands for the random contents
+  of the macro after reset.
+- The limits are 2 and 3 cycles, below the 4-cycle epoch, as every parameter
+  is below 2^14 in the design.
+
+The model leaves out the PRE, read and write fields, since they pass through
+the same bypass and merge as the ACT field, dte_rank_timing, the second
+subchannel, which has its own pipeline, writes to timing parameters, and resets
+after the start.
+
+12.4 Findings
+~~~~~~~~~~~~~
+
+The models found the faults listed below. Each is now a testbench case.
+
+=====  ==================  ==========================================================  ==================================================  ==================
+Case   Model               Failing case                                                Outcome                                             Test
+=====  ==================  ==========================================================  ==================================================  ==================
+M-1    record_stream       A bank is read, its PRE and ACT are predicted, a PREab is   settled in the Prediction section of the            +test=multibank
+                           recorded, and the next ACT is predicted again, so two       Ammolite-DTE Interface Specification: multi-bank
+                           ACTs fall under one pending flag.                           records carry and clear the pending ACT flags
+M-2    record_stream       A POLICY write that disables a rank merges into a SYNC      fixed in the Order, time and resynchronization      +test=policy
+                           that still waits behind a record of that rank, so the       section: a decoder forgets every bank at a SYNC
+                           record follows a SYNC whose word disables its rank. With    with reason policy, and a record of a disabled
+                           a second write that enables the rank again, a decoder       rank makes no bank known
+                           that keeps its state at an unchanged enable holds banks
+                           that changed unseen.
+M-3    history_pipeline    With the count restarted at the macro write, a field        fixed: the count restarts at the C2 edge, at 1 on   +test=history
+                           rewritten as one epoch old reaches 2^16 + 2 cycles          an epoch boundary (section 6.2)
+                           before its bank expires and aliases into a false error.
+M-4    history_pipeline    With the count restarted at the macro write, an ACT to an   fixed: a bypassed word counts as age 0              +test=bypass
+                           expired bank and a RD one cycle later read the count as
+                           expired, and the tRCD violation is missed.
+=====  ==================  ==========================================================  ==================================================  ==================
+
+The models were also run with single rules removed, to show that they see
+each fault of the design review that they cover. Without the row sent flag,
+a predicted ACT reaches a decoder that never received the row. Without the
+pending flags kept through a policy resynchronization, or the full flags set
+at a resynchronization, the decoder loses a bank. Without the C3 copy, a
+check at distance 2 reads an unwritten word. With C3 ahead of C2, a check
+sees an older ACT, and without the rewrite of old fields an old ACT aliases.
