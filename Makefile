@@ -98,7 +98,7 @@ times:
 # supply that does not reach the grid.
 ci-place: $(GLOBAL_DB)
 	$(call check,ci_func,env CHECK_DB=$(GLOBAL_DB) CHECK_SDC=$(SDC_FUNC) $(OPENROAD) $(FLOW_DIR)/ci_constraints.tcl)
-	$(call check,ci_shift,env CHECK_DB=$(GLOBAL_DB) CHECK_SDC=$(SDC_SHIFT) $(OPENROAD) $(FLOW_DIR)/ci_constraints.tcl)
+	$(call check,ci_shift,env CHECK_DB=$(GLOBAL_DB) CHECK_SDC=$(SDC_SHIFT) CHECK_FREE_PORTS=scan_en $(OPENROAD) $(FLOW_DIR)/ci_constraints.tcl)
 	$(call check,ci_physical,env CHECK_DB=$(GLOBAL_DB) $(OPENROAD) $(FLOW_DIR)/ci_physical.tcl)
 
 # The legalized database is checked when it is newer than the global one.

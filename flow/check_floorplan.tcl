@@ -147,7 +147,7 @@ foreach column {west east} orient {R0 MY} {
       puts "      [$inst getName] in the $column column is [$inst getOrient], planned $orient"
     }
     if {$column eq "east" && [llength $west]} {
-      set west_edge [um [[lindex $west 0] getBBox] xMax]]
+      set west_edge [um [[[lindex $west 0] getBBox] xMax]]
       if {abs([um [[$inst getBBox] xMin]] - $west_edge) > $tolerance} {
         set placement_ok 0
         puts "      [$inst getName] does not stand back to back with the west column"
@@ -202,14 +202,15 @@ foreach inst $macros {
     [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
-set halo_ok 1
+set row_hits 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach keepout $keepouts {
     lassign $keepout name x1 y1 x2 y2
     if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
-      set halo_ok 0
-      puts "      row [$row getName] reaches into the halo of $name"
+      if {[incr row_hits] <= 5} {
+        puts "      row [$row getName] reaches into the halo of $name"
+      }
     }
   }
 }
@@ -227,10 +228,7 @@ foreach inst $cells {
     }
   }
 }
-if {$intruders} {
-  set halo_ok 0
-}
-verdict halos $halo_ok "no row and $intruders cells within $halo um of a macro"
+verdict halos [expr {$row_hits == 0 && $intruders == 0}] "$row_hits rows and $intruders cells within $halo um of a macro"
 
 # ============================================================================
 # Pins

@@ -41,6 +41,16 @@ if {[catch {read_sdc $sdc} message]} {
   verdict sdc_read/$mode 0 "$sdc: $message"
 } else {
   verdict sdc_read/$mode 1 $sdc
+
+  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+  # would leave every gated register of the shift mode without a clock. The
+  # ports named in CHECK_FREE_PORTS lose their case analysis here and keep
+  # their input delays.
+  if {[info exists ::env(CHECK_FREE_PORTS)]} {
+    foreach port $::env(CHECK_FREE_PORTS) {
+      unset_case_analysis [get_ports $port]
+    }
+  }
   verdict sdc_matches/$mode [expr {[llength $empty_queries] == 0}] \
     "[llength $empty_queries] queries match nothing[expr {[llength $empty_queries] ? ": [lrange $empty_queries 0 4]" : ""}]"
 

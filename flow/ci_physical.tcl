@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# ci_physical.tcl : macro legality and supply connection after placement
+# ci_physical.tcl : legality and supply connection after placement
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -53,11 +53,17 @@ verdict macros [expr {[llength $macros] == 6 && [llength $problems] == 0}] \
   "[llength $macros] macros[expr {[llength $problems] ? ": [lrange $problems 0 4]" : " inside the core, fixed, apart and on track"}]"
 
 # ============================================================================
+# Legality
+# ============================================================================
+set ok [expr {![catch {check_placement -verbose} message]}]
+verdict placement $ok [expr {$ok ? "every cell on its site, nothing overlaps" : $message}]
+
+# ============================================================================
 # Supplies
 # ============================================================================
 foreach net {VDD VSS} {
-  set ok [expr {![catch {check_power_grid -net $net -floorplanning} message]}]
-  verdict supply/$net $ok [expr {$ok ? "grid, macros and taps connected" : $message}]
+  set ok [expr {![catch {check_power_grid -net $net} message]}]
+  verdict supply/$net $ok [expr {$ok ? "every instance reaches the grid" : $message}]
 }
 
 if {$failures} {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_place.tcl : port buffers and timing-driven global placement
+# global_place.tcl : port buffers, global placement and legalization
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -13,6 +13,10 @@ set_thread_count 8
 buffer_ports
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Legalize once here, so that the CI checks judge rows, halos and supplies on
+# cells that stand on their sites.
+detailed_placement
 
 estimate_parasitics -placement
 report_worst_slack -max

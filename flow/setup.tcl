@@ -19,8 +19,8 @@ suppress_message STA 1140
 # ============================================================================
 # SS serves setup and FF hold. Mapping stays in LVT. RVT is read only for the
 # cells that the clock wrappers instantiate and for the port driver that the
-# constraints name. The macros have one
-# typical view, which serves both corners and is derated in the constraints.
+# constraints name. The macros have one typical view, which serves both
+# corners and is derated in the constraints.
 define_corners ss ff
 
 foreach corner {ss ff} tag {SS FF} {

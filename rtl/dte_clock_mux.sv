@@ -12,12 +12,12 @@ module dte_clock_mux (
 
   // The kit has no 2:1 mux, so the root is an AO22 with an inverted select.
   // scan_mode is static in both modes, so the select needs no glitch filter.
-  INVx1_ASAP7_75t_R u_select_inverter (
+  INVx1_ASAP7_75t_L u_select_inverter (
     .A (scan_mode),
     .Y (func_select)
   );
 
-  AO22x2_ASAP7_75t_R u_clock_select (
+  AO22x2_ASAP7_75t_L u_clock_select (
     .A1 (func_clk),
     .A2 (func_select),
     .B1 (scan_clk),

@@ -4,6 +4,8 @@
 # Expected failure: orientation
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
   }
 }

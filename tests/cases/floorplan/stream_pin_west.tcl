@@ -6,8 +6,8 @@ set bterm [[ord::get_db_block] findBTerm m_axis_tvalid]
 foreach bpin [$bterm getBPins] {
   foreach box [$bpin getBoxes] {
     set layer [$box getTechLayer]
-    set height [$box dy]
-    set width [$box dx]
+    set height [$box getDY]
+    set width [$box getDX]
     set y [$box yMin]
   }
   odb::dbBPin_destroy $bpin
