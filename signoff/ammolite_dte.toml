@@ -5,9 +5,12 @@ include = "signoff/ammolite_dte.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/ammolite_dte/1_synth.v"
-odb   = "build/ammolite_dte/6_final.odb"
+odb   = "build/ammolite_dte/$database.odb"
 gds   = "build/ammolite_dte/6_final.gds"
 
 # ============================================================================
@@ -57,3 +60,70 @@ name      = ["trig_out*", "m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "apb
              "apb_pslverr"]
 modes     = ["shift"]
 output_ns = [0.0, 3.0]
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+          "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register has a writable bit 18 to 30, and unlisted bits ignore writes"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["mc_rst_n"]
+to     = ["u_mc_reset_sync.u_sync.stages"]
+modes  = ["func"]
+reason = "outside reset pin, synchronized in the mc_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trc_rst_n"]
+to     = ["u_trc_reset_sync.u_sync.stages"]
+modes  = ["func"]
+reason = "outside reset pin, synchronized in the trc_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.u_sync.stages"]
+modes  = ["func"]
+reason = "outside reset pin, synchronized in the apb_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bus_request", "bus_acknowledge"]
+reason = "four-phase request and acknowledge levels of the register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mc_reset_n", "trc_reset_n"]
+reason = "a domain's synchronized reset, seen by the bridge and the FIFO of another domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_async_fifo.hold", "u_async_fifo.read_clear", "u_async_fifo.read_gray", "u_async_fifo.read_binary[2]",
+          "u_async_fifo.u_write_pointer_sync.d"]
+reason = "FIFO Gray pointers and its reset handshake flags"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_async_fifo.g_slot[*].slot_value"]
+to     = ["m_axis_tdata", "u_axis_out.upper"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bus_write", "bus_address", "bus_write_data"]
+reason = "held by the bridge while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bus_read_data", "bus_error"]
+to     = ["apb_prdata", "apb_pslverr"]
+reason = "held by the register file while the synchronized acknowledge is high"
