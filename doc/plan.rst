@@ -29,7 +29,7 @@ Commands accepted           2 per mc_clk cycle, sustained, never stalled
 Timestamp                   32-bit mc_clk cycle count, records carry deltas
 History memory              1 fakeregfile_64x64 per subchannel, one 64-bit word per bank
 Trace buffer                4 fakeram_256x64 in parallel, 256 packets of 256 bits
-Ordering window             WINDOW_DEPTH entries per subchannel, 8 (4 to 16 accepted)
+Ordering window             WINDOW_DEPTH entries per subchannel, 4 (4 to 16 accepted)
 Clock-crossing FIFO         4 packets of 256 bits, mc_clk to trc_clk, two beats each
 Trigger latency             4 cycles, against a limit of 6
 ==========================  ===========================================================
@@ -308,9 +308,21 @@ Depth   Stall cycles absorbed     Flops (2 windows)   Estimated area
 16      16                        4,608               about 2,800 um2
 ======  ========================  ==================  ======================
 
-A depth of 8 absorbs a SYNC, a packet change and a buffer-full cycle in one
-burst with room left, at about a fifth of the 7,500 um2 cell estimate. A depth
-of 16 would add another 1,400 um2 for stalls that the buffer already covers.
+The first synthesis came to about 70,000 cells at a depth of 8, well above
+the planned 50,000, so the depth was set from placed cell counts. The placed
+figures of the trial netlist runs at each depth tried are listed below.
+
+======  ============  ===========  ===============
+Depth   Placed cells  Flops        Placed WNS, SS
+======  ============  ===========  ===============
+4       64,460        13,639       +147.8 ps
+8       70,072        14,779       +50.0 ps
+======  ============  ===========  ===============
+
+A depth of 4 is used, because it comes nearest the planned size. It still
+absorbs a SYNC and a packet change in one burst, since the window drains two
+records per cycle whenever the buffer has room. A depth of 16 was not run,
+because it can only move the count further from the plan.
 
 7.4 Clock-crossing FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@
 module ammolite_dte
   import dte_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 4
 ) (
   // mc_clk domain, west
   input  logic         mc_clk,
