@@ -28,19 +28,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "mc_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "trc_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "mc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "trc_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "mc_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "mc_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "trc_rst_n", "active": "low", "sync": false},
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "trc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ammolite_dte_tb",
-    "files": ["tb/dte_reference_pkg.sv", "tb/ammolite_dte_tb.sv"],
+    "files": [
+      "tb/dte_reference_pkg.sv",
+      "tb/ammolite_dte_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,6 +80,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=resets",
+      "+test=reset_sweep",
       "+test=history",
       "+test=multibank",
       "+test=loss",
@@ -61,9 +93,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/dte_reference_pkg.sv",
-  "macros": ["fakeregfile_64x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func/ammolite_dte.sdc"]},
-  "goal": {"figure": "bench_commands_per_cycle", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func/ammolite_dte.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_commands_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -151,8 +151,10 @@ its address fields name.
 - REFab, with refresh_predict equal to 1.
 - REFsb, with refresh_predict equal to 2, whose bank index equals the rank's
   expected refresh index. The expected index of a rank becomes (index + 1)
-  mod 4 after every REFsb of the rank, predicted or not, and is set to 0 by
-  mc_rst_n and at every resynchronization.
+  mod 4 after every REFsb of the rank, predicted, recorded, filtered or in
+  breach of a rule, and is set to 0 by mc_rst_n and at every
+  resynchronization after a loss or a flush. A policy resynchronization keeps
+  it.
 
 A refresh is not predicted while its rank's refresh count is not 0 and holds
 refreshes of the other kind (after a policy write), so one count never mixes
@@ -351,8 +353,9 @@ A SYNC record is written:
 - first after mc_rst_n, with reason reset and time 0;
 - after a loss or a flush (section 4.6);
 - after a write to POLICY (section 4.6);
-- when no record has entered the stream for 2^20 cycles (idle). The idle sync
-  bounds every delta below 2^21, so the 24-bit delta never overflows.
+- when no record has entered the stream for 2^16 cycles (idle). The idle sync
+  bounds every delta below 2^17, so the 24-bit delta never overflows, and it
+  comes well within the 2^20 cycles that the plan allows.
 
 Several reasons can be set in one record.
 
@@ -400,9 +403,15 @@ of the first command handled after the resynchronization is written. Every
 record formed before the resynchronization that has not yet entered its window
 is dropped and counted too.
 
+The dropped count of a SYNC covers exactly the records dropped whose
+timestamps are below its time, and that no earlier SYNC has counted. A record
+dropped with a timestamp at or above the time of a waiting SYNC counts for the
+next SYNC.
+
 A write to POLICY takes effect at one cycle, from which every command is
 handled with the new policy word. At that cycle the encoder resynchronizes as
-above, except that pending flags and refresh counts are kept, and a SYNC
+above, except that pending flags, refresh counts and expected refresh indices
+are kept, and a SYNC
 record with reason policy and that cycle's timestamp is written. If a SYNC is
 already waiting, the two are merged into one: the reasons are combined, the
 earlier time and the newer policy word are kept. A SYNC that waits when a

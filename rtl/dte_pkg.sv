@@ -67,7 +67,7 @@ package dte_pkg;
   localparam int SYNC_IDLE   = 3;
   localparam int SYNC_FLUSH  = 4;
 
-  localparam int IDLE_SYNC_CYCLES = 1 << 20;
+  localparam int IDLE_SYNC_CYCLES = 1 << 16;
 
   // ==========================================================================
   // Decoded command

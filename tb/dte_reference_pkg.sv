@@ -11,6 +11,7 @@ package dte_reference_pkg;
   localparam longint NEVER      = -(longint'(1) <<< 40);
   localparam longint CHECK_SPAN = longint'(1) <<< 14;
   localparam longint IDLE_SPAN  = longint'(1) <<< 20;
+  localparam longint LATER      = longint'(1) <<< 60;
 
   // SYNC reasons, as bits 8:4 of the header
   localparam int REASON_FLUSH  = 0;
@@ -26,12 +27,13 @@ package dte_reference_pkg;
   localparam byte OUTCOME_PREDICTED = 1;
   localparam byte OUTCOME_RECORDED  = 2;
 
-  int unsigned failures = 0;
-  bit          verbose  = 0;
+  int unsigned failures    = 0;
+  int unsigned print_limit = 60;
+  bit          verbose     = 0;
 
   function automatic void fail(string text);
     failures++;
-    if (failures <= 60) $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    if (failures <= print_limit) $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
   endfunction
 
   function automatic void note(string text);
@@ -44,6 +46,25 @@ package dte_reference_pkg;
 
   function automatic bit is_single(bit [3:0] op);
     return op <= OP_PREPB;
+  endfunction
+
+  function automatic bit is_multi(bit [3:0] op);
+    return op == OP_PRESB || op == OP_PREAB || op == OP_REFAB || op == OP_REFSB;
+  endfunction
+
+  // PREab and REFab records leave the refresh count for the next record of the rank
+  function automatic bit carries_count(bit [3:0] op);
+    return op != OP_PREAB && op != OP_REFAB;
+  endfunction
+
+  // Bank k of a multi-bank command: bank group k of the index, or {bg, bank} = k of the rank
+  function automatic int named_bank(bit [3:0] op, bit rank, bit [1:0] index, int k);
+    if (op == OP_PRESB || op == OP_REFSB) return {rank, 3'(k), index};
+    return {rank, 5'(k)};
+  endfunction
+
+  function automatic int named_count(bit [3:0] op);
+    return (op == OP_PRESB || op == OP_REFSB) ? 8 : 32;
   endfunction
 
   function automatic string op_name(bit [3:0] op);
@@ -100,6 +121,7 @@ package dte_reference_pkg;
     bit         row_unknown;
     bit         refresh_kind;
     bit [7:0]   refresh_count;
+    bit [31:0]  pending_acts;
     bit [15:0]  violations;
     bit [4:0]   reasons;
     bit [15:0]  policy;
@@ -134,6 +156,7 @@ package dte_reference_pkg;
     if (r.has_col)     text = {text, $sformatf(" col=0x%03h", r.col)};
     if (r.row_unknown) text = {text, " row-unknown"};
     if (r.has_refresh) text = {text, $sformatf(" ref=%0d/%0d", r.refresh_kind, r.refresh_count)};
+    if (is_multi(r.op)) text = {text, $sformatf(" acts=0x%08h", r.pending_acts)};
     if (r.kind == REC_ERR) text = {text, $sformatf(" viol=0x%04h", r.violations)};
     return text;
   endfunction
@@ -154,6 +177,7 @@ package dte_reference_pkg;
     if (a.has_col && a.col != b.col) return 0;
     if (a.row_unknown != b.row_unknown) return 0;
     if (a.has_refresh && (a.refresh_kind != b.refresh_kind || a.refresh_count != b.refresh_count)) return 0;
+    if (is_multi(a.op) && a.pending_acts != b.pending_acts) return 0;
     if (a.kind == REC_ERR && a.violations != b.violations) return 0;
     return 1;
   endfunction
@@ -476,15 +500,17 @@ package dte_reference_pkg;
         return OUTCOME_FILTERED;
       end
 
-      // Prediction
+      // Prediction; a refresh uses no bank field, so no bank flag applies to it
       predict = 0;
-      if (c.known && !full[c.sub][b] && c.violations == 0) begin
+      if (c.violations == 0) begin
         case (c.op)
-          OP_ACT:   predict = p.act_predict && !c.open && row_sent[c.sub][b] &&
-                              c.stored_row == c.row && !pend_act[c.sub][b];
-          OP_PREPB: predict = p.closed_page && c.open && c.accessed && !pend_pre[c.sub][b];
-          OP_REFAB: predict = p.refresh_predict == 2'd1;
-          OP_REFSB: predict = p.refresh_predict == 2'd2 && c.index == next_index[c.sub][c.rank];
+          OP_ACT:   predict = c.known && !full[c.sub][b] && p.act_predict && !c.open &&
+                              row_sent[c.sub][b] && c.stored_row == c.row;
+          OP_PREPB: predict = c.known && !full[c.sub][b] && p.closed_page && c.open && c.accessed;
+          OP_REFAB: predict = p.refresh_predict == 2'd1 &&
+                              (ref_count[c.sub][c.rank] == 0 || !ref_kind[c.sub][c.rank]);
+          OP_REFSB: predict = p.refresh_predict == 2'd2 && c.index == next_index[c.sub][c.rank] &&
+                              (ref_count[c.sub][c.rank] == 0 || ref_kind[c.sub][c.rank]);
           default:  predict = 0;
         endcase
       end
@@ -542,7 +568,13 @@ package dte_reference_pkg;
           row_sent[c.sub][b] = 1;
         end
       end
-      if (ref_count[c.sub][c.rank] != 0) begin
+      if (is_multi(c.op)) begin
+        for (int k = 0; k < named_count(c.op); k++) begin
+          r.pending_acts[k] = pend_act[c.sub][named_bank(c.op, c.rank, c.index, k)];
+          pend_act[c.sub][named_bank(c.op, c.rank, c.index, k)] = 0;
+        end
+      end
+      if (ref_count[c.sub][c.rank] != 0 && carries_count(c.op)) begin
         r.has_refresh   = 1;
         r.refresh_kind  = ref_kind[c.sub][c.rank];
         r.refresh_count = ref_count[c.sub][c.rank];
@@ -568,7 +600,8 @@ package dte_reference_pkg;
     byte            outcome [$];
     bit             matched [$];
     int             slot [longint];
-    int             bank_list [2][64][$];
+    int             act_list [2][64][$];
+    int             pre_list [2][64][$];
     int             rank_list [2][2][$];
     int             formed_upto;
     trace_record_t  expected [$];
@@ -600,7 +633,8 @@ package dte_reference_pkg;
       outcome.push_back(OUTCOME_PENDING);
       matched.push_back(0);
       slot[c.ts * 2 + c.sub] = position;
-      if (c.op == OP_ACT || c.op == OP_PREPB) bank_list[c.sub][{c.rank, c.bg, c.index}].push_back(position);
+      if (c.op == OP_ACT) act_list[c.sub][{c.rank, c.bg, c.index}].push_back(position);
+      if (c.op == OP_PREPB) pre_list[c.sub][{c.rank, c.bg, c.index}].push_back(position);
       if (c.op == OP_REFAB || c.op == OP_REFSB) rank_list[c.sub][c.rank].push_back(position);
       commands[c.sub]++;
     endfunction
@@ -617,7 +651,7 @@ package dte_reference_pkg;
     endfunction
 
     function void advance_all();
-      advance(longint'(1) <<< 60, 1);
+      advance(LATER, 1);
     endfunction
 
     function bit [15:0] policy_at(longint ts);
@@ -630,6 +664,16 @@ package dte_reference_pkg;
       bit [15:0] word;
       word = policy_at(c.ts);
       return word[4 + 2 * c.sub + c.rank];
+    endfunction
+
+    function void list_unmatched(longint lo, longint hi, int limit);
+      int shown;
+      shown = 0;
+      foreach (log[k])
+        if (!matched[k] && log[k].ts >= lo && log[k].ts <= hi && shown < limit) begin
+          $display("    not reproduced: %s outcome %0d", command_text(log[k]), outcome[k]);
+          shown++;
+        end
     endfunction
 
     function longint reproduced(longint lo, longint hi);
@@ -650,6 +694,7 @@ package dte_reference_pkg;
     longint    hi;
     bit [15:0] value;
     bit        done;
+    longint    taken;
   } policy_write_t;
 
   class stream_decoder;
@@ -669,13 +714,17 @@ package dte_reference_pkg;
 
     bit            row_known   [2][64];
     bit [17:0]     row_value   [2][64];
-    longint        bank_after  [2][64];
-    int            bank_cursor [2][64];
+    longint        act_after   [2][64];
+    longint        pre_after   [2][64];
+    longint        pre_limit   [2][64];
+    int            act_cursor  [2][64];
+    int            pre_cursor  [2][64];
     longint        rank_after  [2][2];
     int            rank_cursor [2][2];
     bit [1:0]      next_index  [2][2];
 
     policy_write_t writes [$];
+    int            flush_epochs [$];
 
     longint        beats;
     longint        packets;
@@ -683,6 +732,7 @@ package dte_reference_pkg;
     longint        cut_packets;
     longint        sync_count [5];
     longint        dropped_total;
+    longint        last_loss_ts;
     bit            capture;
     trace_record_t seen [$];
 
@@ -697,6 +747,7 @@ package dte_reference_pkg;
       records         = 0;
       cut_packets     = 0;
       dropped_total   = 0;
+      last_loss_ts    = -1;
       capture         = 0;
       missing         = 0;
       for (int k = 0; k < 5; k++) sync_count[k] = 0;
@@ -705,41 +756,62 @@ package dte_reference_pkg;
     // ------------------------------------------------------------------------
     // Events reported by the testbench
     // ------------------------------------------------------------------------
+    // A packet may be cut from the assertion until the first whole packet after the release
     function void trc_reset_event();
-      if (held) cut_allowed = 1;
-      want_flush_sync = 1;
+      cut_allowed = 1;
     endfunction
 
-    function void policy_write(int epoch, longint lo, longint hi, bit [15:0] value);
+    function void trc_release_event(int epoch);
+      want_flush_sync = 1;
+      flush_epochs.push_back(epoch);
+    endfunction
+
+    // The SYNC can arrive before the access completes, so a write is open from its start
+    function int policy_write_start(int epoch, longint lo, bit [15:0] value);
       policy_write_t w;
       w.epoch = epoch;
       w.lo    = lo;
-      w.hi    = hi;
+      w.hi    = lo + 4000;
       w.value = value;
       w.done  = 0;
+      w.taken = -1;
       writes.push_back(w);
+      return writes.size() - 1;
+    endfunction
+
+    function void policy_write_end(int k, longint hi, bit error);
+      if (error) begin
+        if (writes[k].done) fail($sformatf("POLICY write of 0x%04h with PSLVERR gave a SYNC at %0d", writes[k].value, writes[k].taken));
+        writes[k].done = 1;
+        return;
+      end
+      writes[k].hi = hi;
+      if (writes[k].done && writes[k].taken > hi)
+        fail($sformatf("POLICY write of 0x%04h took effect at %0d, after its access ended at %0d", writes[k].value, writes[k].taken, hi));
     endfunction
 
     // ------------------------------------------------------------------------
     // Beats and packets
     // ------------------------------------------------------------------------
     function void beat(bit [127:0] data, bit last);
+      bit released;
       beats++;
       if (!last) begin
         if (held) begin
           if (!cut_allowed) fail("two first beats in a row with no trace reset between them");
           cut_packets++;
         end
-        held        = 1;
-        held_beat   = data;
-        cut_allowed = 0;
+        held      = 1;
+        held_beat = data;
       end else begin
         if (!held) begin
           fail("a last beat arrived with no first beat");
           return;
         end
         held = 0;
+        released = want_flush_sync;
         packet({data, held_beat});
+        if (released) cut_allowed = 0;
       end
     endfunction
 
@@ -750,7 +822,6 @@ package dte_reference_pkg;
       bit [15:0]     units [8];
       bit            any;
       packets++;
-      if (active >= 0 && active < epochs.size()) epochs[active].packets++;
       position = 0;
       any      = 0;
       while (position < 16) begin
@@ -771,6 +842,7 @@ package dte_reference_pkg;
         position += length;
       end
       if (!any) fail("packet holds no record");
+      if (active >= 0 && active < epochs.size()) epochs[active].packets++;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -783,6 +855,9 @@ package dte_reference_pkg;
       bit            has_address;
       bit [15:0]     address;
       bit [15:0]     refresh;
+      string         raw;
+      raw = "";
+      for (int u = 0; u < length; u++) raw = {raw, $sformatf(" %04h", units[u])};
       r = '0;
       h = units[0];
       r.kind = h[15:12];
@@ -828,14 +903,24 @@ package dte_reference_pkg;
             if (refresh[14:8] != 0) fail($sformatf("refresh unit 0x%04h has bits 14:8 set", refresh));
             if (refresh[7:0] == 0) fail("refresh unit with a count of 0");
           end
+          if (r.op == OP_PRESB || r.op == OP_REFSB) begin
+            r.pending_acts = {24'h0, units[k][7:0]};
+            if (units[k][15:8] != 0) fail($sformatf("pending unit 0x%04h has bits 15:8 set", units[k]));
+            k++;
+          end
+          if (r.op == OP_PREAB || r.op == OP_REFAB) begin
+            r.pending_acts = {units[k + 1], units[k]};
+            k += 2;
+          end
+          if (is_multi(r.op) && (r.pend_pre || r.pend_act)) fail($sformatf("%s record with bits 9:8 of unit 1 set", op_name(r.op)));
           if (r.kind == REC_ERR) begin
-            r.violations = units[k];
+            r.violations = units[length - 1];
             k++;
             if (r.violations == 0) fail("ERR record with an empty violation bitmap");
             if (r.violations[15:13] != 0) fail($sformatf("violation bitmap 0x%04h has bits 15:13 set", r.violations));
           end
-          if (k != length) fail($sformatf("%s record: header gives %0d units, flags give %0d",
-                                          r.kind == REC_ERR ? "ERR" : "CMD", length, k));
+          if (k != length) fail($sformatf("%s record: header gives %0d units, flags give %0d (units%s)",
+                                          r.kind == REC_ERR ? "ERR" : "CMD", length, k, raw));
         end
         REC_SYNC: begin
           if (length != 5) fail($sformatf("SYNC record of %0d units", length));
@@ -894,7 +979,8 @@ package dte_reference_pkg;
       bit         flush;
       bit         found;
       longint     allowed;
-      for (int k = 0; k < 5; k++) if (r.reasons[k]) sync_count[k]++;
+      for (int k = 0; k < 5; k++)
+        if (r.reasons[k] && (k == REASON_RESET || !r.reasons[REASON_RESET])) sync_count[k]++;
       dropped_total += r.dropped;
       if (r.reasons[REASON_RESET]) seen.delete();
       if (capture) seen.push_back(r);
@@ -903,7 +989,7 @@ package dte_reference_pkg;
       // Reset: the next epoch begins
       if (r.reasons[REASON_RESET]) begin
         if (r.ts != 0) fail($sformatf("reset SYNC with time %0d", r.ts));
-        if (r.dropped != 0) fail($sformatf("reset SYNC with %0d dropped records", r.dropped));
+        if (r.dropped != 0) fail($sformatf("reset SYNC with %0d dropped records: %s", r.dropped, record_text(r)));
         if (r.policy != POLICY_RESET) fail($sformatf("reset SYNC with policy 0x%04h", r.policy));
         if (active + 1 >= epochs.size()) begin
           fail("reset SYNC with no mc_clk reset before it");
@@ -917,6 +1003,23 @@ package dte_reference_pkg;
         last_entry_ts = 0;
         missing       = 0;
         return;
+      end
+      // A flush can discard the reset SYNC of a later epoch, and its SYNC then gives the time
+      if (r.reasons[REASON_FLUSH]) begin
+        int target;
+        target = active;
+        foreach (flush_epochs[k])
+          if (flush_epochs[k] > target && flush_epochs[k] < epochs.size()) target = flush_epochs[k];
+        if (target != active) begin
+          note($sformatf("flush SYNC opens epoch %0d", target));
+          active        = target;
+          begin_epoch();
+          timebase      = 1;
+          now_ts        = r.ts;
+          last_key      = r.ts * 4;
+          last_entry_ts = r.ts;
+          missing       = 0;
+        end
       end
       if (!timebase) begin
         fail($sformatf("SYNC before the reset SYNC: %s", record_text(r)));
@@ -943,6 +1046,7 @@ package dte_reference_pkg;
       end
       loss  = r.reasons[REASON_LOSS];
       flush = r.reasons[REASON_FLUSH];
+      if (loss || flush) last_loss_ts = r.ts;
       allowed = missing > 65535 ? 65535 : missing;
       if (flush) begin
         if (r.dropped > allowed) fail($sformatf("flush SYNC counts %0d dropped records, %0d are missing", r.dropped, missing));
@@ -962,18 +1066,24 @@ package dte_reference_pkg;
         foreach (writes[k])
           if (!found && !writes[k].done && writes[k].epoch == ep.number &&
               r.ts >= writes[k].lo && r.ts <= writes[k].hi && writes[k].value == r.policy) begin
-            writes[k].done = 1;
+            writes[k].done  = 1;
+            writes[k].taken = r.ts;
             found = 1;
           end
-        if (!found) fail($sformatf("policy SYNC matches no POLICY write: %s", record_text(r)));
-      end else if (r.policy != ep.former.policy) begin
-        found = 0;
-        if (flush)
+        if (!found) begin
+          fail($sformatf("policy SYNC matches no POLICY write: %s", record_text(r)));
           foreach (writes[k])
-            if (!found && !writes[k].done && writes[k].epoch == ep.number && writes[k].value == r.policy) begin
-              writes[k].done = 1;
-              found = 1;
-            end
+            if (writes[k].epoch == ep.number && !writes[k].done)
+              $display("    open POLICY write of 0x%04h between timestamps %0d and %0d", writes[k].value, writes[k].lo, writes[k].hi);
+        end
+      end else if (r.policy != ep.former.policy) begin
+        // The word is the newest written, which a flush SYNC also gives for a flushed policy SYNC
+        found = 0;
+        foreach (writes[k])
+          if (!found && writes[k].epoch == ep.number && writes[k].value == r.policy && writes[k].lo <= r.ts + 4000) begin
+            if (flush) writes[k].done = 1;
+            found = 1;
+          end
         if (!found) fail($sformatf("SYNC carries policy 0x%04h, 0x%04h is in force", r.policy, ep.former.policy));
       end
       if (flush)
@@ -1020,13 +1130,19 @@ package dte_reference_pkg;
         missing++;
         void'(ep.expected.pop_front());
       end
-      if (missing > 0 && r.ts != first_missing)
-        fail($sformatf("record at %0d follows records dropped from %0d: %s", r.ts, first_missing, record_text(r)));
+      // Report a gap once, then compare on from here
+      if (missing > 0 && r.ts != first_missing) begin
+        fail($sformatf("record at %0d follows %0d records dropped from %0d with no SYNC: %s",
+                       r.ts, missing, first_missing, record_text(r)));
+        missing = 0;
+      end
       if (ep.expected.size() == 0 || order_key(ep.expected[0]) != key) begin
         fail($sformatf("record that the reference did not form: %s", record_text(r)));
       end else begin
-        if (!same_record(ep.expected[0], r))
+        if (!same_record(ep.expected[0], r)) begin
           fail($sformatf("record differs\n    expected %s\n    decoded  %s", record_text(ep.expected[0]), record_text(r)));
+          if (failures <= print_limit) show_history(ep, r);
+        end
         void'(ep.expected.pop_front());
       end
       reconstruct(ep, r);
@@ -1035,20 +1151,41 @@ package dte_reference_pkg;
       last_key      = key;
     endfunction
 
+    // Commands that named the bank of a record since the bank's previous record
+    function void show_history(trace_epoch ep, trace_record_t r);
+      command_entry_t c;
+      bit             names;
+      for (int k = 0; k < ep.log.size(); k++) begin
+        c = ep.log[k];
+        if (c.sub != r.sub || c.ts > r.ts || c.ts <= pre_after[r.sub][r.bank] || c.rank != r.bank[5]) continue;
+        case (c.op)
+          OP_PRESB, OP_REFSB: names = c.index == r.bank[1:0];
+          OP_PREAB, OP_REFAB: names = 1;
+          default:            names = {c.rank, c.bg, c.index} == r.bank;
+        endcase
+        if (names) $display("      %s, outcome %0d", command_text(c), ep.outcome[k]);
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Command reconstruction from the trace alone
     // ------------------------------------------------------------------------
     function void begin_epoch();
       resync(-1, 0);
-      foreach (bank_cursor[s, b]) bank_cursor[s][b] = 0;
+      foreach (act_cursor[s, b]) begin
+        act_cursor[s][b] = 0;
+        pre_cursor[s][b] = 0;
+      end
       foreach (rank_cursor[s, r]) rank_cursor[s][r] = 0;
     endfunction
 
     function void resync(longint ts, bit policy_only);
       foreach (row_known[s, b]) begin
         if (!policy_only) begin
-          row_known[s][b]  = 0;
-          bank_after[s][b] = ts - 1;
+          row_known[s][b] = 0;
+          act_after[s][b] = ts - 1;
+          pre_after[s][b] = ts - 1;
+          pre_limit[s][b] = LATER;
         end
       end
       foreach (next_index[s, r]) begin
@@ -1057,11 +1194,14 @@ package dte_reference_pkg;
       end
     endfunction
 
+    // A pending PRE comes before the multi-bank records of its bank, a pending ACT after them
     function void reconstruct(trace_epoch ep, trace_record_t r);
       int             position;
       command_entry_t c;
       int             b;
+      int             nb;
       longint         slot_key;
+      bit             hint;
       if (r.kind == REC_REFCNT) begin
         check_refresh(ep, r.sub, r.rank, r.ts, 255, r.refresh_kind, 1);
         rank_after[r.sub][r.rank] = r.ts;
@@ -1080,11 +1220,28 @@ package dte_reference_pkg;
         fail($sformatf("decoded command differs\n    offered %s\n    decoded %s", command_text(c), record_text(r)));
       if (!ep.traced(c)) fail($sformatf("record of a command whose trace is disabled: %s", record_text(r)));
 
-      if (is_single(c.op)) check_bank(ep, r.sub, b, r.ts, r.pend_pre, r.pend_act);
-      check_refresh(ep, r.sub, c.rank, r.ts, r.has_refresh ? int'(r.refresh_count) : 0, r.refresh_kind, 0);
+      // Predicted commands that this record accounts for
+      if (is_single(c.op)) begin
+        hint = is_column(c.op) && r.has_row;
+        check_pres(ep, r.sub, b, r.ts, r.pend_pre);
+        check_acts(ep, r.sub, b, r.ts, r.pend_act, hint, r.row);
+      end
+      if (is_multi(c.op)) begin
+        for (int k = 0; k < named_count(c.op); k++) begin
+          nb = named_bank(c.op, c.rank, c.index, k);
+          check_acts(ep, r.sub, nb, r.ts, r.pending_acts[k], 0, 0);
+          act_after[r.sub][nb] = r.ts;
+          if (pre_limit[r.sub][nb] == LATER) pre_limit[r.sub][nb] = r.ts;
+        end
+      end
+      if (carries_count(c.op)) begin
+        check_refresh(ep, r.sub, c.rank, r.ts, r.has_refresh ? int'(r.refresh_count) : 0, r.refresh_kind, 0);
+        rank_after[r.sub][c.rank] = r.ts;
+      end
       if (ep.matched[position]) fail($sformatf("command decoded twice: %s", command_text(c)));
       ep.matched[position] = 1;
 
+      // What the trace now tells about the bank
       if (c.op == OP_ACT) begin
         row_known[r.sub][b] = 1;
         row_value[r.sub][b] = r.row;
@@ -1103,41 +1260,55 @@ package dte_reference_pkg;
         end
       end
       if (c.op == OP_REFSB) next_index[r.sub][c.rank] = c.index + 2'd1;
-      if (is_single(c.op)) bank_after[r.sub][b] = r.ts;
-      rank_after[r.sub][c.rank] = r.ts;
+      if (is_single(c.op)) begin
+        act_after[r.sub][b] = r.ts;
+        pre_after[r.sub][b] = r.ts;
+        pre_limit[r.sub][b] = LATER;
+      end
     endfunction
 
-    function void check_bank(trace_epoch ep, bit sub, int b, longint ts, bit pend_pre, bit pend_act);
+    function void check_pres(trace_epoch ep, bit sub, int b, longint ts, bit want);
+      int found [$];
+      int position;
+      while (pre_cursor[sub][b] < ep.pre_list[sub][b].size() && ep.log[ep.pre_list[sub][b][pre_cursor[sub][b]]].ts < ts) begin
+        position = ep.pre_list[sub][b][pre_cursor[sub][b]];
+        pre_cursor[sub][b]++;
+        if (ep.log[position].ts <= pre_after[sub][b] || ep.matched[position] || !ep.traced(ep.log[position])) continue;
+        found.push_back(position);
+      end
+      if (found.size() != int'(want)) begin
+        fail($sformatf("s%0d bank 0x%02h before %0d: trace gives %0d predicted PRE, %0d unrecorded PRE were taken",
+                       sub, b, ts, want, found.size()));
+        return;
+      end
+      foreach (found[k]) begin
+        if (ep.log[found[k]].ts >= pre_limit[sub][b])
+          fail($sformatf("predicted PRE after a multi-bank record of its bank: %s", command_text(ep.log[found[k]])));
+        ep.matched[found[k]] = 1;
+      end
+    endfunction
+
+    function void check_acts(trace_epoch ep, bit sub, int b, longint ts, bit want, bit hint, bit [17:0] hint_row);
       int             found [$];
       int             position;
       command_entry_t c;
-      int             want;
-      int             cursor;
-      cursor = bank_cursor[sub][b];
-      while (cursor < ep.bank_list[sub][b].size() && ep.log[ep.bank_list[sub][b][cursor]].ts < ts) begin
-        position = ep.bank_list[sub][b][cursor];
-        cursor++;
-        if (ep.log[position].ts <= bank_after[sub][b]) continue;
-        if (!ep.traced(ep.log[position])) continue;
+      while (act_cursor[sub][b] < ep.act_list[sub][b].size() && ep.log[ep.act_list[sub][b][act_cursor[sub][b]]].ts < ts) begin
+        position = ep.act_list[sub][b][act_cursor[sub][b]];
+        act_cursor[sub][b]++;
+        if (ep.log[position].ts <= act_after[sub][b] || ep.matched[position] || !ep.traced(ep.log[position])) continue;
         found.push_back(position);
       end
-      bank_cursor[sub][b] = cursor;
-      want = int'(pend_pre) + int'(pend_act);
-      if (found.size() != want) begin
-        fail($sformatf("s%0d bank 0x%02h before %0d: trace gives PRE=%0d ACT=%0d, %0d unrecorded ACT or PRE were taken",
-                       sub, b, ts, pend_pre, pend_act, found.size()));
+      if (found.size() != int'(want)) begin
+        fail($sformatf("s%0d bank 0x%02h before %0d: trace gives %0d predicted ACT, %0d unrecorded ACT were taken",
+                       sub, b, ts, want, found.size()));
         return;
       end
       foreach (found[k]) begin
         c = ep.log[found[k]];
-        if (pend_pre && k == 0) begin
-          if (c.op != OP_PREPB) fail($sformatf("trace gives a predicted PRE, %s was taken", command_text(c)));
-        end else begin
-          if (c.op != OP_ACT) fail($sformatf("trace gives a predicted ACT, %s was taken", command_text(c)));
-          else if (!row_known[sub][b]) fail($sformatf("ACT predicted from a row that the trace never gave: %s", command_text(c)));
-          else if (row_value[sub][b] != c.row)
-            fail($sformatf("predicted ACT decodes to row 0x%05h: %s", row_value[sub][b], command_text(c)));
-        end
+        if (!hint && !row_known[sub][b])
+          fail($sformatf("ACT predicted from a row that the trace never gave: %s", command_text(c)));
+        else if ((hint ? hint_row : row_value[sub][b]) != c.row)
+          fail($sformatf("predicted ACT decodes to row 0x%05h: %s", hint ? hint_row : row_value[sub][b], command_text(c)));
         ep.matched[found[k]] = 1;
       end
     endfunction
@@ -1153,7 +1324,7 @@ package dte_reference_pkg;
               (inclusive && ep.log[ep.rank_list[sub][rank][cursor]].ts == ts))) begin
         position = ep.rank_list[sub][rank][cursor];
         cursor++;
-        if (ep.log[position].ts <= rank_after[sub][rank]) continue;
+        if (ep.log[position].ts <= rank_after[sub][rank] || ep.matched[position]) continue;
         if (!ep.traced(ep.log[position])) continue;
         found.push_back(position);
       end
@@ -1210,6 +1381,7 @@ package dte_reference_pkg;
     int        new_row_sixteenths;
     int        auto_precharge_eighths;
     bit        use_writes;
+    bit        quiet [2];
     longint    refresh_interval;
     longint    fallbacks;
 
@@ -1222,7 +1394,6 @@ package dte_reference_pkg;
     bit        draining    [2][2];
     bit        write_phase [2];
     longint    phase_end   [2];
-    bit        blocked     [2][2];
 
     function new(int unsigned seed);
       state = seed == 0 ? 32'h1234_5678 : seed;
@@ -1233,6 +1404,8 @@ package dte_reference_pkg;
       use_writes             = 1;
       refresh_interval       = 3000;
       fallbacks              = 0;
+      quiet[0]               = 0;
+      quiet[1]               = 0;
       foreach (home_row[s, b]) home_row[s][b] = 18'(next_random());
       restart(0);
     endfunction
@@ -1261,7 +1434,6 @@ package dte_reference_pkg;
         for (int r = 0; r < 2; r++) begin
           refresh_due[s][r] = now + refresh_interval / 2 + 700 * r + 350 * s;
           draining[s][r]    = 0;
-          blocked[s][r]     = 0;
         end
       end
     endfunction
@@ -1282,6 +1454,7 @@ package dte_reference_pkg;
       int b;
       bit [3:0] op;
       c = '0;
+      if (quiet[sub]) return 0;
       if (idle_permille > 0 && below(1000) < idle_permille) return 0;
       if (fault_permille > 0 && below(1000) < fault_permille) begin
         c = random_command();
@@ -1344,7 +1517,7 @@ package dte_reference_pkg;
       start = below(64);
       for (int k = 0; k < 64; k++) begin
         b = (start + k) % 64;
-        if (dram.open[sub][b] || draining[sub][b >> 5] || blocked[sub][b >> 5]) continue;
+        if (dram.open[sub][b] || draining[sub][b >> 5]) continue;
         if (dram.check(sub, OP_ACT, 1'(b >> 5), 3'(b >> 2), 2'(b), now) != 0) continue;
         if (below(16) < new_row_sixteenths) home_row[sub][b] = 18'(next_random());
         remaining[sub][b]  = 1 + below(3);

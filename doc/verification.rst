@@ -1,0 +1,262 @@
+Ammolite-DTE Verification
+=========================
+
+The top-level testbench (``ammolite_dte_tb``) drives every port of
+``ammolite_dte`` and checks the trace that leaves the stream port against a
+reference model written from the Ammolite-DTE Interface Specification. It
+instantiates the design once, as ``dut``, with its default parameters, and it
+reads only the ports. Each run is selected by a plusarg, ends with
+``BENCH PASS`` or ``BENCH FAIL``, and is stopped by a watchdog in simulated
+time.
+
+1 Testbench
+-----------
+
+1.1 Structure
+~~~~~~~~~~~~~
+
+The testbench is split into a package and a module. The package
+(``tb/dte_reference_pkg.sv``) holds the reference model, the stream decoder
+and the traffic source. The module (``tb/ammolite_dte_tb.sv``) holds the
+clocks, the design, the port drivers and the runs. The parts are listed
+below.
+
+==================  ===============================================================
+Part                Function
+==================  ===============================================================
+dram_model          bank state and the legality rules of section 3.1, per command
+record_former       prediction, filters, flags, refresh counts and record contents
+trace_epoch         commands of one mc_clk reset epoch with their reference records
+stream_decoder      beats to packets, packets to records, records to commands
+traffic_source      legal DDR5-like commands, with optional idle cycles and faults
+bench               port drivers, register mirror, trigger checker and the runs
+==================  ===============================================================
+
+The legality model runs as each command is taken, because the violation
+bitmap decides the trigger pulse four cycles later. The record former runs
+behind the stream, as far as the decoded records reach, because a SYNC record
+moves its state. A SYNC record with loss or flush resynchronizes the former at
+the time the SYNC carries, and a SYNC record with a policy write changes its
+policy word at that time.
+
+1.2 Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks start at unrelated phases so that no two domains share an edge.
+mc_clk takes its period from ``+period_ns``. Inputs change at the input delay
+after the rising edge of their clock, and outputs are read at the falling
+edge, when the zero-delay design has settled. The timing is given below.
+
+==============================  ========  ==================================
+Signal                          Clock     Driven or read
+==============================  ========  ==================================
+cmdS_*                          mc_clk    driven 0.4 periods (500 ps) after the edge
+trig_out                        mc_clk    read at the falling edge
+m_axis_tready                   trc_clk   driven 900 ps after the edge
+m_axis_tvalid, tdata, tlast     trc_clk   read at the falling edge
+apb_psel, penable, paddr, ...   apb_clk   driven 5 ns after the edge
+apb_pready, prdata, pslverr     apb_clk   read 8 ns after the edge
+mc_rst_n, trc_rst_n, apb_rst_n  own       driven at the input delay of the domain
+scan_mode, scan_en, scan_in     \-        held at 0
+==============================  ========  ==================================
+
+The periods are 2 ns for trc_clk and 10 ns for apb_clk. During idles of more
+than 4,000 mc_clk cycles trc_clk slows down twentyfold and apb_clk tenfold,
+because no transfer is due then and their edges cost run time. Fields that a command does
+not use carry random values, and so do all fields in cycles without a command.
+
+1.3 Timestamps
+~~~~~~~~~~~~~~
+
+The testbench counts mc_clk edges. When mc_rst_n is first sampled high at edge
+E, the command driven for edge E + 2 gets timestamp 0 and the one for edge
+E + 1 is dropped from the reference, as section 7.2 requires. Every decoded
+record gets its timestamp from the SYNC time before it and the deltas since,
+and that timestamp must equal the reference timestamp exactly.
+
+2 Checks
+--------
+
+2.1 Stream and records
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder applies the checks below to every beat, packet and record.
+
+=========================  =============================================================
+Check                      Rule
+=========================  =============================================================
+handshake                  a beat not taken stays valid with the same data and TLAST
+                           unless trc_rst_n is asserted
+packet                     two beats with TLAST on the second, and a cut packet only
+                           after a trc_clk reset
+padding                    a zero header ends the packet and every later unit is zero
+straddle                   no record crosses the end of its packet
+record fields              length, flags, pending units, reserved bits and has_long
+                           against the delta
+order                      timestamp order, SYNC first, then subchannel 0, then 1
+reference                  type, subchannel, command, bank, pending flags and units,
+                           row, column, row-unknown mark, refresh kind and count,
+                           violation bitmap
+loss                       a loss SYNC counts exactly the records that are missing, a
+                           flush SYNC at most that many, and no record follows a
+                           dropped one before the SYNC
+idle                       an idle SYNC 2^20 cycles after the previous record, and no
+                           gap above 2^20 without one
+policy                     a policy SYNC carries the written word, at a time inside
+                           the write access
+reset                      a reset SYNC carries time 0, no drops and the reset policy,
+                           and the records of the old epoch before it are a prefix of
+                           its reference
+trace reset                the first record after trc_rst_n is a SYNC with flush and
+                           loss
+=========================  =============================================================
+
+2.2 Commands rebuilt from the trace
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder also rebuilds the command sequence of every bank from the records
+alone, using only what a user of the trace would have. A record gives its own
+command. The pending flags of a single-bank record give a PREpb of its bank
+since the bank's previous single-bank record, ahead of any multi-bank record
+of the bank, and an ACT since the bank's previous record of any kind. The
+pending units of a PREsb, PREab, REFsb or REFab record give an ACT of each
+bank that it names. A predicted ACT is to the row that the trace gave for the
+bank. A refresh count gives that many REFab, or REFsb in index order, of its
+rank since the previous record of the rank other than PREab and REFab. The
+rebuilt commands must match the
+commands that were taken, and the traced ACT and PREpb commands of a bank
+between two of its records must be exactly the ones that the flags give. A
+predicted ACT of a bank whose row the trace never gave, and a column command
+to an open bank whose row the trace never gave, are errors.
+
+The workload figure ``commands_per_cycle`` is the number of commands of the
+sustained window that the trace rebuilds exactly, divided by the cycles of the
+window.
+
+2.3 Ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mc_clk cycle compares trig_out with the pulses that the trigger
+definitions in the register mirror give for the commands taken four edges
+earlier. Every APB access must have a wait state, and an access with PSLVERR
+must return PRDATA 0. After a run settles, the counters are compared with the
+reference: commands taken, commands predicted, error records formed, records
+that entered a window plus records dropped against records formed, records
+dropped against the SYNC counts, and packets written against packets
+delivered.
+
+3 Runs
+------
+
+The twelve runs are listed below, each with the findings of the Ammolite-DTE
+Design Review that it covers.
+
+=============  ====================================================  ======================================================  ==========
+Run            Drives                                                Checks                                                  Finding
+=============  ====================================================  ======================================================  ==========
+workload       closed-page traffic on both subchannels in every      all of section 2, ``FIGURE commands_per_cycle``,        \-
+               cycle for 12,000 cycles, refreshes, TREADY high       no loss in the window, counters
+               96% of the time
+backpressure   traffic with idle cycles and faults against random    handshake, loss counts, counters                        DR-5
+               TREADY, then a long stall that overflows the buffer
+resets         mc_clk reset with open banks in traffic, APB          row-unknown record without error, PSLVERR, first        DR-3,
+               accesses during it, commands at E + 1 and E + 2,      command at timestamp 0, flush SYNC, registers kept,     DR-11
+               trc_clk and apb_clk resets alone, six random reset    first APB access served, reset values after a reset
+               mixes, all three together, a reset with every         with every register loaded
+               register loaded
+reset_sweep    each of trc_rst_n and mc_rst_n asserted 0 to 7        whole packets or a cut only with trc_rst_n, flush or    DR-1
+               trc_clk cycles into a transfer, each with TREADY      reset SYNC, loss counted, a trc_clk reset with 200
+               low and the FIFO full, trc_rst_n with 200 packets     packets buffered reported before any later record
+               buffered
+history        a bank written once, then ACT, RD and PRE for more    no false error at the wrap points, open and idle        DR-2
+               than 2^16 cycles with PRE at each 2^14 wrap point,    banks and an idle rank over 2^16 cycles, stale
+               a bank open and a bank idle over 2^16 cycles          history ignored after mc_rst_n
+multibank      PREab, PREsb, REFab and REFsb followed by commands    tRP, tRAS, tRTP, tWR, tRFC and state per rank and per   DR-4
+               inside and outside each limit, on each subchannel     index, including PREsb of index 0 four cycles after
+                                                                     an ACT of index 1
+bypass         same-bank commands 1, 2 and 3 cycles apart through    each history field through each bypass stage, the       DR-12
+               every history field, every rule at its limit and      newest copy first, tRCD one cycle after ACT, tRAS
+               one below, on each subchannel and both, then          five cycles after ACT
+               faulty traffic with other parameters
+loss           a 100-cycle burst of violating ACTs at two per        no loss with the stream running, loss counts against    DR-5
+               clock, with the stream running and with the buffer    a full buffer, full records after the loss
+               full, then short stalls
+policy         seven POLICY writes in traffic (page, refresh,        SYNC word and time, full records after each write,      DR-6
+               filter and prediction fields), then REFab and REFsb   refresh counts kept, REFsb index order
+               counts across a write
+flags          DR-7 sequences, pending flags across a policy write,  flags of each record, pending ACT units of multi-bank   DR-7
+               an ACT predicted again after PREab, ACT after         records, rows resent after reset and after a filtered
+               mc_rst_n and after a filtered ACT, then mixed         ACT
+               traffic
+idle           255 predicted REFab and 255 REFsb, then no record     REFCNT records of each kind, one idle SYNC, the next    DR-11
+               for 2^20 + 3,000 cycles                               delta counted from it
+registers      every register address, unmapped addresses,           reset values, writable bits, PSLVERR, read-only         \-
+               read-only writes, traffic, a stall, IDLE_CLOSE,       registers, counters, STATUS level and full flag,
+               each trigger field and mask                           IDLE_CLOSE 0 and 200, trigger pulses
+=============  ====================================================  ======================================================  ==========
+
+4 Readings of the specification
+-------------------------------
+
+The reference model reads the Ammolite-DTE Interface Specification as below
+where its text leaves a choice.
+
+=====================================  =======================================================
+Point                                  Reading in the model
+=====================================  =======================================================
+COUNT_RECORD                           CMD, ERR and REFCNT records, not SYNC records
+POLICY bits 15:8                       read as 0 and are 0 in every SYNC record
+unmapped address                       any address not listed, including one that is not a
+                                       multiple of 4
+time of a POLICY write                 inside the APB access, from the setup phase to two
+                                       cycles after completion
+policy word of other SYNC records      the word in force, or a word written since
+reset SYNC discarded by a flush        the flush SYNC opens the epoch of the latest mc_clk
+                                       reset before the trc_clk reset ended
+row of a pending ACT                   the row of the record that carries it when that record
+                                       is full, else the row the trace gave last
+=====================================  =======================================================
+
+Two cases are left out of the runs, because the trace does not tell the
+decoder enough there. A loss or flush SYNC merged with a waiting SYNC keeps
+the earlier time, so the cycle of the resynchronization is not in the trace.
+Refresh counts are kept through a policy write while the expected REFsb index
+is cleared, so predicted REFsb on both sides of the write cannot be ordered.
+The runs therefore pause commands around combined resets, write POLICY away
+from any loss, and let a record carry every pending refresh count before
+refresh_predict changes.
+
+5 Running
+---------
+
+The testbench is built by Verilator with ``--binary --timing``, with the
+package ahead of the module, and each run is started as
+``Vammolite_dte_tb +test=NAME +period_ns=1.25``. ``+seed=N`` changes the
+traffic, ``+verbose`` prints every decoded record, and ``+print_limit=N``
+raises the number of failures printed from 60.
+
+The run times on the RTL are given below. The design alone simulates about
+17,000 mc_clk cycles per second, and the runs 7,000 to 15,000. The idle run
+alone takes longer than the 40 seconds that all runs together may take,
+because the idle SYNC needs 2^20 mc_clk cycles.
+
+=============  ===========  ============
+Run            mc_clk       Run time
+               cycles
+=============  ===========  ============
+workload       13,845       2.0 s
+backpressure   11,517       2.1 s
+resets         20,485       2.4 s
+reset_sweep    25,541       3.5 s
+history        66,843       4.8 s
+multibank      4,717        0.5 s
+bypass         12,165       1.6 s
+loss           14,069       1.8 s
+policy         9,117        1.3 s
+flags          7,885        1.2 s
+idle           1,054,171    about 75 s
+registers      31,413       3.2 s
+=============  ===========  ============
+
+Counter wrap at 2^32, scan shift and the scan ports are not exercised by this
+testbench.
