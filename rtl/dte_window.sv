@@ -155,6 +155,7 @@ module dte_window
   logic [ARRIVAL_BITS-1:0] arrival_now;
   logic [TIME_BITS-1:0]    last_time;
   logic [15:0]             loss_total;
+  logic [15:0]             loss_later;
 
   logic                    slot_valid;
   logic [4:0]              slot_reason;
@@ -167,6 +168,7 @@ module dte_window
   logic [POINTER_BITS-1:0] read_pointer_next [2];
   logic [POINTER_BITS-1:0] write_pointer [2];
   logic [BACKLOG_BITS-1:0] loss_backlog [2];
+  logic [COUNT_BITS-1:0]   ahead [2];
 
   entry_t                  entries [2][WINDOW_DEPTH];
   entry_t                  head [2];
@@ -201,6 +203,10 @@ module dte_window
   logic [1:0]           accept;
   logic [1:0]           drop;
   logic [TIME_BITS-1:0] idle_elapsed;
+  logic                 place;
+  logic [4:0]           place_reason;
+  logic                 merge_slot;
+  logic                 stored_any;
 
   assign marker       = marker_valid[0];
   assign marker_cause = marker_reason[0];
@@ -389,6 +395,21 @@ module dte_window
       end
     end
 
+    // Entries ahead of the SYNC
+    // The stored records older than the waiting SYNC are counted because a
+    // flush must split its drops between that SYNC and the next one.
+    always_ff @(posedge clk) begin
+      if (!rst_n || flushing) begin
+        ahead[s] <= '0;
+      end else if (place && !merge_slot) begin
+        ahead[s] <= fill[s] - COUNT_BITS'(pop[s]);
+      end else if (slot_leaves) begin
+        ahead[s] <= '0;
+      end else if (slot_valid) begin
+        ahead[s] <= ahead[s] - COUNT_BITS'(pop[s]);
+      end
+    end
+
     // Loss pulses
     // A flush discards a whole window in one cycle, so the pulses for the
     // count register are spread over the following cycles.
@@ -415,28 +436,70 @@ module dte_window
   end
 
   // ==========================================================================
-  // Loss count
+  // Loss counts
   // ==========================================================================
-  // Both sums are formed before the merge selection is known, which then
-  // only picks one of them.
-  logic [16:0] loss_new;
-  logic [16:0] loss_sum;
+  // loss_total belongs to the waiting SYNC, or to the next one when none
+  // waits. A record dropped at or behind a waiting SYNC goes to loss_later,
+  // because its timestamp is not below the SYNC time, and loss_later moves to
+  // loss_total when the SYNC leaves. Both outcomes are summed before the
+  // merge selection is known, which then only picks one of them.
+  logic [1:0]  drop_arriving;
+  logic [16:0] flush_early;
+  logic [16:0] flush_late;
+  logic [16:0] stay_early;
+  logic [16:0] stay_late;
+  logic [16:0] stay_total;
+  logic [16:0] stay_later;
+  logic [16:0] leave_total;
+  logic [15:0] leave_later;
+
+  assign drop_arriving = 2'(drop[0]) + 2'(drop[1]);
 
   always_comb begin
-    loss_new = 17'(drop[0]) + 17'(drop[1]);
-    if (flush) begin
-      loss_new = loss_new + 17'(fill[0]) + 17'(fill[1]);
+    flush_early = '0;
+    flush_late  = '0;
+    if (flush && slot_valid) begin
+      flush_early = 17'(ahead[0]) + 17'(ahead[1]);
+      flush_late  = 17'(fill[0] - ahead[0]) + 17'(fill[1] - ahead[1]);
+    end else if (flush) begin
+      flush_early = 17'(fill[0]) + 17'(fill[1]);
     end
-    loss_sum = {1'b0, loss_total} + loss_new;
+  end
+
+  // SYNC stays or none waits
+  always_comb begin
+    stay_early = flush_early;
+    stay_late  = flush_late;
+    if (slot_valid || place) begin
+      stay_late = stay_late + 17'(drop_arriving);
+    end else begin
+      stay_early = stay_early + 17'(drop_arriving);
+    end
+    stay_total = {1'b0, loss_total} + stay_early;
+    stay_later = {1'b0, loss_later} + stay_late;
+  end
+
+  // SYNC leaves, never during a flush
+  always_comb begin
+    leave_total = {1'b0, loss_later};
+    leave_later = '0;
+    if (place) begin
+      leave_later = 16'(drop_arriving);
+    end else begin
+      leave_total = leave_total + 17'(drop_arriving);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loss_total <= '0;
+      loss_later <= '0;
     end else if (slot_leaves) begin
-      loss_total <= loss_new[15:0];
+      loss_total <= leave_total[16] ? 16'hFFFF : leave_total[15:0];
+      loss_later <= leave_later;
     end else begin
-      loss_total <= loss_sum[16] ? 16'hFFFF : loss_sum[15:0];
+      loss_total <= stay_total[16] ? 16'hFFFF : stay_total[15:0];
+      loss_later <= stay_later[16] ? 16'hFFFF : stay_later[15:0];
     end
   end
 
@@ -489,11 +552,6 @@ module dte_window
   // ==========================================================================
   // SYNC slot
   // ==========================================================================
-  logic       place;
-  logic [4:0] place_reason;
-  logic       merge_slot;
-  logic       stored_any;
-
   always_comb begin
     place_reason = '0;
     if (marker) begin
