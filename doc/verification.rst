@@ -91,19 +91,21 @@ packet                     two beats with TLAST on the second, and a cut packet 
                            after a trc_clk reset
 padding                    a zero header ends the packet and every later unit is zero
 straddle                   no record crosses the end of its packet
-record fields              length, flags, pending units, reserved bits and has_long
-                           against the delta
+record fields              length, flags, pending units, reserved bits, has_long
+                           against the delta, and every delta below 2^17
 order                      timestamp order, SYNC first, then subchannel 0, then 1
 reference                  type, subchannel, command, bank, pending flags and units,
                            row, column, row-unknown mark, refresh kind and count,
                            violation bitmap
-loss                       a loss SYNC counts exactly the records that are missing, a
-                           flush SYNC at most that many, and no record follows a
-                           dropped one before the SYNC
-idle                       an idle SYNC 2^20 cycles after the previous record, and no
-                           gap above 2^20 without one
-policy                     a policy SYNC carries the written word, at a time inside
-                           the write access
+loss                       every SYNC counts exactly the missing records below its
+                           time that no earlier SYNC counted, a flush SYNC at most
+                           that many, a SYNC without reason loss counts none, and no
+                           record follows a dropped one before the SYNC
+idle                       an idle SYNC 2^16 cycles (-16 to +64) after the previous
+                           record, and no gap above 2^16 + 64 without one
+policy                     a policy SYNC carries the written word, at a time from the
+                           first mc_clk edge after the setup phase is driven to two
+                           cycles after the access completes
 reset                      a reset SYNC carries time 0, no drops and the reset policy,
                            and the records of the old epoch before it are a prefix of
                            its reference
@@ -123,7 +125,11 @@ pending units of a PREsb, PREab, REFsb or REFab record give an ACT of each
 bank that it names. A predicted ACT is to the row that the trace gave for the
 bank. A refresh count gives that many REFab, or REFsb in index order, of its
 rank since the previous record of the rank other than PREab and REFab. The
-rebuilt commands must match the
+expected REFsb index of the decoder follows every REFsb record and every
+counted REFsb, is kept through a policy SYNC and is cleared by a SYNC with
+loss, flush or reset. After a SYNC whose policy word disables the rank, the
+filtered REFsb are not in the trace, so the first counted REFsb sets the index
+again and the rest must follow it in order. The rebuilt commands must match the
 commands that were taken, and the traced ACT and PREpb commands of a bank
 between two of its records must be exactly the ones that the flags give. A
 predicted ACT of a bank whose row the trace never gave, and a column command
@@ -157,7 +163,7 @@ Run            Drives                                                Checks     
 workload       closed-page traffic on both subchannels in every      all of section 2, ``FIGURE commands_per_cycle``,        \-
                cycle for 12,000 cycles, refreshes, TREADY high       no loss in the window, counters
                96% of the time
-backpressure   traffic with idle cycles and faults against random    handshake, loss counts, counters                        DR-5
+backpressure   traffic with idle cycles and faults against random    handshake, dropped counts, counters                     DR-5
                TREADY, then a long stall that overflows the buffer
 resets         mc_clk reset with open banks in traffic, APB          row-unknown record without error, PSLVERR, first        DR-3,
                accesses during it, commands at E + 1 and E + 2,      command at timestamp 0, flush SYNC, registers kept,     DR-11
@@ -174,22 +180,24 @@ history        a bank written once, then ACT, RD and PRE for more    no false er
 multibank      PREab, PREsb, REFab and REFsb followed by commands    tRP, tRAS, tRTP, tWR, tRFC and state per rank and per   DR-4
                inside and outside each limit, on each subchannel     index, including PREsb of index 0 four cycles after
                                                                      an ACT of index 1
-bypass         same-bank commands 1, 2 and 3 cycles apart through    each history field through each bypass stage, the       DR-12
-               every history field, every rule at its limit and      newest copy first, tRCD one cycle after ACT, tRAS
-               one below, on each subchannel and both, then          five cycles after ACT
-               faulty traffic with other parameters
-loss           a 100-cycle burst of violating ACTs at two per        no loss with the stream running, loss counts against    DR-5
-               clock, with the stream running and with the buffer    a full buffer, full records after the loss
-               full, then short stalls
+loss           a 100-cycle burst of violating ACTs at two per        no loss with the stream running, the dropped count of   DR-5
+               clock, with the stream running and with the buffer    each SYNC against a full buffer, full records after
+               full, then short stalls                               the loss
 policy         seven POLICY writes in traffic (page, refresh,        SYNC word and time, full records after each write,      DR-6
-               filter and prediction fields), then REFab and REFsb   refresh counts kept, REFsb index order
-               counts across a write
+               filter and prediction fields), then REFab and REFsb   refresh counts kept, REFsb index order, the index
+               counts across a write, predicted REFsb on both        kept through a policy write and moved by filtered
+               sides of a write, REFsb of a disabled rank, and       REFsb, the index cleared by a flush, counters
+               REFsb before and after a trc_clk reset
 flags          DR-7 sequences, pending flags across a policy write,  flags of each record, pending ACT units of multi-bank   DR-7
                an ACT predicted again after PREab, ACT after         records, rows resent after reset and after a filtered
                mc_rst_n and after a filtered ACT, then mixed         ACT
                traffic
-idle           255 predicted REFab and 255 REFsb, then no record     REFCNT records of each kind, one idle SYNC, the next    DR-11
-               for 2^20 + 3,000 cycles                               delta counted from it
+idle           255 predicted REFab and 255 REFsb, then no record     REFCNT records of each kind, exactly one idle SYNC at   DR-11
+               for 2^16 + 3,000 cycles                               2^16 cycles, the next delta counted from it
+bypass         same-bank commands 1, 2 and 3 cycles apart through    each history field through each bypass stage, the       DR-12
+               every history field, every rule at its limit and      newest copy first, tRCD one cycle after ACT, tRAS
+               one below, on each subchannel and both, then          five cycles after ACT
+               faulty traffic with other parameters
 registers      every register address, unmapped addresses,           reset values, writable bits, PSLVERR, read-only         \-
                read-only writes, traffic, a stall, IDLE_CLOSE,       registers, counters, STATUS level and full flag,
                each trigger field and mask                           IDLE_CLOSE 0 and 200, trigger pulses
@@ -199,7 +207,7 @@ registers      every register address, unmapped addresses,           reset value
 -------------------------------
 
 The reference model reads the Ammolite-DTE Interface Specification as below
-where its text leaves a choice.
+on the points where its text is brief or leaves the outcome free.
 
 =====================================  =======================================================
 Point                                  Reading in the model
@@ -208,23 +216,26 @@ COUNT_RECORD                           CMD, ERR and REFCNT records, not SYNC rec
 POLICY bits 15:8                       read as 0 and are 0 in every SYNC record
 unmapped address                       any address not listed, including one that is not a
                                        multiple of 4
-time of a POLICY write                 inside the APB access, from the setup phase to two
-                                       cycles after completion
-policy word of other SYNC records      the word in force, or a word written since
+time of a POLICY write                 inside the APB access, from the first mc_clk edge after
+                                       the setup phase is driven to two cycles after completion
+policy word of other SYNC records      the word in force, or a word written since whose policy
+                                       SYNC has not yet arrived
+SYNC without reason loss or flush      counts no dropped record, and no record below its time
+                                       is missing
 reset SYNC discarded by a flush        the flush SYNC opens the epoch of the latest mc_clk
                                        reset before the trc_clk reset ended
 row of a pending ACT                   the row of the record that carries it when that record
                                        is full, else the row the trace gave last
 =====================================  =======================================================
 
-Two cases are left out of the runs, because the trace does not tell the
-decoder enough there. A loss or flush SYNC merged with a waiting SYNC keeps
-the earlier time, so the cycle of the resynchronization is not in the trace.
-Refresh counts are kept through a policy write while the expected REFsb index
-is cleared, so predicted REFsb on both sides of the write cannot be ordered.
-The runs therefore pause commands around combined resets, write POLICY away
-from any loss, and let a record carry every pending refresh count before
-refresh_predict changes.
+One case is left out of the runs, because the trace does not tell the decoder
+enough there. A loss or flush SYNC merged with a waiting SYNC keeps the earlier
+time, so the cycle of the resynchronization is not in the trace, and the
+records dropped from that time on are counted by the next SYNC, behind records
+that did arrive. The runs therefore pause commands around combined resets and
+write POLICY away from any loss. A flush SYNC is held only to an upper bound on
+its count, because the records that the flush discards from the packer, the
+trace buffer and the FIFO are not counted.
 
 5 Running
 ---------
@@ -235,27 +246,29 @@ package ahead of the module, and each run is started as
 traffic, ``+verbose`` prints every decoded record, and ``+print_limit=N``
 raises the number of failures printed from 60.
 
-The run times on the RTL are given below. The design alone simulates about
-17,000 mc_clk cycles per second, and the runs 7,000 to 15,000. The idle run
-alone takes longer than the 40 seconds that all runs together may take,
-because the idle SYNC needs 2^20 mc_clk cycles.
+The run times on the RTL are given below, for the runs started one after
+another on one core. The runs simulate 7,000 to 15,000 mc_clk cycles per
+second. The idle and history runs are the longest, because each must span 2^16
+cycles. All twelve runs take 28 s together, and 27 to 33 s as the load of the
+machine varies, which is inside the 40 s that they may take.
 
 =============  ===========  ============
 Run            mc_clk       Run time
                cycles
 =============  ===========  ============
-workload       13,845       2.0 s
-backpressure   11,517       2.1 s
-resets         20,485       2.4 s
-reset_sweep    25,541       3.5 s
-history        66,843       4.8 s
+workload       13,845       1.9 s
+backpressure   11,517       1.7 s
+resets         20,485       2.6 s
+reset_sweep    25,541       3.6 s
+history        66,843       4.6 s
 multibank      4,717        0.5 s
-bypass         12,165       1.6 s
-loss           14,069       1.8 s
-policy         9,117        1.3 s
-flags          7,885        1.2 s
-idle           1,054,171    about 75 s
-registers      31,413       3.2 s
+loss           14,069       1.6 s
+policy         13,037       1.5 s
+flags          7,885        0.9 s
+idle           71,131       5.2 s
+bypass         12,165       1.4 s
+registers      31,413       3.0 s
+total          292,648      28.3 s
 =============  ===========  ============
 
 Counter wrap at 2^32, scan shift and the scan ports are not exercised by this

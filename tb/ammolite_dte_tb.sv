@@ -185,13 +185,14 @@ module ammolite_dte_tb;
     bit            mix_started = 0;
     bit            mix_done    = 0;
     bit [3:0]      trig_expect [longint];
-    string         trig_cause [longint];
+    command_entry_t trig_cause [longint][$];
 
     bit            axi_checking     = 0;
     int            tready_mode      = 1;
     int            tready_permille  = 500;
     int            tready_run       = 0;
     int            config_busy      = 0;
+    int            policy_write     = -1;
     bit            apb_lock         = 0;
 
     bit [31:0]     mirror [bit [11:0]];
@@ -386,12 +387,17 @@ module ammolite_dte_tb;
       bit [3:0] want;
       string    cause;
       want  = trig_expect.exists(mc_edge) ? trig_expect[mc_edge] : 4'h0;
-      cause = trig_cause.exists(mc_edge) ? trig_cause[mc_edge] : "no command";
       if (trig_expect.exists(mc_edge)) trig_expect.delete(mc_edge);
-      if (trig_cause.exists(mc_edge)) trig_cause.delete(mc_edge);
-      if (trig_checking && mc_edge > trig_ignore_until && io.trig_out !== want)
+      if (trig_checking && mc_edge > trig_ignore_until && io.trig_out !== want) begin
+        cause = "no command";
+        if (trig_cause.exists(mc_edge)) begin
+          cause = command_text(trig_cause[mc_edge][0]);
+          if (trig_cause[mc_edge].size() > 1) cause = {cause, "; ", command_text(trig_cause[mc_edge][1])};
+        end
         fail($sformatf("trig_out is %b after mc_clk edge %0d, expected %b for %s",
                        io.trig_out, mc_edge, want, cause));
+      end
+      if (trig_cause.exists(mc_edge)) trig_cause.delete(mc_edge);
     endfunction
 
     // Delay to the next point at offset after an mc_clk rising edge
@@ -441,8 +447,7 @@ module ammolite_dte_tb;
         if (trig_expect.exists(take_edge + 4)) trig_expect[take_edge + 4] |= hits;
         else trig_expect[take_edge + 4] = hits;
       end
-      if (trig_cause.exists(take_edge + 4)) trig_cause[take_edge + 4] = {trig_cause[take_edge + 4], "; ", command_text(e)};
-      else trig_cause[take_edge + 4] = command_text(e);
+      trig_cause[take_edge + 4].push_back(e);
     endfunction
 
     function void apply(bit v0, command_t c0, bit v1, command_t c1);
@@ -638,6 +643,8 @@ module ammolite_dte_tb;
       io.apb_pwrite  = write;
       io.apb_paddr   = address;
       io.apb_pwdata  = write ? wdata : bench_random();
+      // A POLICY write can take effect from the first mc_clk edge after its setup phase is driven
+      if (policy_write >= 0) decoder.writes[policy_write].lo = mc_edge + 1 - first_take;
       @(posedge io.apb_clk);
       #(apb_drive);
       io.apb_penable = 1;
@@ -674,8 +681,12 @@ module ammolite_dte_tb;
       if (configuring) config_busy++;
       lo = mc_edge - first_take;
       epoch_number = epoch.number;
-      if (a == A_POLICY) write_index = decoder.policy_write_start(epoch.number, lo, d[15:0] & 16'h00FF);
+      if (a == A_POLICY) begin
+        write_index  = decoder.policy_write_start(epoch.number, lo, d[15:0] & 16'h00FF);
+        policy_write = write_index;
+      end
       apb_access(1, a, d, unused, error);
+      policy_write = -1;
       hi = mc_edge - first_take + 2;
       if (configuring) config_busy--;
       if (error !== want_error)
@@ -1838,7 +1849,15 @@ module ammolite_dte_tb;
     // ==========================================================================
     // Test: policy writes in traffic (DR-6)
     // ==========================================================================
+    task refresh_carried(string what, longint ts, bit sub, int count);
+      trace_record_t r;
+      if (!find_seen(ts, sub, r) || !r.has_refresh || !r.refresh_kind || r.refresh_count != 8'(count))
+        fail($sformatf("%s: the record at %0d on subchannel %0d does not carry %0d predicted REFsb: %s",
+                       what, ts, sub, count, record_text(r)));
+    endtask
+
     task test_policy();
+      longint ts_act;
       initial_reset();
       traffic = new(seed * 23 + 4);
       traffic.dram = epoch.dram;
@@ -1891,7 +1910,79 @@ module ammolite_dte_tb;
       after(4, act(1, 0, 1, 18'h00711));
       after(13, rd(1, 0, 1));
       settle("refresh policies");
+
+      // The expected REFsb index is kept through a policy write
+      decoder.capture = 1;
+      send(pre(1, 0, 1));
+      after(13, refsb(1, 3));
+      after(1, refsb(1, 0));
+      reg_write(A_POLICY, 32'h0000_00FA);
+      send(refsb(1, 1));
+      after(1, refsb(1, 2));
+      after(110, act(1, 0, 1, 18'h00712));
+      expect_bits(0, 16'hFFFF, "ACT 110 cycles after REFsb of its index");
+      ts_act = last_ts[0];
+      after(13, rd(1, 0, 1));
+      after(30, pre(1, 0, 1));
+      settle("REFsb across a policy write");
+      refresh_carried("REFsb across a policy write", ts_act, 0, 4);
+      refresh_carried("REFsb across a policy write", ts_act, 1, 4);
+
+      // Filtered REFsb move the index too; rank 1 is disabled on both subchannels
+      reg_write(A_POLICY, 32'h0000_005A);
+      send(refsb(1, 3));
+      after(1, refsb(1, 0));
+      reg_write(A_POLICY, 32'h0000_00FA);
+      send(refsb(1, 1));
+      after(1, refsb(1, 2));
+      after(110, act(1, 0, 2, 18'h00722));
+      expect_bits(0, 16'hFFFF, "ACT after filtered REFsb");
+      ts_act = last_ts[0];
+      settle("REFsb after filtered REFsb");
+      refresh_carried("REFsb after filtered REFsb", ts_act, 0, 2);
+      refresh_carried("REFsb after filtered REFsb", ts_act, 1, 2);
+
+      // A REFsb is not predicted while the count holds REFab, and still moves the index
+      send(pre(1, 0, 2));
+      reg_write(A_POLICY, 32'h0000_00F6);
+      send(refab(1));
+      expect_bits(0, 16'hFFFF, "REFab with every bank of the rank closed");
+      reg_write(A_POLICY, 32'h0000_00FA);
+      after(240, refsb(1, 3));
+      ts_act = last_ts[0];
+      settle("REFsb behind a REFab count");
+      for (int s = 0; s < 2; s++) begin
+        trace_record_t r;
+        if (!find_seen(ts_act, 1'(s), r) || r.op != OP_REFSB || !r.has_refresh || r.refresh_kind || r.refresh_count != 8'd1)
+          fail($sformatf("REFsb behind a REFab count on subchannel %0d: %s", s, record_text(r)));
+      end
       check_counters("policy");
+
+      // A flush clears the index, here left at 2
+      send(refsb(1, 0));
+      after(1, refsb(1, 1));
+      after(110, act(1, 0, 3, 18'h00733));
+      expect_bits(0, 16'hFFFF, "ACT before a flush");
+      settle("REFsb before a flush");
+      begin
+        longint flushes;
+        longint start;
+        flushes = decoder.sync_count[REASON_FLUSH];
+        trc_reset();
+        start = mc_edge;
+        while (decoder.sync_count[REASON_FLUSH] == flushes && mc_edge - start < 4000) idle(16);
+        if (decoder.sync_count[REASON_FLUSH] == flushes) fail("trc_clk reset gave no flush SYNC");
+      end
+      idle(20);
+      send(refsb(1, 0));
+      after(1, refsb(1, 1));
+      after(110, act(1, 0, 0, 18'h00700));
+      expect_bits(0, 16'hFFFF, "ACT after a flush");
+      ts_act = last_ts[0];
+      settle("REFsb after a flush");
+      refresh_carried("REFsb after a flush", ts_act, 0, 2);
+      refresh_carried("REFsb after a flush", ts_act, 1, 2);
+      check_counters("refresh index after a flush");
       finish_test();
     endtask
 
@@ -2034,12 +2125,12 @@ module ammolite_dte_tb;
         fail("no REFCNT record of REFsb at the 255th predicted REFsb");
       restore_timing();
 
-      // No record for more than 2^20 cycles
+      // No record for more than 2^16 cycles
       idle_before = decoder.sync_count[REASON_IDLE];
       decoder.capture = 0;
       idle(int'(IDLE_SPAN) + 3000);
       if (decoder.sync_count[REASON_IDLE] != idle_before + 1)
-        fail($sformatf("%0d idle SYNC records over 2^20 + 3000 cycles", decoder.sync_count[REASON_IDLE] - idle_before));
+        fail($sformatf("%0d idle SYNC records over 2^16 + 3000 cycles", decoder.sync_count[REASON_IDLE] - idle_before));
       directed_sub = 0;
       send(act(0, 3, 3, 18'h00033));
       after(13, rd(0, 3, 3));
@@ -2211,7 +2302,7 @@ module ammolite_dte_tb;
       if ($test$plusargs("verbose")) verbose = 1;
       void'($value$plusargs("print_limit=%d", print_limit));
       case (test_name)
-        "idle":    limit_ns = 1.6e6;
+        "idle":    limit_ns = 1.5e5;
         "history": limit_ns = 1.2e5;
         default:   limit_ns = 6.0e4;
       endcase

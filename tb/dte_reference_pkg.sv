@@ -10,7 +10,7 @@ package dte_reference_pkg;
   // ==========================================================================
   localparam longint NEVER      = -(longint'(1) <<< 40);
   localparam longint CHECK_SPAN = longint'(1) <<< 14;
-  localparam longint IDLE_SPAN  = longint'(1) <<< 20;
+  localparam longint IDLE_SPAN  = longint'(1) <<< 16;
   localparam longint LATER      = longint'(1) <<< 60;
 
   // SYNC reasons, as bits 8:4 of the header
@@ -474,10 +474,10 @@ package dte_reference_pkg;
         end
       end
       foreach (ref_count[s, r]) begin
-        next_index[s][r] = 0;
         if (!keep_pending) begin
-          ref_count[s][r] = 0;
-          ref_kind[s][r]  = 0;
+          ref_count[s][r]  = 0;
+          ref_kind[s][r]   = 0;
+          next_index[s][r] = 0;
         end
       end
     endfunction
@@ -722,6 +722,7 @@ package dte_reference_pkg;
     longint        rank_after  [2][2];
     int            rank_cursor [2][2];
     bit [1:0]      next_index  [2][2];
+    bit            index_known [2][2];
 
     policy_write_t writes [$];
     int            flush_epochs [$];
@@ -951,7 +952,7 @@ package dte_reference_pkg;
       endcase
       if (r.kind != REC_SYNC) begin
         if (r.has_long != (r.delta >= 256)) fail($sformatf("has_long is %0d for delta %0d", r.has_long, r.delta));
-        if (r.delta >= (longint'(1) <<< 21)) fail($sformatf("delta %0d reaches 2^21", r.delta));
+        if (r.delta >= 2 * IDLE_SPAN) fail($sformatf("delta %0d reaches 2^17", r.delta));
       end
       consume(r);
     endfunction
@@ -984,7 +985,7 @@ package dte_reference_pkg;
       dropped_total += r.dropped;
       if (r.reasons[REASON_RESET]) seen.delete();
       if (capture) seen.push_back(r);
-      note(record_text(r));
+      if (verbose) note(record_text(r));
 
       // Reset: the next epoch begins
       if (r.reasons[REASON_RESET]) begin
@@ -1047,16 +1048,19 @@ package dte_reference_pkg;
       loss  = r.reasons[REASON_LOSS];
       flush = r.reasons[REASON_FLUSH];
       if (loss || flush) last_loss_ts = r.ts;
+      // The count covers the uncounted records below the SYNC time, so a later drop belongs to the next SYNC
       allowed = missing > 65535 ? 65535 : missing;
       if (flush) begin
-        if (r.dropped > allowed) fail($sformatf("flush SYNC counts %0d dropped records, %0d are missing", r.dropped, missing));
+        if (r.dropped > allowed)
+          fail($sformatf("flush SYNC at %0d counts %0d dropped records, %0d below its time are missing", r.ts, r.dropped, missing));
         ep.flushed = 1;
-      end else if (loss) begin
-        if (r.dropped != allowed) fail($sformatf("loss SYNC counts %0d dropped records, %0d are missing", r.dropped, missing));
-        if (r.dropped == 0) fail("loss SYNC with no dropped record");
       end else begin
-        if (missing != 0) fail($sformatf("%0d records missing before a SYNC without loss (first at %0d)", missing, first_missing));
-        if (r.dropped != 0) fail($sformatf("SYNC without loss counts %0d dropped records", r.dropped));
+        if (r.dropped != allowed)
+          fail($sformatf("SYNC at %0d counts %0d dropped records, %0d below its time are missing (first at %0d)",
+                         r.ts, r.dropped, missing, missing > 0 ? first_missing : r.ts));
+        if (loss && r.dropped == 0) fail($sformatf("loss SYNC at %0d with no dropped record", r.ts));
+        if (!loss && missing != 0)
+          fail($sformatf("%0d records missing before a SYNC without loss at %0d (first at %0d)", missing, r.ts, first_missing));
       end
       ep.dropped += r.dropped;
 
@@ -1080,7 +1084,8 @@ package dte_reference_pkg;
         // The word is the newest written, which a flush SYNC also gives for a flushed policy SYNC
         found = 0;
         foreach (writes[k])
-          if (!found && writes[k].epoch == ep.number && writes[k].value == r.policy && writes[k].lo <= r.ts + 4000) begin
+          if (!found && !writes[k].done && writes[k].epoch == ep.number && writes[k].value == r.policy &&
+              writes[k].lo <= r.ts + 4000) begin
             if (flush) writes[k].done = 1;
             found = 1;
           end
@@ -1098,6 +1103,10 @@ package dte_reference_pkg;
         ep.former.resync(1);
         resync(r.ts, 1);
       end
+      // Filtered REFsb move the expected index out of sight of the trace
+      for (int s = 0; s < 2; s++)
+        for (int k = 0; k < 2; k++)
+          if (!r.policy[4 + 2 * s + k]) index_known[s][k] = 0;
       ep.former.policy = r.policy;
       ep.policy_time.push_back(r.ts);
       ep.policy_word.push_back(r.policy);
@@ -1118,7 +1127,7 @@ package dte_reference_pkg;
       r.ts = now_ts + r.delta;
       key  = order_key(r);
       if (capture) seen.push_back(r);
-      note(record_text(r));
+      if (verbose) note(record_text(r));
       if (key <= last_key)
         fail($sformatf("record out of order: %s", record_text(r)));
       if (r.ts - last_entry_ts > IDLE_SPAN + 64)
@@ -1189,8 +1198,11 @@ package dte_reference_pkg;
         end
       end
       foreach (next_index[s, r]) begin
-        next_index[s][r] = 0;
-        if (!policy_only) rank_after[s][r] = ts - 1;
+        if (!policy_only) begin
+          next_index[s][r]  = 0;
+          index_known[s][r] = 1;
+          rank_after[s][r]  = ts - 1;
+        end
       end
     endfunction
 
@@ -1259,7 +1271,10 @@ package dte_reference_pkg;
                            row_value[r.sub][b], b, c.stored_row));
         end
       end
-      if (c.op == OP_REFSB) next_index[r.sub][c.rank] = c.index + 2'd1;
+      if (c.op == OP_REFSB) begin
+        next_index[r.sub][c.rank]  = c.index + 2'd1;
+        index_known[r.sub][c.rank] = 1;
+      end
       if (is_single(c.op)) begin
         act_after[r.sub][b] = r.ts;
         pre_after[r.sub][b] = r.ts;
@@ -1333,6 +1348,10 @@ package dte_reference_pkg;
         fail($sformatf("s%0d rank %0d before %0d: trace gives %0d predicted refreshes, %0d were taken",
                        sub, rank, ts, count, found.size()));
         return;
+      end
+      if (kind && !index_known[sub][rank] && found.size() > 0) begin
+        next_index[sub][rank]  = ep.log[found[0]].index;
+        index_known[sub][rank] = 1;
       end
       foreach (found[k]) begin
         c = ep.log[found[k]];
