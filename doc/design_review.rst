@@ -55,10 +55,10 @@ DR-10  The far east sinks lie about 244 um from      medium    A buffered trunk 
        the west clock pin. With the scan mux, ICGs             the die centre, and the tree is built from    of the first full pass
        and 5% OCV the insertion estimate is 320 to             there with M5 clock wire RC and LVT buffers.
        380 ps against 350 ps.
-DR-11  With no divergent command for 2^32 cycles     medium    A SYNC at least every 2^20 idle cycles and    +test=idle, +test=resets
-       the absolute time aliases and a refresh                 whenever a delta or a count saturates, and
-       count overflows. A gated flop whose enable              every clock gate's enable includes its
-       leaves out the reset keeps its value                    domain's reset.
+DR-11  With no divergent command for 2^32 cycles     medium    A SYNC after every 2^16 idle cycles (the      +test=idle, +test=resets
+       the absolute time aliases and a refresh                 plan allows 2^20), a REFCNT record when a
+       count overflows. A gated flop whose enable              count saturates, and every clock gate's
+       leaves out the reset keeps its value                    enable includes its domain's reset.
        through a synchronous reset.
 DR-12  "Written from C3 at edge 3" lets the write    low       The write port is driven from C2 and samples  history_pipeline model,
        land at edge 4, and a same-bank command                 it at edge 3, C3 keeps a copy for the read    +test=bypass
