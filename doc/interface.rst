@@ -532,7 +532,9 @@ bit 31 is set and
 
 For a command taken at rising edge E, trig_out[n] is 1 from edge E + 4 to edge
 E + 5 if the command matches definition n, and 0 otherwise. Out of reset,
-definition 0 fires on every command that breaks a rule.
+definition 0 fires on every command that breaks a rule. If mc_rst_n is first
+sampled low at edge R, trig_out is 0 from edge R + 2 until a command taken
+after the reset can fire, whatever was taken before R.
 
 7 Resets
 --------

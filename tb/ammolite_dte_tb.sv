@@ -96,37 +96,103 @@ module ammolite_dte_tb;
   // ==========================================================================
   // Design
   // ==========================================================================
+  // ==========================================================================
+  // Port drivers
+  // ==========================================================================
+  // The class writes the inputs through the virtual interface just ahead of
+  // the port timing, and these processes copy them onto the ports at it.
+  // The simulator does not wake continuous logic of a gate-level netlist on a
+  // write through a virtual interface, so the ports must be driven here.
+  logic           port_mc_rst_n = 0;
+  logic           port_cmd0_valid = 0;
+  logic [3:0]     port_cmd0_op = 0;
+  logic           port_cmd0_rank = 0;
+  logic [2:0]     port_cmd0_bg = 0;
+  logic [1:0]     port_cmd0_bank = 0;
+  logic [17:0]    port_cmd0_row = 0;
+  logic [10:0]    port_cmd0_col = 0;
+  logic           port_cmd1_valid = 0;
+  logic [3:0]     port_cmd1_op = 0;
+  logic           port_cmd1_rank = 0;
+  logic [2:0]     port_cmd1_bg = 0;
+  logic [1:0]     port_cmd1_bank = 0;
+  logic [17:0]    port_cmd1_row = 0;
+  logic [10:0]    port_cmd1_col = 0;
+  logic           port_trc_rst_n = 0;
+  logic           port_m_axis_tready = 0;
+  logic           port_apb_rst_n = 0;
+  logic           port_apb_psel = 0;
+  logic           port_apb_penable = 0;
+  logic           port_apb_pwrite = 0;
+  logic [11:0]    port_apb_paddr = 0;
+  logic [31:0]    port_apb_pwdata = 0;
+
+  always @(posedge mc_clk) begin
+    #(0.5);
+    port_mc_rst_n   = io.mc_rst_n;
+    port_cmd0_valid = io.cmd0_valid;
+    port_cmd0_op    = io.cmd0_op;
+    port_cmd0_rank  = io.cmd0_rank;
+    port_cmd0_bg    = io.cmd0_bg;
+    port_cmd0_bank  = io.cmd0_bank;
+    port_cmd0_row   = io.cmd0_row;
+    port_cmd0_col   = io.cmd0_col;
+    port_cmd1_valid = io.cmd1_valid;
+    port_cmd1_op    = io.cmd1_op;
+    port_cmd1_rank  = io.cmd1_rank;
+    port_cmd1_bg    = io.cmd1_bg;
+    port_cmd1_bank  = io.cmd1_bank;
+    port_cmd1_row   = io.cmd1_row;
+    port_cmd1_col   = io.cmd1_col;
+  end
+
+  always @(posedge trc_clk) begin
+    #(0.9);
+    port_trc_rst_n     = io.trc_rst_n;
+    port_m_axis_tready = io.m_axis_tready;
+  end
+
+  always @(posedge apb_clk) begin
+    #(5.0);
+    port_apb_rst_n   = io.apb_rst_n;
+    port_apb_psel    = io.apb_psel;
+    port_apb_penable = io.apb_penable;
+    port_apb_pwrite  = io.apb_pwrite;
+    port_apb_paddr   = io.apb_paddr;
+    port_apb_pwdata  = io.apb_pwdata;
+  end
+
   ammolite_dte dut (
     .mc_clk        (mc_clk),
-    .mc_rst_n      (io.mc_rst_n),
-    .cmd0_valid    (io.cmd0_valid),
-    .cmd0_op       (io.cmd0_op),
-    .cmd0_rank     (io.cmd0_rank),
-    .cmd0_bg       (io.cmd0_bg),
-    .cmd0_bank     (io.cmd0_bank),
-    .cmd0_row      (io.cmd0_row),
-    .cmd0_col      (io.cmd0_col),
-    .cmd1_valid    (io.cmd1_valid),
-    .cmd1_op       (io.cmd1_op),
-    .cmd1_rank     (io.cmd1_rank),
-    .cmd1_bg       (io.cmd1_bg),
-    .cmd1_bank     (io.cmd1_bank),
-    .cmd1_row      (io.cmd1_row),
-    .cmd1_col      (io.cmd1_col),
+    .mc_rst_n      (port_mc_rst_n),
+    .cmd0_valid    (port_cmd0_valid),
+    .cmd0_op       (port_cmd0_op),
+    .cmd0_rank     (port_cmd0_rank),
+    .cmd0_bg       (port_cmd0_bg),
+    .cmd0_bank     (port_cmd0_bank),
+    .cmd0_row      (port_cmd0_row),
+    .cmd0_col      (port_cmd0_col),
+    .cmd1_valid    (port_cmd1_valid),
+    .cmd1_op       (port_cmd1_op),
+    .cmd1_rank     (port_cmd1_rank),
+    .cmd1_bg       (port_cmd1_bg),
+    .cmd1_bank     (port_cmd1_bank),
+    .cmd1_row      (port_cmd1_row),
+    .cmd1_col      (port_cmd1_col),
     .trig_out      (io.trig_out),
     .trc_clk       (trc_clk),
-    .trc_rst_n     (io.trc_rst_n),
+    .trc_rst_n     (port_trc_rst_n),
     .m_axis_tdata  (io.m_axis_tdata),
     .m_axis_tvalid (io.m_axis_tvalid),
     .m_axis_tlast  (io.m_axis_tlast),
-    .m_axis_tready (io.m_axis_tready),
+    .m_axis_tready (port_m_axis_tready),
     .apb_clk       (apb_clk),
-    .apb_rst_n     (io.apb_rst_n),
-    .apb_psel      (io.apb_psel),
-    .apb_penable   (io.apb_penable),
-    .apb_pwrite    (io.apb_pwrite),
-    .apb_paddr     (io.apb_paddr),
-    .apb_pwdata    (io.apb_pwdata),
+    .apb_rst_n     (port_apb_rst_n),
+    .apb_psel      (port_apb_psel),
+    .apb_penable   (port_apb_penable),
+    .apb_pwrite    (port_apb_pwrite),
+    .apb_paddr     (port_apb_paddr),
+    .apb_pwdata    (port_apb_pwdata),
     .apb_prdata    (io.apb_prdata),
     .apb_pready    (io.apb_pready),
     .apb_pslverr   (io.apb_pslverr),
@@ -146,9 +212,9 @@ module ammolite_dte_tb;
     real         trc_period;
     real         apb_period;
     real         mc_phase   = 0.31;
-    real         mc_drive   = 0.5;
-    real         trc_drive  = 0.9;
-    real         apb_drive  = 5.0;
+    real         mc_drive   = 0.45;
+    real         trc_drive  = 0.85;
+    real         apb_drive  = 4.5;
     real         apb_sample = 8.0;
     string       test_name  = "workload";
     int unsigned seed       = 1;
