@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------------------
-# Makefile : Ammolite-DTE flow, synthesis to placement
+# Makefile : Ammolite-DTE flow, synthesis to GDS and views
 # ----------------------------------------------------------------------------
 DESIGN       := ammolite_dte
-BUILD_DIR    := build/$(DESIGN)
+BUILD_DIR    ?= build/$(DESIGN)
+WINDOW_DEPTH ?= 4
+THREADS      ?= 8
 FLOW_DIR     := flow
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -13,7 +15,7 @@ SDC_SHIFT := constraints/shift/$(DESIGN).sdc
 SDC_FILES := $(wildcard constraints/*/*.sdc)
 BAD_CASES := $(wildcard tests/cases/floorplan/*.tcl)
 
-export DESIGN BUILD_DIR FLOW_DIR PLATFORM_DIR RTL_FILES
+export DESIGN BUILD_DIR FLOW_DIR PLATFORM_DIR RTL_FILES WINDOW_DEPTH THREADS
 export SDC_FILE := $(SDC_FUNC)
 export TMPDIR   := /tmp
 
@@ -25,8 +27,45 @@ FLOORPLAN_DB  := $(BUILD_DIR)/2_floorplan.odb
 PDN_DB        := $(BUILD_DIR)/3_pdn.odb
 GLOBAL_DB     := $(BUILD_DIR)/4_1_global_place.odb
 PLACED_DB     := $(BUILD_DIR)/4_place.odb
+SCAN_DB       := $(BUILD_DIR)/4_2_scan.odb
+TREE_DB       := $(BUILD_DIR)/5_1_cts.odb
+CTS_DB        := $(BUILD_DIR)/5_cts.odb
+GRT_DB        := $(BUILD_DIR)/6_1_grt.odb
+FILL_DB       := $(BUILD_DIR)/6_3_fill.odb
+FINAL_DB      := $(BUILD_DIR)/6_final.odb
+FINAL_GDS     := $(BUILD_DIR)/6_final.gds
+VIEWS_DIR     := $(BUILD_DIR)/views
 
 SETUP := $(FLOW_DIR)/setup.tcl
+STAMP := $(BUILD_DIR)/stamps
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# The checkout is laid anew in every session while build/ persists, so a
+# stage depends on a stamp that holds the hash of its inputs and changes
+# only when their content does. INPUTS_<stage> lists the files, and the make
+# variables that reach the stage are hashed with them.
+INPUTS_1_synth          := design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
+INPUTS_2_floorplan      := $(SETUP) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
+INPUTS_3_pdn            := $(SETUP) $(FLOW_DIR)/pdn.tcl
+INPUTS_4_1_global_place := $(SETUP) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_4_place          := $(SETUP) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_4_2_scan         := $(SETUP) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_5_1_cts          := $(SETUP) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_5_cts            := $(SETUP) $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_6_1_grt          := $(SETUP) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_6_2_route        := $(SETUP) $(FLOW_DIR)/detail_route.tcl
+INPUTS_6_final          := $(SETUP) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_6_gds            := $(FLOW_DIR)/gds.py
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP)/%.hash: FORCE
+	@mkdir -p $(STAMP)
+	@{ echo "WINDOW_DEPTH=$(WINDOW_DEPTH) PLATFORM_DIR=$(PLATFORM_DIR)"; md5sum $(INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # ============================================================================
 # Stage runner
@@ -59,31 +98,62 @@ endef
 # ============================================================================
 # Flow stages
 # ============================================================================
-.PHONY: synth floorplan pdn global-place place times
+.PHONY: synth floorplan pdn global-place place scan cts grt route final gds times
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 global-place: $(GLOBAL_DB)
 place: $(PLACED_DB)
+scan: $(SCAN_DB)
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(FILL_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
+$(SYNTH_NETLIST): $(STAMP)/1_synth.hash
 	$(call stage,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 	@cat $(BUILD_DIR)/reports/synth_cells.txt
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SETUP) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(STAMP)/2_floorplan.hash
 	$(call stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 	@cat $(BUILD_DIR)/reports/floorplan.txt
 
-$(PDN_DB): $(FLOORPLAN_DB) $(SETUP) $(FLOW_DIR)/pdn.tcl
+$(PDN_DB): $(FLOORPLAN_DB) $(STAMP)/3_pdn.hash
 	$(call stage,3_pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
-$(GLOBAL_DB): $(PDN_DB) $(SETUP) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+$(GLOBAL_DB): $(PDN_DB) $(STAMP)/4_1_global_place.hash
 	$(call stage,4_1_global_place,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 
-$(PLACED_DB): $(GLOBAL_DB) $(SETUP) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+$(PLACED_DB): $(GLOBAL_DB) $(STAMP)/4_place.hash
 	$(call stage,4_place,$(OPENROAD) $(FLOW_DIR)/place.tcl)
 	@cat $(BUILD_DIR)/reports/4_place_wns.txt
+
+$(SCAN_DB): $(PLACED_DB) $(STAMP)/4_2_scan.hash
+	$(call stage,4_2_scan,$(OPENROAD) $(FLOW_DIR)/scan.tcl)
+	@cat $(BUILD_DIR)/reports/scan_chains.txt
+
+$(TREE_DB): $(SCAN_DB) $(STAMP)/5_1_cts.hash
+	$(call stage,5_1_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+$(CTS_DB): $(TREE_DB) $(STAMP)/5_cts.hash
+	$(call stage,5_cts,$(OPENROAD) $(FLOW_DIR)/cts_repair.tcl)
+	@cat $(BUILD_DIR)/reports/5_cts_wns.txt
+
+$(GRT_DB): $(CTS_DB) $(STAMP)/6_1_grt.hash
+	$(call stage,6_1_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+	@cat $(BUILD_DIR)/reports/6_1_grt_wns.txt
+
+$(FILL_DB): $(GRT_DB) $(STAMP)/6_2_route.hash
+	$(call stage,6_2_route,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+$(FINAL_DB): $(FILL_DB) $(STAMP)/6_final.hash
+	$(call stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
+	@cat $(BUILD_DIR)/reports/6_final_wns.txt
+
+$(FINAL_GDS): $(FINAL_DB) $(STAMP)/6_gds.hash
+	$(call stage,6_gds,klayout -zz -rd def_file=$(BUILD_DIR)/6_final.def -rd out_file=$@ -rd platform=$(PLATFORM_DIR) -r $(FLOW_DIR)/gds.py)
 
 times:
 	@cat $(BUILD_DIR)/reports/times/*.txt
@@ -126,3 +196,72 @@ check-floorplan-bad: $(GLOBAL_DB)
 	done; \
 	if [ $$missed -gt 0 ]; then echo "CHECK-FLOORPLAN-BAD FAIL: $$missed cases missed"; exit 1; fi; \
 	echo "CHECK-FLOORPLAN-BAD PASS"
+
+# ============================================================================
+# Own sign-off checks
+# ============================================================================
+# These cover the targets that the signoff command does not measure. Each
+# has a bad case under tests/cases/ that must fail.
+.PHONY: check-clocks check-cells check-scan check-xstate own-checks own-checks-bad
+
+CHECK_ENV := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_SDC=$(SDC_FUNC)
+
+check-clocks: $(FINAL_DB)
+	$(call check,check_clocks,env $(CHECK_ENV) CHECK_REPORT=$(BUILD_DIR)/reports/clock_offsets.txt \
+	  $(OPENROAD) scripts/check_clocks.tcl)
+	@cat $(BUILD_DIR)/reports/clock_offsets.txt
+
+check-cells: $(FINAL_DB)
+	$(call check,check_cells,env CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_cells.tcl)
+
+check-scan: $(FINAL_DB)
+	$(call check,check_scan,scripts/netlist_sim.sh scan $(BUILD_DIR)/6_final.v $(BUILD_DIR))
+
+check-xstate: $(FINAL_DB)
+	$(call check,check_xstate,scripts/netlist_sim.sh xcheck $(BUILD_DIR)/6_final.v $(BUILD_DIR))
+
+own-checks: check-clocks check-cells check-scan check-xstate
+
+# Each bad case must make its own check fail on the line that it names.
+own-checks-bad: $(FINAL_DB)
+	@mkdir -p $(BUILD_DIR)/logs
+	@missed=0; \
+	for case in tests/cases/clocks/*.tcl tests/cases/cells/*.tcl tests/cases/scan/*.sed tests/cases/xstate/*.sed; do \
+	  test -e $$case || continue; \
+	  name=$$(basename $$case); \
+	  expected=$$(sed -n 's/^# Expected failure: *//p' $$case); \
+	  log=$(BUILD_DIR)/logs/bad_$$name.log; \
+	  case $$case in \
+	    */clocks/*) env $(CHECK_ENV) CHECK_CASE=$$case CHECK_REPORT=$(BUILD_DIR)/reports/clock_offsets_bad.txt \
+	                  $(OPENROAD) scripts/check_clocks.tcl > $$log 2>&1 ;; \
+	    */cells/*)  env CHECK_DB=$(FINAL_DB) CHECK_CASE=$$case $(OPENROAD) scripts/check_cells.tcl > $$log 2>&1 ;; \
+	    */scan/*)   scripts/netlist_sim.sh scan $(BUILD_DIR)/6_final.v $(BUILD_DIR) $$case > $$log 2>&1 ;; \
+	    */xstate/*) scripts/netlist_sim.sh xcheck $(BUILD_DIR)/6_final.v $(BUILD_DIR) $$case > $$log 2>&1 ;; \
+	  esac; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "MISSED  $$name: the check passed"; missed=$$((missed + 1)); \
+	  elif ! grep -q "^FAIL  *$$expected" $$log; then echo "MISSED  $$name: $$expected did not fail"; missed=$$((missed + 1)); \
+	  else echo "CAUGHT  $$name: $$(grep -m1 "^FAIL  *$$expected" $$log)"; fi; \
+	done; \
+	if [ $$missed -gt 0 ]; then echo "OWN-CHECKS-BAD FAIL: $$missed cases missed"; exit 1; fi; \
+	echo "OWN-CHECKS-BAD PASS"
+
+# ============================================================================
+# Sign-off, views and models
+# ============================================================================
+.PHONY: signoff views model
+
+# Rebuilds every stage that its inputs call for, then runs the whole
+# sign-off configuration and the project's own checks. It takes hours and
+# stays out of CI.
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) own-checks own-checks-bad || status=1; \
+	exit $$status
+
+views: $(FINAL_GDS)
+	$(call stage,views,sh scripts/write_views.sh $(BUILD_DIR) $(VIEWS_DIR))
+
+model:
+	$(MAKE) -C model model

@@ -8,7 +8,7 @@ apply_dont_use
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # ============================================================================
 # Electrical repair

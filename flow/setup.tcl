@@ -7,7 +7,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # The kit's Liberty has timing groups on output pins, and the macros' view is
 # read once for each corner under the same library name.

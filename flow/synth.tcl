@@ -7,6 +7,7 @@ set top       $::env(DESIGN)
 set build     $::env(BUILD_DIR)
 set lib_dir   $::env(PLATFORM_DIR)/lib/NLDM
 set period_ps 1250
+set window_depth [expr {[info exists ::env(WINDOW_DEPTH)] ? $::env(WINDOW_DEPTH) : 4}]
 
 # ============================================================================
 # Libraries
@@ -50,7 +51,13 @@ foreach lib [concat $cell_libs $wrapper_libs $macro_libs] {
 # ============================================================================
 # Elaboration
 # ============================================================================
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
+# The ordering window depth is the one parameter that the plan leaves open.
+# make passes it, and the RTL default stands otherwise.
+set parameters {}
+if {[info exists ::env(WINDOW_DEPTH)] && $::env(WINDOW_DEPTH) ne ""} {
+  lappend parameters -G WINDOW_DEPTH=$::env(WINDOW_DEPTH)
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # ============================================================================

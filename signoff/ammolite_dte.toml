@@ -127,3 +127,19 @@ scheme = "qualified"
 from   = ["bus_read_data", "bus_error"]
 to     = ["apb_prdata", "apb_pslverr"]
 reason = "held by the register file while the synchronized acknowledge is high"
+
+# ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+# Once the chains are stitched, the scan ports reach registers in functional
+# mode too, where the SDC gives them a small budget against their chain's
+# clock.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.1]

@@ -10,6 +10,7 @@ source /opt/signoff/sdc.tcl
 source constraints/func/command.sdc
 source constraints/func/stream.sdc
 source constraints/func/apb.sdc
+source constraints/func/scan.sdc
 
 source constraints/func/skew.sdc
 source constraints/func/crossings.sdc

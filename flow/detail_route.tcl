@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl : detailed routing and fill
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/6_1_grt.odb
+
+set_thread_count $::env(THREADS)
+set reports $build/reports
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+set_routing_layers -signal M2-M7
+detailed_route \
+  -output_drc $reports/6_2_route_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+
+write_db $build/6_2_route.odb
+
+# ============================================================================
+# Fill
+# ============================================================================
+# Fill cells carry supply rails only, so they go in after routing. Decap
+# cells are left out, because their M1 can break spacing to routed wires.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+write_db $build/6_3_fill.odb

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : global routing, antennas and estimated timing
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/5_cts.odb
+apply_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/parasitics.tcl
+
+set_thread_count $::env(THREADS)
+set reports $build/reports
+
+# ============================================================================
+# Global route
+# ============================================================================
+# The M7 bands of the parent are obstructions in the floorplan, so the router
+# sees only the two thirds of M7 that the block may use.
+global_route -congestion_report_file $reports/6_1_congestion.rpt -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# The ASAP7 technology LEF carries no antenna rules, so both commands are
+# expected to find nothing. They stay so that a rule added to the LEF is seen.
+repair_antennas
+check_antennas -report_file $reports/6_1_antenna.txt
+
+# ============================================================================
+# Timing on routed estimates
+# ============================================================================
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/6_1_grt_wns.txt
+report_tns -max -digits 1 >> $reports/6_1_grt_wns.txt
+report_worst_slack -min -digits 1 >> $reports/6_1_grt_wns.txt
+report_tns -min -digits 1 >> $reports/6_1_grt_wns.txt
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/6_1_grt_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format end -digits 1 > $reports/6_1_grt_hold.txt
+
+write_db $build/6_1_grt.odb

@@ -1,0 +1,42 @@
+Implementation Runs
+===================
+
+The runs of the block from the scan-stitched placement onward are listed
+below. Figures are at SS for setup and FF for hold, with placement
+parasitics up to the tree, global-route estimates at global route, and
+extracted parasitics after routing. The window-depth trial of the placed
+netlist is recorded in ``window_depth.rst``.
+
+The runs are listed below. WNS and TNS are setup at SS, hold is the worst
+hold slack at FF, and cells count every instance except taps and fill.
+
+===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======
+Run  Description                                 Stage         WNS (ps)  TNS     Hold      Overflow  DRC    Cell area    Cells
+===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======
+1    depth 8, tree trials A to C (clock_tree)    tree          n/a       n/a     n/a       n/a       n/a    n/a          n/a
+2    depth 4, chains by location                 tree repair   -1.9      -1.9    -83.4     n/a       n/a    n/a          n/a
+3    depth 4, chains by branch, margin 15 ps     tree repair   -12.7     n/a     -84.0     n/a       n/a    n/a          n/a
+4    depth 4, chains by branch, margin 8 ps      global route  +16.2     0       +0.3      0         n/a    11,012 um2   70,950
+===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======
+
+Runs 2 and 3 were stopped in hold repair, with 11,983 and 7,187 endpoints
+under the margin, so their figures are from before repair. Run 4 was first stopped by a fault of the flow after its
+repair (a script edited while it ran) and then run again to the same figures.
+Its detailed route was still in the first pass when this table was written
+(40% after 16 minutes, 5,115 markers, 18 GB), so its DRC count, final timing
+and the checks on the extracted layout are not recorded yet.
+
+An early sign-off run on the tree database of run 4 (``signoff run ...
+--early build/ammolite_dte/5_cts.odb``) first failed ``constrained``,
+because the stitched scan ports had no delay in functional mode. With
+``constraints/func/scan.sdc`` and functional budgets for the scan ports in
+the configuration it passed lock, placement, exceptions, constrained and sdc
+(SIGNOFF PARTIAL).
+
+Each run that decided something has its own record:
+
+- ``clock_tree.rst``: three structures of the mc_clk tree and the one kept.
+- ``scan_chains.rst``: chain order by location against order by clock branch.
+- ``route.rst``: tree, repair and global route of run 4.
+- ``clock_offsets.rst``: the offset table revised from placed timing, and the
+  achieved group arrivals.

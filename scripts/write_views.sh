@@ -1,0 +1,32 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# write_views.sh : hand-off views of the routed block
+# ----------------------------------------------------------------------------
+# Usage: write_views.sh BUILD_DIR VIEWS_DIR
+set -e
+build=$1
+views=$2
+mkdir -p "$views"
+for file in 6_final.gds 6_final.v 6_final.spef 6_final.odb; do
+  test -s "$build/$file" || { echo "write_views: $build/$file is missing"; exit 1; }
+done
+
+cp "$build/6_final.gds" "$views/ammolite_dte.gds"
+cp "$build/6_final.v" "$views/ammolite_dte.v"
+
+# Both corners share the platform's single set of extraction rules.
+cp "$build/6_final.spef" "$views/ammolite_dte_ss.spef"
+cp "$build/6_final.spef" "$views/ammolite_dte_ff.spef"
+
+for run in "ss func" "ff func" "ss shift"; do
+  set -- $run
+  BUILD_DIR=$build VIEWS_DIR=$views VIEW_CORNER=$1 VIEW_MODE=$2 \
+    openroad -no_init -exit -threads 4 flow/views.tcl > "$views/views_$1_$2.log" 2>&1 || {
+    tail -20 "$views/views_$1_$2.log"; echo "write_views: $1 $2 failed"; exit 1; }
+done
+
+for file in ammolite_dte.gds ammolite_dte.lef ammolite_dte_ss.lib ammolite_dte_ff.lib \
+            ammolite_dte.v ammolite_dte_ss.spef ammolite_dte_ff.spef ammolite_dte_func.sdc ammolite_dte_shift.sdc; do
+  test -s "$views/$file" || { echo "write_views: $file was not written"; exit 1; }
+done
+ls -l "$views"
