@@ -13,32 +13,38 @@ memories and four fakeram_256x64 trace buffer memories.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed database of the trial netlist run (west: command
-capture and bank shadows beside the two history macros, east: the trace buffer
-columns and the stream side).
+The picture is the placed database of the trial netlist run at WINDOW_DEPTH 8
+(west: command capture and bank shadows beside the two history macros, east:
+the trace buffer columns and the stream side).
 
 ## Status
 
-The design is **not signed off**. The table below gives each target of the
-specification against the latest measured figure and the run that measured
-it. Figures marked "estimate" rest on the typical-only Liberty of the macros.
+The design is **not signed off**. No full sign-off run has been made yet:
+the first full pass had reached detailed routing when this table was
+written. The table below gives each target of the specification against the
+latest measured figure and the run that measured it (runs/runs.rst). Figures
+at global route use estimated parasitics, and every figure that involves the
+macros rests on their typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | WNS >= 0 | +50.0 ps placed, ideal clocks with the planned offsets | trial netlist, placed |
-| Hold, func, FF | WNS >= 0 | not measured on a clock tree yet | |
-| Setup and hold, shift | >= 0 | not measured yet | |
-| Placed cells | about 50,000 | 70,072 at WINDOW_DEPTH 8 | trial netlist, placed |
-| SLVT share of cells | <= 28% | 0% (synthesis maps LVT and RVT) | trial netlist, synthesis |
-| mc_clk insertion delay | <= 350 ps | no tree yet | |
-| Skew outside offset groups | <= 80 ps | no tree yet | |
-| Offset groups, mean arrival | within 20 ps of plan | no tree yet | |
-| Hold buffers | < 8% of cell area | no hold repair yet | |
-| Static IR drop | <= 2% per rail | not run yet | |
-| Commands per cycle (bench) | >= 2.0 | see runs/runs.rst | |
-| Utilization | 50% | 50.6% placed | trial netlist, placed |
+| Setup, func, SS | WNS >= 0 | +16.2 ps, TNS 0 | run 4, global route |
+| Hold, func, FF | WNS >= 0 | +0.3 ps | run 4, global route |
+| Setup and hold, shift | >= 0 | not measured | |
+| Placed cells | about 50,000 | 64,460 at WINDOW_DEPTH 4 (70,072 at 8) | trial netlist, placed |
+| SLVT share of cells | <= 28% | 0% | run 4, global route |
+| mc_clk insertion delay | <= 350 ps | 604 ps, missed | run 4, global route |
+| Skew outside offset groups | <= 80 ps | 110.8 ps at SS, missed | run 4, global route |
+| Offset groups, mean arrival | within 20 ps of plan | -97.6, -69.8, -94.4 ps against -100, -60, -80 ps | run 4, global route |
+| Hold buffers | < 8% of cell area | 1.8% | run 4, tree repair |
+| Static IR drop | <= 2% per rail | not measured | |
+| Commands per cycle (bench) | >= 2.0 | 2.0, no loss | testbench, +test=workload |
+| Utilization | 50% | 50.8% placed, 54.7% after the tree | run 4 |
 
-Open items are listed in `signoff/pending`, each with its figure.
+The testbench passes all twelve runs on the RTL. Mutants, coverage, gate
+simulation, equivalence, DRC, LVS, power and IR drop have not been run on a
+routed layout yet. Every known miss stands in `signoff/pending` with its
+figure.
 
 ## Tools
 
