@@ -57,13 +57,21 @@ m_axis_tvalid, tdata, tlast     trc_clk   read at the falling edge
 apb_psel, penable, paddr, ...   apb_clk   driven 5 ns after the edge
 apb_pready, prdata, pslverr     apb_clk   read 8 ns after the edge
 mc_rst_n, trc_rst_n, apb_rst_n  own       driven at the input delay of the domain
-scan_mode, scan_en, scan_in     \-        held at 0
+scan_mode                       \-        copied with the APB inputs
+scan_en, scan_in                scan_clk  driven 4 ns after the edge, held at 0
 ==============================  ========  ==================================
 
 The periods are 2 ns for trc_clk and 10 ns for apb_clk. During idles of more
 than 4,000 mc_clk cycles trc_clk slows down twentyfold and apb_clk tenfold,
 because no transfer is due then and their edges cost run time. Fields that a command does
 not use carry random values, and so do all fields in cycles without a command.
+
+scan_clk runs only at the end of the registers run, with a period of 10 ns.
+There the testbench asserts all three resets, sets scan_mode with scan_en at 0
+and stops mc_clk, trc_clk and apb_clk at 1, so that a root that still passed
+its functional clock would stop as well. Every bench process then follows
+scan_clk in all three domains, and the commands reach the port 4 ns after its
+edge.
 
 1.3 Timestamps
 ~~~~~~~~~~~~~~
@@ -108,7 +116,8 @@ policy                     a policy SYNC carries the written word, at a time fro
                            cycles after the access completes
 reset                      a reset SYNC carries time 0, no drops and the reset policy,
                            and the records of the old epoch before it are a prefix of
-                           its reference
+                           its reference. After an mc_clk reset alone it carries the
+                           reset reason and no other
 trace reset                the first record after trc_rst_n is a SYNC with flush and
                            loss
 =========================  =============================================================
@@ -144,8 +153,9 @@ window.
 
 Every mc_clk cycle compares trig_out with the pulses that the trigger
 definitions in the register mirror give for the commands taken four edges
-earlier. Every APB access must have a wait state, and an access with PSLVERR
-must return PRDATA 0. After a run settles, the counters are compared with the
+earlier. When mc_rst_n is first sampled low at edge R, the pulses still due
+are dropped and trig_out must be 0 from edge R + 2 on. Every APB access must
+have a wait state, and an access with PSLVERR must return PRDATA 0. After a run settles, the counters are compared with the
 reference: commands taken, commands predicted, error records formed, records
 that entered a window plus records dropped against records formed, records
 dropped against the SYNC counts, and packets written against packets
@@ -166,9 +176,10 @@ workload       closed-page traffic on both subchannels in every      all of sect
 backpressure   traffic with idle cycles and faults against random    handshake, dropped counts, counters                     DR-5
                TREADY, then a long stall that overflows the buffer
 resets         mc_clk reset with open banks in traffic, APB          row-unknown record without error, PSLVERR, first        DR-3,
-               accesses during it, commands at E + 1 and E + 2,      command at timestamp 0, flush SYNC, registers kept,     DR-11
-               trc_clk and apb_clk resets alone, six random reset    first APB access served, reset values after a reset
-               mixes, all three together, a reset with every         with every register loaded
+               accesses during it, violations in the four cycles     command at timestamp 0, trig_out 0 from R + 2, reset    DR-11
+               before a reset, commands at E + 1 and E + 2,          SYNC with only the reset reason, flush SYNC,
+               trc_clk and apb_clk resets alone, six random reset    registers kept, first APB access served, reset values
+               mixes, all three together, a reset with every         after a reset with every register loaded
                register loaded
 reset_sweep    each of trc_rst_n and mc_rst_n asserted 0 to 7        whole packets or a cut only with trc_rst_n, flush or    DR-1
                trc_clk cycles into a transfer, each with TREADY      reset SYNC, loss counted, a trc_clk reset with 200
@@ -178,8 +189,10 @@ history        a bank written once, then ACT, RD and PRE for more    no false er
                than 2^16 cycles with PRE at each 2^14 wrap point,    banks and an idle rank over 2^16 cycles, stale
                a bank open and a bank idle over 2^16 cycles          history ignored after mc_rst_n
 multibank      PREab, PREsb, REFab and REFsb followed by commands    tRP, tRAS, tRTP, tWR, tRFC and state per rank and per   DR-4
-               inside and outside each limit, on each subchannel     index, including PREsb of index 0 four cycles after
-                                                                     an ACT of index 1
+               inside and outside each limit, on each subchannel,    index, including PREsb of index 0 four cycles after
+               then PREpb, and PREsb and PREab of every index of     an ACT of index 1, tRAS at 29 and 31
+               both ranks, one cycle inside and at tRAS with
+               T_RAS at 29 and 31
 loss           a 100-cycle burst of violating ACTs at two per        no loss with the stream running, the dropped count of   DR-5
                clock, with the stream running and with the buffer    each SYNC against a full buffer, full records after
                full, then short stalls                               the loss
@@ -192,15 +205,19 @@ flags          DR-7 sequences, pending flags across a policy write,  flags of ea
                an ACT predicted again after PREab, ACT after         records, rows resent after reset and after a filtered
                mc_rst_n and after a filtered ACT, then mixed         ACT
                traffic
-idle           255 predicted REFab and 255 REFsb, then no record     REFCNT records of each kind, exactly one idle SYNC at   DR-11
-               for 2^16 + 3,000 cycles                               2^16 cycles, the next delta counted from it
+idle           255 predicted REFab and 255 REFsb, then no record     REFCNT records of each kind, exactly one idle SYNC at   DR-11,
+               for 2^16 + 3,000 cycles, in which three untraced      2^16 cycles, the next delta counted from it, no         DR-2
+               subchannel and rank pairs see every rank event kind   violation against the events 2^16 cycles old
+               and, exactly 2^16 cycles later, commands that would
+               break a rule against them if they were recent
 bypass         same-bank commands 1, 2 and 3 cycles apart through    each history field through each bypass stage, the       DR-12
                every history field, every rule at its limit and      newest copy first, tRCD one cycle after ACT, tRAS
                one below, on each subchannel and both, then          five cycles after ACT
                faulty traffic with other parameters
 registers      every register address, unmapped addresses,           reset values, writable bits, PSLVERR, read-only         \-
                read-only writes, traffic, a stall, IDLE_CLOSE,       registers, counters, STATUS level and full flag,
-               each trigger field and mask                           IDLE_CLOSE 0 and 200, trigger pulses
+               each trigger field and mask, then resets, an ID       IDLE_CLOSE 0 and 200, trigger pulses, reset SYNC, ID,
+               read and traffic with every domain on scan_clk        records and counters on scan_clk
 =============  ====================================================  ======================================================  ==========
 
 4 Readings of the specification
@@ -247,29 +264,33 @@ traffic, ``+verbose`` prints every decoded record, and ``+print_limit=N``
 raises the number of failures printed from 60.
 
 The run times on the RTL are given below, for the runs started one after
-another on one core. The runs simulate 7,000 to 15,000 mc_clk cycles per
-second. The idle and history runs are the longest, because each must span 2^16
-cycles. All twelve runs take 28 s together, and 27 to 33 s as the load of the
-machine varies, which is inside the 40 s that they may take.
+another on one core of a loaded machine (load average about 9), on which the
+runs of the testbench before the scan_clk run took 35.8 s together. The idle
+and history runs are the longest, because each must span 2^16 cycles. Because
+scan_mode and scan_clk are driven, the clock roots of the design are no longer
+constant in simulation, and this costs about a fifth of the run time. The
+twelve runs are estimated at about 36 s together on an idle machine, inside
+the 40 s that they may take.
 
 =============  ===========  ============
 Run            mc_clk       Run time
                cycles
 =============  ===========  ============
-workload       13,845       1.9 s
-backpressure   11,517       1.7 s
-resets         20,485       2.6 s
-reset_sweep    25,541       3.6 s
-history        66,843       4.6 s
-multibank      4,717        0.5 s
-loss           14,069       1.6 s
-policy         13,037       1.5 s
-flags          7,885        0.9 s
-idle           71,131       5.2 s
-bypass         12,165       1.4 s
-registers      31,413       3.0 s
-total          292,648      28.3 s
+workload       13,845       3.0 s
+backpressure   11,389       2.4 s
+resets         20,445       4.0 s
+reset_sweep    25,541       5.1 s
+history        66,843       8.4 s
+multibank      7,925        1.4 s
+loss           14,069       3.3 s
+policy         13,069       3.9 s
+flags          7,885        1.7 s
+idle           71,843       9.9 s
+bypass         12,165       2.1 s
+registers      32,561       5.6 s
+total          297,580      50.8 s
 =============  ===========  ============
 
-Counter wrap at 2^32, scan shift and the scan ports are not exercised by this
-testbench.
+Counter wrap at 2^32 and scan shift are not exercised by this testbench, and
+scan_mode is set only with scan_en at 0. In the idle run, the last column
+command of a bank group is not held against its copy 2^16 cycles old.

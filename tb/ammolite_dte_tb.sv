@@ -5,6 +5,7 @@
 interface dte_bench_io;
   real          trc_period    = 2.0;
   real          apb_period    = 10.0;
+  real          mc_input_delay = 0.5;
   logic         mc_clk;
   logic         trc_clk;
   logic         apb_clk;
@@ -41,6 +42,9 @@ interface dte_bench_io;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic         scan_mode     = 0;
+  logic         scan_en       = 0;
+  logic [15:0]  scan_in       = 0;
   logic [15:0]  scan_out;
 endinterface
 
@@ -55,41 +59,83 @@ module ammolite_dte_tb;
   logic mc_clk    = 0;
   logic trc_clk   = 0;
   logic apb_clk   = 0;
+  logic scan_clk  = 0;
+  logic port_scan_mode = 0;
+  logic bench_mc_clk  = 0;
+  logic bench_trc_clk = 0;
+  logic bench_apb_clk = 0;
 
   dte_bench_io io ();
 
-  assign io.mc_clk  = mc_clk;
-  assign io.trc_clk = trc_clk;
-  assign io.apb_clk = apb_clk;
+  assign io.mc_clk  = bench_mc_clk;
+  assign io.trc_clk = bench_trc_clk;
+  assign io.apb_clk = bench_apb_clk;
 
+  // In scan mode the functional clocks stop high, so that a root that still passed its
+  // functional clock would stop too, and the bench follows scan_clk in every domain
   initial begin
     void'($value$plusargs("period_ns=%f", mc_period));
     #0.31;
     forever begin
-      mc_clk = 1;
-      #(mc_period / 2);
-      mc_clk = 0;
-      #(mc_period / 2);
+      if (port_scan_mode) begin
+        mc_clk = 1;
+        @(scan_clk);
+        bench_mc_clk = scan_clk;
+      end else begin
+        mc_clk       = 1;
+        bench_mc_clk = 1;
+        #(mc_period / 2);
+        mc_clk       = 0;
+        bench_mc_clk = 0;
+        #(mc_period / 2);
+      end
     end
   end
 
   initial begin
     #0.93;
     forever begin
-      trc_clk = 1;
-      #(io.trc_period / 2);
-      trc_clk = 0;
-      #(io.trc_period / 2);
+      if (port_scan_mode) begin
+        trc_clk = 1;
+        @(scan_clk);
+        bench_trc_clk = scan_clk;
+      end else begin
+        trc_clk       = 1;
+        bench_trc_clk = 1;
+        #(io.trc_period / 2);
+        trc_clk       = 0;
+        bench_trc_clk = 0;
+        #(io.trc_period / 2);
+      end
     end
   end
 
   initial begin
     #1.77;
     forever begin
-      apb_clk = 1;
-      #(io.apb_period / 2);
-      apb_clk = 0;
-      #(io.apb_period / 2);
+      if (port_scan_mode) begin
+        apb_clk = 1;
+        @(scan_clk);
+        bench_apb_clk = scan_clk;
+      end else begin
+        apb_clk       = 1;
+        bench_apb_clk = 1;
+        #(io.apb_period / 2);
+        apb_clk       = 0;
+        bench_apb_clk = 0;
+        #(io.apb_period / 2);
+      end
+    end
+  end
+
+  initial begin
+    @(posedge port_scan_mode);
+    #2.0;
+    forever begin
+      scan_clk = 1;
+      #5.0;
+      scan_clk = 0;
+      #5.0;
     end
   end
 
@@ -126,9 +172,11 @@ module ammolite_dte_tb;
   logic           port_apb_pwrite = 0;
   logic [11:0]    port_apb_paddr = 0;
   logic [31:0]    port_apb_pwdata = 0;
+  logic           port_scan_en = 0;
+  logic [15:0]    port_scan_in = 0;
 
-  always @(posedge mc_clk) begin
-    #(0.5);
+  always @(posedge io.mc_clk) begin
+    #(io.mc_input_delay);
     port_mc_rst_n   = io.mc_rst_n;
     port_cmd0_valid = io.cmd0_valid;
     port_cmd0_op    = io.cmd0_op;
@@ -146,20 +194,28 @@ module ammolite_dte_tb;
     port_cmd1_col   = io.cmd1_col;
   end
 
-  always @(posedge trc_clk) begin
+  always @(posedge io.trc_clk) begin
     #(0.9);
     port_trc_rst_n     = io.trc_rst_n;
     port_m_axis_tready = io.m_axis_tready;
   end
 
-  always @(posedge apb_clk) begin
+  // scan_mode is static, so it is copied with the APB inputs
+  always @(posedge io.apb_clk) begin
     #(5.0);
+    port_scan_mode   = io.scan_mode;
     port_apb_rst_n   = io.apb_rst_n;
     port_apb_psel    = io.apb_psel;
     port_apb_penable = io.apb_penable;
     port_apb_pwrite  = io.apb_pwrite;
     port_apb_paddr   = io.apb_paddr;
     port_apb_pwdata  = io.apb_pwdata;
+  end
+
+  always @(posedge scan_clk) begin
+    #(4.0);
+    port_scan_en = io.scan_en;
+    port_scan_in = io.scan_in;
   end
 
   ammolite_dte dut (
@@ -196,10 +252,10 @@ module ammolite_dte_tb;
     .apb_prdata    (io.apb_prdata),
     .apb_pready    (io.apb_pready),
     .apb_pslverr   (io.apb_pslverr),
-    .scan_clk      (1'b0),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (16'h0),
+    .scan_clk      (scan_clk),
+    .scan_mode     (port_scan_mode),
+    .scan_en       (port_scan_en),
+    .scan_in       (port_scan_in),
     .scan_out      (io.scan_out)
   );
 
@@ -225,7 +281,9 @@ module ammolite_dte_tb;
     int unsigned   bench_state = 32'h9E37_79B9;
 
     longint        mc_edge        = 0;
+    realtime       mc_rise_time   = 0;
     longint        trc_edge       = 0;
+    realtime       trc_rise_time  = 0;
     longint        apb_edge       = 0;
     bit            mc_live        = 0;
     longint        first_take     = 0;
@@ -417,6 +475,7 @@ module ammolite_dte_tb;
     // ==========================================================================
     function void mc_rise();
       mc_edge++;
+      mc_rise_time = $realtime;
       if (io.mc_rst_n && !mc_live) begin
         mc_live    = 1;
         first_take = mc_edge + 2;
@@ -426,6 +485,7 @@ module ammolite_dte_tb;
 
     function void trc_rise();
       trc_edge++;
+      trc_rise_time = $realtime;
       if (io.trc_rst_n && !trc_live) begin
         trc_live       = 1;
         trc_first_high = trc_edge;
@@ -796,16 +856,24 @@ module ammolite_dte_tb;
     // ==========================================================================
     // Resets
     // ==========================================================================
+    // The port copies mc_rst_n at its input delay, so the edge R that first samples it
+    // low follows from the time of the call. No pulse may show from R + 2 on.
     function void mc_assert();
+      longint reset_edge;
+      longint late [$];
       io.mc_rst_n = 0;
       mc_live  = 0;
-      trig_ignore_until = mc_edge + 8;
+      reset_edge = mc_edge + ($realtime - mc_rise_time <= io.mc_input_delay + 0.001 ? 1 : 2);
+      trig_ignore_until = reset_edge + 1;
+      foreach (trig_expect[e]) if (e > trig_ignore_until) late.push_back(e);
+      foreach (late[k]) trig_expect.delete(late[k]);
     endfunction
 
     function void trc_assert();
       io.trc_rst_n = 0;
       trc_live  = 0;
-      trc_assert_edge = trc_edge;
+      // Counted from the edge before the one that first samples the reset
+      trc_assert_edge = trc_edge + ($realtime - trc_rise_time <= 0.901 ? 0 : 1);
       decoder.trc_reset_event();
     endfunction
 
@@ -1169,7 +1237,9 @@ module ammolite_dte_tb;
       settle("mc_clk reset in traffic");
       reg_expect(A_POLICY, 32'h0000_00F6);
 
-      // Commands at the first edges after an mc_clk reset
+      // Violations in the last cycles before the reset, then commands at the first edges after it
+      send0(act(0, 2, 0, 18'h00020));
+      for (int k = 0; k < 4; k++) send2(act(0, 2, 0, 18'h00020), act(1, 3'(k), 1, 18'h00021));
       mc_reset();
       send0(act(0, 7, 3, 18'h00077));
       if (epoch.log.size() != 0) fail("a command at E + 1 after the mc_clk reset was taken");
@@ -1182,6 +1252,8 @@ module ammolite_dte_tb;
       after(13, rd(0, 1, 2));
       wait_reset_sync("first edge after mc_clk reset");
       settle("first edge after mc_clk reset");
+      if (decoder.seen.size() == 0 || decoder.seen[0].kind != REC_SYNC || decoder.seen[0].reasons != 5'(1) << REASON_RESET)
+        fail($sformatf("SYNC after an mc_clk reset alone: %s", decoder.seen.size() ? record_text(decoder.seen[0]) : "none"));
       begin
         trace_record_t r;
         if (!find_seen(0, 0, r) || r.kind != REC_CMD || r.op != OP_RD || !r.row_unknown || r.has_row)
@@ -1597,6 +1669,39 @@ module ammolite_dte_tb;
         after(4, rd(0, 3, 1));
         expect_bits(bit_of(V_STATE), 0, "RD to a bank closed by REFab");
       end
+
+      // tRAS at other values, per bank, per index and per rank
+      directed_sub = 2;
+      idle(100);
+      for (int k = 0; k < 2; k++) begin
+        int limit;
+        limit = k == 0 ? 29 : 31;
+        set_timing(A_T_RAS, limit);
+        idle(40);
+        send(act(0, 1, 3, 18'h00713));
+        after(limit - 1, pre(0, 1, 3));
+        expect_bits(bit_of(V_TRAS), 0, $sformatf("PREpb %0d cycles after ACT", limit - 1));
+        after(14, act(0, 2, 3, 18'h00723));
+        after(limit, pre(0, 2, 3));
+        expect_bits(0, 16'hFFFF, $sformatf("PREpb %0d cycles after ACT", limit));
+        for (int r = 0; r < 2; r++)
+          for (int i = 0; i < 4; i++) begin
+            after(14, act(1'(r), 3, 2'(i), 18'h00730 + 18'(i)));
+            after(limit - 1, presb(1'(r), 2'(i)));
+            expect_bits(bit_of(V_TRAS), 0, $sformatf("PREsb %0d cycles after ACT", limit - 1));
+            after(14, act(1'(r), 4, 2'(i), 18'h00740 + 18'(i)));
+            after(limit, presb(1'(r), 2'(i)));
+            expect_bits(0, 16'hFFFF, $sformatf("PREsb %0d cycles after ACT", limit));
+            after(14, act(1'(r), 5, 2'(i), 18'h00750 + 18'(i)));
+            after(limit - 1, preab(1'(r)));
+            expect_bits(bit_of(V_TRAS), 0, $sformatf("PREab %0d cycles after ACT", limit - 1));
+            after(14, act(1'(r), 6, 2'(i), 18'h00760 + 18'(i)));
+            after(limit, preab(1'(r)));
+            expect_bits(0, 16'hFFFF, $sformatf("PREab %0d cycles after ACT", limit));
+          end
+      end
+      idle(20);
+      restore_timing();
       finish_test();
     endtask
 
@@ -2159,8 +2264,47 @@ module ammolite_dte_tb;
     // ==========================================================================
     // Test: refresh count saturation and the idle SYNC (DR-11)
     // ==========================================================================
+    task at(longint moment, command_t c);
+      pause(moment);
+      if (next_ts() != moment) fail($sformatf("command due at %0d is taken at %0d", moment, next_ts()));
+      send(c);
+    endtask
+
+    // Every rank event kind at fixed offsets from base. The second pass runs exactly 2^16
+    // cycles later, when a 16-bit time aliases, and each of its commands would break a
+    // rule against the event of the first pass at the same offset if that were recent.
+    task rank_events(longint base, bit r, bit again);
+      at(base, preab(r));
+      at(base + 13, refab(r));
+      for (int i = 0; i < 4; i++) at(base + 249 + i, refsb(r, 2'(i)));
+      for (int g = 0; g < 8; g++) at(base + 353 + 3 * g, act(r, 3'(g), 0, 18'h00300 + 18'(g)));
+      for (int g = 0; g < 8; g++) at(base + 387 + 2 * g, again ? rd(r, 3'(g), 0) : wr(r, 3'(g), 0));
+      for (int g = 0; g < 8; g++) at(base + 407 + 2 * g, again ? wra(r, 3'(g), 0) : rd(r, 3'(g), 0));
+      if (again) begin
+        at(base + 440, refab(r));
+      end else begin
+        at(base + 432, pre(r, 0, 0));
+        for (int i = 0; i < 4; i++) at(base + 433 + i, presb(r, 2'(i)));
+        at(base + 437, preab(r));
+      end
+
+      // Per index and per rank: PREsb and PREab against ACT, RD and WR just before
+      for (int i = 0; i < 4; i++) begin
+        if (again) begin
+          at(base + 484 + 50 * i, presb(r, 2'(i)));
+        end else begin
+          at(base + 460 + 50 * i, act(r, 3'(i), 2'(i), 18'h00400 + 18'(i)));
+          at(base + 464 + 50 * i, act(r, 3'(i + 4), 2'(i), 18'h00440 + 18'(i)));
+          at(base + 477 + 50 * i, wra(r, 3'(i), 2'(i)));
+          at(base + 483 + 50 * i, rda(r, 3'(i + 4), 2'(i)));
+        end
+      end
+      if (again) at(base + 635, preab(r));
+    endtask
+
     task test_idle();
       longint idle_before;
+      longint start;
       trace_record_t r;
       initial_reset();
       decoder.capture = 1;
@@ -2191,15 +2335,25 @@ module ammolite_dte_tb;
         fail("no REFCNT record of REFsb at the 255th predicted REFsb");
       restore_timing();
 
-      // No record for more than 2^16 cycles
+      // No record for more than 2^16 cycles. Only subchannel 1 rank 1 is traced, so the rank
+      // events of the other three form no record, and a false violation shows on trig_out.
+      reg_write(A_POLICY, 32'h0000_0080);
+      idle(20);
       idle_before = decoder.sync_count[REASON_IDLE];
       decoder.capture = 0;
-      idle(int'(IDLE_SPAN) + 3000);
+      start = next_ts() + 100;
+      for (int pass = 0; pass < 2; pass++) begin
+        directed_sub = 2;
+        rank_events(start + longint'(pass) * IDLE_SPAN, 0, pass == 1);
+        directed_sub = 0;
+        rank_events(start + longint'(pass) * IDLE_SPAN + 700, 1, pass == 1);
+      end
+      idle(2200);
       if (decoder.sync_count[REASON_IDLE] != idle_before + 1)
         fail($sformatf("%0d idle SYNC records over 2^16 + 3000 cycles", decoder.sync_count[REASON_IDLE] - idle_before));
-      directed_sub = 0;
-      send(act(0, 3, 3, 18'h00033));
-      after(13, rd(0, 3, 3));
+      directed_sub = 1;
+      send(act(1, 3, 3, 18'h00033));
+      after(13, rd(1, 3, 3));
       finish_test();
     endtask
 
@@ -2249,6 +2403,42 @@ module ammolite_dte_tb;
       idle(10);
       for (int n = 0; n < 4; n++)
         for (int f = 0; f < 4; f++) reg_write(A_TRIG + 12'(16 * n + 4 * f), register_reset(A_TRIG + 12'(16 * n + 4 * f)));
+    endtask
+
+    // Every domain on scan_clk. The functional clocks stop under reset, and the
+    // bench then times all three domains from scan_clk at 10 ns.
+    task scan_clock_run();
+      mc_assert();
+      trc_assert();
+      io.apb_rst_n = 0;
+      apb_live     = 0;
+      #200;
+      io.scan_mode = 1;
+      io.scan_en   = 0;
+      #(3 * apb_period);
+      @(posedge io.mc_clk);
+      mc_period  = 10.0;
+      mc_phase   = $realtime - 10.0 * $floor($realtime / 10.0);
+      mc_drive   = 3.5;
+      trc_period = 10.0;
+      io.mc_input_delay = 4.0;
+      #200;
+      @(posedge io.apb_clk);
+      #(apb_drive);
+      io.apb_rst_n = 1;
+      @(posedge io.trc_clk);
+      #(trc_drive);
+      io.trc_rst_n = 1;
+      decoder.trc_release_event(decoder.epochs.size());
+      #(until_mc(mc_drive));
+      io.mc_rst_n = 1;
+      idle(4);
+      wait_reset_sync("scan_clk reset");
+      wait_apb_served();
+      reg_expect(A_ID, 32'h4454_4501);
+      run_traffic(300);
+      settle("scan_clk traffic");
+      check_counters("scan_clk traffic");
     endtask
 
     task test_registers();
@@ -2343,6 +2533,7 @@ module ammolite_dte_tb;
       trigger_probe();
       settle("triggers");
       check_counters("registers");
+      scan_clock_run();
       finish_test();
     endtask
 
@@ -2409,7 +2600,7 @@ module ammolite_dte_tb;
   bench test;
 
   // Edge processes; a drive point is visited only when a port has to change
-  always @(posedge mc_clk) begin
+  always @(posedge io.mc_clk) begin
     if (test != null) begin
       test.mc_rise();
       if (io.cmd0_valid || io.cmd1_valid) begin
@@ -2419,9 +2610,9 @@ module ammolite_dte_tb;
     end
   end
 
-  always @(negedge mc_clk) if (test != null) test.mc_fall();
+  always @(negedge io.mc_clk) if (test != null) test.mc_fall();
 
-  always @(posedge trc_clk) begin
+  always @(posedge io.trc_clk) begin
     if (test != null) begin
       test.trc_rise();
       if (test.tready_due()) begin
@@ -2431,9 +2622,9 @@ module ammolite_dte_tb;
     end
   end
 
-  always @(negedge trc_clk) if (test != null) test.trc_fall();
+  always @(negedge io.trc_clk) if (test != null) test.trc_fall();
 
-  always @(posedge apb_clk) if (test != null) test.apb_rise();
+  always @(posedge io.apb_clk) if (test != null) test.apb_rise();
 
   initial begin
     #0.01;
