@@ -22,9 +22,14 @@ Run  Description                                 Stage         WNS (ps)  TNS    
 Runs 2 and 3 were stopped in hold repair, with 11,983 and 7,187 endpoints
 under the margin, so their figures are from before repair. Run 4 was first stopped by a fault of the flow after its
 repair (a script edited while it ran) and then run again to the same figures.
-Its detailed route was still in the first pass when this table was written
-(40% after 16 minutes, 5,115 markers, 18 GB), so its DRC count, final timing
-and the checks on the extracted layout are not recorded yet.
+Its first detailed route was stopped at 50% of the first pass, when the
+process that ran it ended. The route was started again from the same
+global-route database (``6_1_grt.odb``, 8 threads) and reached 70% of the
+first pass after 40 minutes with 10,198 markers, against 5,115 at 50%, so
+its DRC count, final timing and the checks on the extracted layout are not
+recorded yet. Note that run 4 was synthesized from the RTL before the window
+loss-count and shadow refresh-index fixes, so its layout is older than the
+RTL and the sign-off checks that compare the two are expected to fail on it.
 
 An early sign-off run on the tree database of run 4 (``signoff run ...
 --early build/ammolite_dte/5_cts.odb``) first failed ``constrained``,
