@@ -13,7 +13,7 @@ memories and four fakeram_256x64 trace buffer memories.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed database of the trial netlist run at WINDOW_DEPTH 8
+The picture is the placed database of the trial netlist run at WINDOW_DEPTH 4
 (west: command capture and bank shadows beside the two history macros, east:
 the trace buffer columns and the stream side).
 
