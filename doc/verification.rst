@@ -292,5 +292,10 @@ total          297,580      50.8 s
 =============  ===========  ============
 
 Counter wrap at 2^32 and scan shift are not exercised by this testbench, and
-scan_mode is set only with scan_en at 0. In the idle run, the last column
-command of a bank group is not held against its copy 2^16 cycles old.
+scan_mode is set only with scan_en at 0. In the idle run, the last ACT, column
+command and write of bank groups 1 to 3 and 5 to 7 are held against their copies
+2^16 cycles old (tRRD_L, tCCD_L and tWTR_L), but those of groups 0 and 4 are
+not, because the per-index ACT and column commands use these two groups. The
+rules against the latest command of the rank (tRRD_S, tFAW, tCCD_S and tWTR_S)
+are not checked across the gap either, and no command in the idle run is
+timed to a 2^14-cycle boundary.

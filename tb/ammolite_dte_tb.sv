@@ -2273,13 +2273,16 @@ module ammolite_dte_tb;
     // Every rank event kind at fixed offsets from base. The second pass runs exactly 2^16
     // cycles later, when a 16-bit time aliases, and each of its commands would break a
     // rule against the event of the first pass at the same offset if that were recent.
+    // The index block below keeps to groups 0 and 4, so the ACT and WR of groups 1 to 3
+    // and 5 to 7 stay the newest of their group across the gap for tRRD_L, tCCD_L and
+    // tWTR_L.
     task rank_events(longint base, bit r, bit again);
       at(base, preab(r));
       at(base + 13, refab(r));
       for (int i = 0; i < 4; i++) at(base + 249 + i, refsb(r, 2'(i)));
       for (int g = 0; g < 8; g++) at(base + 353 + 3 * g, act(r, 3'(g), 0, 18'h00300 + 18'(g)));
       for (int g = 0; g < 8; g++) at(base + 387 + 2 * g, again ? rd(r, 3'(g), 0) : wr(r, 3'(g), 0));
-      for (int g = 0; g < 8; g++) at(base + 407 + 2 * g, again ? wra(r, 3'(g), 0) : rd(r, 3'(g), 0));
+      if (again) for (int g = 0; g < 8; g++) at(base + 407 + 2 * g, wra(r, 3'(g), 0));
       if (again) begin
         at(base + 440, refab(r));
       end else begin
@@ -2293,10 +2296,10 @@ module ammolite_dte_tb;
         if (again) begin
           at(base + 484 + 50 * i, presb(r, 2'(i)));
         end else begin
-          at(base + 460 + 50 * i, act(r, 3'(i), 2'(i), 18'h00400 + 18'(i)));
-          at(base + 464 + 50 * i, act(r, 3'(i + 4), 2'(i), 18'h00440 + 18'(i)));
-          at(base + 477 + 50 * i, wra(r, 3'(i), 2'(i)));
-          at(base + 483 + 50 * i, rda(r, 3'(i + 4), 2'(i)));
+          at(base + 460 + 50 * i, act(r, 0, 2'(i), 18'h00400 + 18'(i)));
+          at(base + 464 + 50 * i, act(r, 4, 2'(i), 18'h00440 + 18'(i)));
+          at(base + 477 + 50 * i, wra(r, 0, 2'(i)));
+          at(base + 483 + 50 * i, rda(r, 4, 2'(i)));
         end
       end
       if (again) at(base + 635, preab(r));
