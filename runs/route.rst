@@ -72,3 +72,29 @@ register skew               87.3 ps      110.8 ps
 The tree figures are from before the macro taps and the repair. Skew at FF
 is 70.9 ps at global route, and trc_clk and apb_clk stay within 13 ps. Hold has only
 0.3 ps of margin at global route and is not repaired again after routing.
+
+4 Detailed route, first pass
+----------------------------
+
+The detailed route of run 4 was started again from ``6_1_grt.odb`` at 8
+threads. Its first pass took 69 minutes (peak 23.9 GB) and ended with about
+21,000 markers, listed below by kind and layer::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0    223      0    137      0
+  EOL                  0   1388      0    217      0     63      0      7
+  Metal Spacing      107    581      0   1374      0    386      0     76
+  Recheck             10   4318      0   2560      0    469      0     38
+  Short                0   2358     95    560     14    234     22     50
+  eolKeepOut           0   7806      0    805      0    339      0     30
+
+M2 holds about 16,000 of the markers, mostly end-of-line keep-out, recheck and
+shorts, and M3 most of the rest. Global routing had M2 at 46.6% and M3 at
+41.2% of their capacity with no overflow, while M4 to M6 stayed at 5 to 21%,
+so the global router's M2 and M3 capacity is far more than the detailed router
+can use beside the cell pins. The next run should reserve more of M2 and M3 in
+global routing (a larger layer adjustment there) so that long wires move to
+M4 to M6, and judge the change at global route by the M2 usage before
+starting a detailed route. The second pass had started when this record was
+written; the route was not finished, so no DRC count, routed timing, GDS or
+sign-off figures exist for run 4.

@@ -24,10 +24,9 @@ under the margin, so their figures are from before repair. Run 4 was first stopp
 repair (a script edited while it ran) and then run again to the same figures.
 Its first detailed route was stopped at 50% of the first pass, when the
 process that ran it ended. The route was started again from the same
-global-route database (``6_1_grt.odb``, 8 threads) and reached 70% of the
-first pass after 40 minutes with 10,198 markers, against 5,115 at 50%, so
-its DRC count, final timing and the checks on the extracted layout are not
-recorded yet. Note that run 4 was synthesized from the RTL before the window
+global-route database (``6_1_grt.odb``, 8 threads) and finished the first pass after 69 minutes with about 21,000 markers,
+most of them on M2 (``route.rst``). The route did not finish, so its DRC
+count, final timing and the checks on the extracted layout are not recorded. Note that run 4 was synthesized from the RTL before the window
 loss-count and shadow refresh-index fixes, so its layout is older than the
 RTL and the sign-off checks that compare the two are expected to fail on it.
 
