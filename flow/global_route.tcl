@@ -15,6 +15,16 @@ set reports $build/reports
 # ============================================================================
 # Global route
 # ============================================================================
+# Run 4 routed globally with 0.25 on every layer and left M2 at 46.6% and M3
+# at 41.2%, with M4 to M6 under 21%. Its first detailed-route pass then took
+# 69 minutes and left about 21,000 markers, 16,000 of them on M2, where the
+# router also needs the tracks for pin access. More of M2 and M3 is kept
+# back here, so that the global router moves long wires up. The placer does
+# not see these figures, since they are set after placement.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.15
+
 # The M7 bands of the parent are obstructions in the floorplan, so the router
 # sees only the two thirds of M7 that the block may use.
 global_route -congestion_report_file $reports/6_1_congestion.rpt -verbose

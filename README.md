@@ -60,7 +60,7 @@ The landing checks are run with
 
     bash .ci/run
 
-which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants`,
+which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement (`make ci-place`), the floorplan and scan
 target check with its bad cases, and `signoff run --early` on the placed
 database.
