@@ -409,8 +409,30 @@ The die is a rectangle 1.6 times wider than tall, at 50% utilization, with
 cells and macros counted over the core. The macros take 2 x 234.1 um2 +
 4 x 702.2 um2 = 3,277 um2, and the cells are estimated at about 7,500 um2.
 At 50% this needs 21,550 um2, which gives a first estimate of 186 x 116 um
-(21,576 um2, 1.60:1). The outline is fixed at RTL freeze from the measured
-area. Data flow from west to east, and the regions are listed below.
+(21,576 um2, 1.60:1). Data flow from west to east, and the regions are
+listed below with the x values of that first estimate.
+
+The outline was fixed at RTL freeze from the measured area of the frozen
+RTL (synthesis of run 5 at WINDOW_DEPTH 4, with every flop counted as its
+scan twin). The table below gives the derivation. The core height is rounded to
+a multiple of 2.16 um (eight rows and 45 M4 tracks, so that macros flush with
+either edge have their pins on track), the width to whole sites (0.054 um),
+and the die adds a 2.16 um margin on every side.
+
+============================  ==============
+Quantity                      Value
+============================  ==============
+standard cells, scan flops    9,712.1 um2
+macros                        3,277.1 um2
+core needed at 50%            25,978 um2
+core                          206.496 x 127.440 um (26,316 um2)
+utilization at the floorplan  49.4%
+die                           210.816 x 131.760 um (27,777 um2)
+aspect                        1.600
+============================  ==============
+
+The regions below scale with the die width from the 186 um of the first
+estimate.
 
 ==================  =====================================================================================
 Region              Contents

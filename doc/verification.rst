@@ -254,7 +254,41 @@ write POLICY away from any loss. A flush SYNC is held only to an upper bound on
 its count, because the records that the flush discards from the packer, the
 trace buffer and the FIFO are not counted.
 
-5 Running
+5 Coverage
+----------
+
+Line and branch coverage of the twelve runs is measured by ``signoff run
+--only coverage`` on the RTL, and CI holds it to 90% of each. The figures
+below are from the run of the frozen RTL, with no exclusion.
+
+==========  ==================  ==========
+Measure     Covered             Share
+==========  ==================  ==========
+lines       1,136 of 1,146      99.1%
+branches    420 of 428          98.1%
+==========  ==================  ==========
+
+The eight branches that no run reaches are listed below.
+
+=========================  =========================================================
+Place                      Branch
+=========================  =========================================================
+APB bridge, request        the mc_clk domain enters reset while an access waits in
+                           its access phase, which gets an error response
+APB bridge, reject (2)     an access that starts while the mc_clk domain is in
+                           reset
+packer                     an idle count that reaches its 2^16 limit while a packet
+                           is part filled
+window, loss totals (3)    more than 65,535 records lost between two SYNC records,
+                           where the count saturates at 16'hFFFF
+window, SYNC slot          a SYNC marker merged into a SYNC slot that is still
+                           waiting
+=========================  =========================================================
+
+No run starts or holds an APB access while the mc_clk domain is in reset,
+which is a gap of the reset runs.
+
+6 Running
 ---------
 
 The testbench is built by Verilator with ``--binary --timing``, with the
