@@ -15,6 +15,7 @@ set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
 set target_aspect      1.6
+set frozen_die         {210.816 131.760}
 set target_utilization 50.0
 set utilization_window {45.0 56.0}
 set halo               2.0
@@ -53,6 +54,12 @@ set core_uy [um [$core yMax]]
 set aspect [expr {$die_width / $die_height}]
 verdict outline [expr {abs($aspect - $target_aspect) <= 0.01}] \
   [format "die %.3f x %.3f um, aspect %.3f (target %.1f)" $die_width $die_height $aspect $target_aspect]
+
+# The outline was fixed at RTL freeze, so a die that follows a later change
+# of the cell area fails.
+lassign $frozen_die frozen_width frozen_height
+verdict frozen_outline [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] \
+  [format "die %.3f x %.3f um (frozen %.3f x %.3f)" $die_width $die_height $frozen_width $frozen_height]
 
 set cell_area  0.0
 set macro_area 0.0
