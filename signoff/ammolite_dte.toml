@@ -6,12 +6,13 @@ design  = "design.json"
 patience = 3
 
 [vars]
+build    = "build/ammolite_dte"
 database = "6_final"
 
 [files]
-synth = "build/ammolite_dte/1_synth.v"
-odb   = "build/ammolite_dte/$database.odb"
-gds   = "build/ammolite_dte/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/$database.odb"
+gds   = "$build/6_final.gds"
 
 # ============================================================================
 # Modes
