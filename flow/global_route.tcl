@@ -38,6 +38,21 @@ repair_antennas
 check_antennas -report_file $reports/6_1_antenna.txt
 
 # ============================================================================
+# Repair on routed estimates
+# ============================================================================
+# The routes that leave M2 and M3 are longer than the placement estimate, so
+# a few window-to-merge paths and scan hold paths miss by up to 14 ps here.
+# They are repaired before detailed routing, and the nets that the repair and
+# legalization touch are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+
+# ============================================================================
 # Timing on routed estimates
 # ============================================================================
 estimate_parasitics -global_routing
