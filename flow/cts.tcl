@@ -37,6 +37,45 @@ foreach share {0.35 0.70} {
 # macro tree of their own, and are hung on taps of the register tree after.
 detach_macro_clocks
 
+# ============================================================================
+# Gate split
+# ============================================================================
+# Each register's gate inputs are recorded first, and the split netlist must
+# give every register a gate on the same master, CLK, ENA and SE nets.
+proc gate_inputs {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs [list [[$inst getMaster] getName]]
+    foreach pin {CLK ENA SE} {
+      lappend inputs [[[$inst findITerm $pin] getNet] getName]
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict set found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $inputs
+      }
+    }
+  }
+  return $found
+}
+
+set gated_before [gate_inputs]
+source $::env(FLOW_DIR)/clock_gate_split.tcl
+set gated_after [gate_inputs]
+set changed 0
+dict for {sink inputs} $gated_before {
+  if {![dict exists $gated_after $sink] || [dict get $gated_after $sink] ne $inputs} {
+    puts "gate split: $sink lost its gate inputs $inputs"
+    incr changed
+  }
+}
+if {$changed || [dict size $gated_after] != [dict size $gated_before]} {
+  error "gate split: $changed of [dict size $gated_before] gated registers changed gate inputs"
+}
+puts "gate split: [dict size $gated_after] gated registers keep their gate inputs"
+
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \

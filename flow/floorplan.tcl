@@ -25,15 +25,14 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 # ============================================================================
 # Outline
 # ============================================================================
-# The die is 1.6 times wider than tall, and the core holds the cells and the
-# macros at 50%. The margin and the core height are multiples of 2.16 um,
-# which is both eight rows and 45 M4 tracks, so that macros flush with either
-# core edge have their pins on track.
-set aspect      1.6
-set utilization 0.50
-set margin      2.16
-set row_step    2.16
-set site_width  0.054
+# The outline was derived at RTL freeze from the measured cell and macro area
+# at 50% utilization and 1.6:1, and is fixed from then on. The margin and the
+# core height are multiples of 2.16 um, which is both eight rows and 45 M4
+# tracks, so that macros flush with either core edge have their pins on track.
+set die_width  210.816
+set die_height 131.760
+set margin     2.16
+set site_width 0.054
 
 set cell_area  0.0
 set macro_area 0.0
@@ -46,16 +45,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# (aspect * H - 2m) * (H - 2m) = core area
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_step) * $row_step}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
-set die_width   [expr {round($aspect * $die_height * 1000.0) / 1000.0}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set core_width  [expr {floor(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
 
 set core_lx $margin
