@@ -56,3 +56,58 @@ cause is the depth of the large gated branches, and a fix needs the large
 gates placed at the centroid of their registers and fed from the upper tree
 levels by a few dedicated buffers, with the small gates left on the leaves.
 That change was not tried in this pass.
+
+3 Gate split
+------------
+
+The fix named above was tried on the scan-stitched database of run 4
+(folder ``cts_clone``), at the tree stage with placement parasitics and SS
+arrivals midway between early and late, the macros left out. Of the 384
+gates, 20 drive more than 24 registers (18 on mc_clk, 2 on trc_clk), spread
+over up to 107 x 58 um. Each gate over 24 registers, or whose registers span
+more than 20 um, is copied onto clusters found by recursive bisection at the
+median of the longer side. Every copy has the same master and the same CLK,
+ENA and SE nets, and every gate is placed at the centre of its registers.
+The tree builder then gives each copy the two buffer levels of a bank shadow
+gate. The flow checks that every gated register keeps a gate with the same
+inputs, and stops otherwise.
+
+The trials are compared below (times in ps).
+
+=================================  ======  ========  =====  ===========  ================
+Trial                              Latest  Earliest  Skew   Free regs    Behind large gate
+=================================  ======  ========  =====  ===========  ================
+tree builder alone                 568.0   480.7     87.3   523 to 555   147 to 205
+large gates split at 24            414.5   350.7     63.9   382 to 415   63 to 113
+as above, every gate centred       413.3   354.3     59.0   381 to 413   64 to 113
+split at 16, centred               414.2   331.2     83.0   382 to 414   63 to 112
+split at 24 or 20 um, centred      396.8   335.9     60.9   365 to 397   14 to 77
+=================================  ======  ========  =====  ===========  ================
+
+The last trial split 74 gates into 370 more copies. A cluster limit alone
+left clusters up to 25 x 48 um, whose branches were 100 to 113 ps deep, and
+the span limit brought the latest register from 413 to 397 ps. A sink
+clustering diameter of 20 um in the tree builder spread the free registers
+from 32 to 82 ps and was dropped.
+
+The macro taps and the repair of the same stage gave the figures below.
+
+===================================  =====================  ====================
+Figure                               Tree builder alone     Split, 24 or 20 um
+===================================  =====================  ====================
+registers, latest / earliest / skew  583.1 / 480.7 / 102.4  415.5 / 342.5 / 73.0
+hold before repair, FF (worst, < 0)  -64.2 ps, 1,298        -29.1 ps, 553
+setup before repair                  -12.7 ps               -167.9 ps
+hold buffers, share of cell area     2,695, 1.77%           2,250, 1.45%
+setup / hold after repair            +30.8 / +7.9 ps        +21.8 / +7.9 ps
+===================================  =====================  ====================
+
+The worst setup path before repair is the clock-gating check at the enable of
+a split packer gate, whose enable now fans out to 16 copies. repair_design
+buffers it. The split is kept from run 6 on. Insertion still misses 350 ps by
+about 65 ps. The mux output arrives at 115 ps (two trunk buffers of 50 and
+75 ps and the AO22 mux), and a gated branch then passes five levels of the
+gate tree, the gate and two buffer levels, which the tree builder meets on
+the free registers with four delay buffers (about 73 ps). A shorter trunk, a
+faster mux or fewer levels behind each gate are the remaining causes, and
+none was tried.
