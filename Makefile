@@ -256,7 +256,7 @@ own-checks-bad: $(FINAL_DB)
 # stays out of CI.
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) own-checks own-checks-bad || status=1; \
 	exit $$status
 
