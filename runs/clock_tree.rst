@@ -111,3 +111,39 @@ gate tree, the gate and two buffer levels, which the tree builder meets on
 the free registers with four delay buffers (about 73 ps). A shorter trunk, a
 faster mux or fewer levels behind each gate are the remaining causes, and
 none was tried.
+
+4 SLVT clock cells
+------------------
+
+Run 7 (built on its own branch from the flow of run 6) took the gates, the
+three root muxes, the trunk and every tree buffer to SLVT, which the
+specification allows up to 28% of the cells. The tree builder found no
+layout for SLVT dummy loads while the SLVT LEF was read after the database
+(CTS-0118), so the run was built without dummy loads, and the LEF was read
+with the others at the floorplan. The figures are SS, from the own clock
+check with global-route parasitics, against run 6 (same flow in LVT).
+
+==============================  ============  ============
+Figure                          Run 6 (LVT)   Run 7 (SLVT)
+==============================  ============  ============
+latest register, tree stage     424.0 ps      356.5 ps
+spread, tree stage              61.3 ps       50.9 ps
+latest register, global route   455.6 ps      407.9 ps
+mean register, global route     425.0 ps      370.6 ps
+skew, global route              71.0 ps       87.9 ps
+history_read offset error       -9.5 ps       -20.5 ps
+trace_buffer offset error       -20.6 ps      -20.6 ps
+hold buffers                    2,192         1,827
+setup / hold, global route      +31.9 / +5.1  +37.6 / +5.3
+==============================  ============  ============
+
+SLVT took 48 ps off the insertion delay at global route, but the skew grew
+from 51 ps at the tree stage to 88 ps at global route, over the limit of
+80 ps, while run 6 kept it. A tree-stage trial of run 7 with dummy loads (the
+LEF read at the floorplan serves them) read 366.6 ps latest and 60.6 ps
+spread, so the dummy loads are not the cause of the lower skew at the tree
+stage. The growth from the tree stage to global route was not traced. Run 6
+went on to detailed routing, because it is the only one of the two that
+meets the skew limit. Insertion delay stays missed after the three
+structures tried (tree builder options, gate split, SLVT), with 455.6 ps
+at global route as the figure of the routed run.
