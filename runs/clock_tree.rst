@@ -121,7 +121,9 @@ specification allows up to 28% of the cells. The tree builder found no
 layout for SLVT dummy loads while the SLVT LEF was read after the database
 (CTS-0118), so the run was built without dummy loads, and the LEF was read
 with the others at the floorplan. The figures are SS, from the own clock
-check with global-route parasitics, against run 6 (same flow in LVT).
+check with global-route parasitics, against run 6 (same flow in LVT). The
+tree-stage figures of the SLVT column are from a trial on the scan database
+of run 6 with the same cells, at placement parasitics.
 
 ==============================  ============  ============
 Figure                          Run 6 (LVT)   Run 7 (SLVT)
