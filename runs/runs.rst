@@ -17,6 +17,9 @@ Run  Description                                 Stage         WNS (ps)  TNS    
 2    depth 4, chains by location                 tree repair   -1.9      -1.9    -83.4     n/a       n/a    n/a          n/a
 3    depth 4, chains by branch, margin 15 ps     tree repair   -12.7     n/a     -84.0     n/a       n/a    n/a          n/a
 4    depth 4, chains by branch, margin 8 ps      global route  +16.2     0       +0.3      0         n/a    11,012 um2   70,950
+5    frozen RTL, layer adjustment, GRT repair    global route  +29.2     0       +5.1      0         n/a    10,934 um2   69,899
+6    run 5 with the gate split                   global route  +31.9     0       +5.1      0         n/a    11,227 um2   70,874
+7    run 6 with SLVT clock cells                 global route  +37.6     0       +5.3      0         n/a    11,072 um2   69,550
 ===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======
 
 Runs 2 and 3 were stopped in hold repair, with 11,983 and 7,187 endpoints
@@ -37,6 +40,12 @@ because the stitched scan ports had no delay in functional mode. With
 the configuration it passed lock, placement, exceptions, constrained and sdc
 (SIGNOFF PARTIAL).
 
+Run 5 was stopped at 70% of its first detailed-route pass, so that run 6,
+which adds the gate split, could use the router's memory. Run 7 was built on
+a branch of its own and was not routed, because its skew at global route
+missed the limit (``clock_tree.rst``). Cell area and cells are from the own
+cell check at global route.
+
 Each run that decided something has its own record:
 
 - ``clock_tree.rst``: three structures of the mc_clk tree and the one kept.
@@ -44,3 +53,5 @@ Each run that decided something has its own record:
 - ``route.rst``: tree, repair and global route of run 4.
 - ``clock_offsets.rst``: the offset table revised from placed timing, and the
   achieved group arrivals.
+- ``layer_adjustment.rst``: M2 and M3 kept back in global routing, and the
+  repair at global route (run 5).
