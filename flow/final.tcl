@@ -12,6 +12,18 @@ source $::env(FLOW_DIR)/parasitics.tcl
 set_thread_count $::env(THREADS)
 set reports $build/reports
 
+# insert_buffer numbers the trunk buffers and their nets from one counter,
+# so a buffer can carry the name of another buffer's net, which Verilog
+# readers refuse. Such instances are renamed before the netlist is written.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename "${name}_buffer"
+    puts "final: instance $name renamed, a net has its name"
+  }
+}
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 write_db $build/6_final.odb
