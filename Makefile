@@ -5,6 +5,7 @@ DESIGN       := ammolite_dte
 BUILD_DIR    ?= build/$(DESIGN)
 WINDOW_DEPTH ?= 4
 THREADS      ?= 8
+ROUTE_ITERATIONS ?=
 FLOW_DIR     := flow
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -15,7 +16,7 @@ SDC_SHIFT := constraints/shift/$(DESIGN).sdc
 SDC_FILES := $(wildcard constraints/*/*.sdc)
 BAD_CASES := $(wildcard tests/cases/floorplan/*.tcl)
 
-export DESIGN BUILD_DIR FLOW_DIR PLATFORM_DIR RTL_FILES WINDOW_DEPTH THREADS
+export DESIGN BUILD_DIR FLOW_DIR PLATFORM_DIR RTL_FILES WINDOW_DEPTH THREADS ROUTE_ITERATIONS
 export SDC_FILE := $(SDC_FUNC)
 export TMPDIR   := /tmp
 
@@ -65,6 +66,12 @@ FORCE:
 $(STAMP)/%.hash: FORCE
 	@mkdir -p $(STAMP)
 	@{ echo "WINDOW_DEPTH=$(WINDOW_DEPTH) PLATFORM_DIR=$(PLATFORM_DIR)"; md5sum $(INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# ROUTE_ITERATIONS (empty for a full route) reaches the detailed route alone.
+$(STAMP)/6_2_route.hash: FORCE
+	@mkdir -p $(STAMP)
+	@{ echo "WINDOW_DEPTH=$(WINDOW_DEPTH) PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; md5sum $(INPUTS_6_2_route); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # ============================================================================

@@ -11,11 +11,21 @@ set reports $build/reports
 # ============================================================================
 # Detailed route
 # ============================================================================
+# A draft route stops after the given number of passes and keeps its
+# markers, so that the later stages and sign-off can run on a layout that is
+# not yet clean. The first three passes rip up every net and take about 70
+# minutes each at 8 threads here.
+set route_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+
 set_routing_layers -signal M2-M7
 detailed_route \
   -output_drc $reports/6_2_route_drc.rpt \
   -save_guide_updates \
-  -verbose 1
+  -verbose 1 \
+  {*}$route_options
 
 write_db $build/6_2_route.odb
 

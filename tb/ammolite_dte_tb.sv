@@ -736,6 +736,12 @@ module ammolite_dte_tb;
         fail($sformatf("m_axis_tvalid rose %0d trc_clk edges after trc_rst_n was sampled high",
                        trc_edge - trc_first_high));
       if (io.m_axis_tvalid === 1'bx) fail("m_axis_tvalid is unknown");
+      // Netlist runs start from random register states, so no beat counts
+      // until trc_rst_n has first been released.
+      if (!trc_live) begin
+        stalled = 0;
+        return;
+      end
       if (stalled && io.trc_rst_n && trc_assert_edge < stall_reset_edge) begin
         if (io.m_axis_tvalid !== 1'b1 || io.m_axis_tdata !== stalled_data || io.m_axis_tlast !== stalled_last)
           fail("a stalled beat changed or was withdrawn before it was taken");
