@@ -11,9 +11,9 @@ set reports $build/reports
 # ============================================================================
 # Detailed route
 # ============================================================================
-# A draft route stops after the given number of passes and keeps its
-# markers, so that the later stages and sign-off can run on a layout that is
-# not yet clean. The first three passes rip up every net and take about 70
+# A draft route stops after pass ROUTE_ITERATIONS (counted from 0) and keeps
+# its markers, so that the later stages and sign-off can run on a layout that
+# is not yet clean. The first passes rip up every net and take 70 to 95
 # minutes each at 8 threads here.
 set route_options {}
 if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {

@@ -30,10 +30,12 @@ working session. It was stopped in the second pass.
 -------------
 
 To reach GDS and a whole sign-off run, the route was run again from the same
-database with ``ROUTE_ITERATIONS=1``, which stops the router after its first
-pass. Every net is then routed, with about 21,000 markers left. The DRC
-figures of that layout are those of a draft, and the routed timing stands on
-wiring that the later passes will move.
+database with ``ROUTE_ITERATIONS=1``. The router counts its passes from 0, so
+this stops it after its second pass, not its first as intended. The first
+pass ended again with 20,922 markers after 70 minutes, and the second pass
+reached 10% after 9.6 minutes (23.2 GB), so it needs about 95 minutes. The
+DRC figures of that layout will be those of a draft, and its routed timing
+stands on wiring that the later passes will move.
 
 3 Next step
 -----------
