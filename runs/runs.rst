@@ -55,3 +55,39 @@ Each run that decided something has its own record:
   achieved group arrivals.
 - ``layer_adjustment.rst``: M2 and M3 kept back in global routing, and the
   repair at global route (run 5).
+
+Sign-off checks on the netlist of run 6
+---------------------------------------
+
+The detailed route does not change the netlist, so the checks below were
+run on the global-route database of run 6 (``signoff run ... -D
+database=6_1_grt_renamed --only ...``), with its trunk buffers renamed as
+the final stage now does. The first attempt stopped in the netlist reader,
+because insert_buffer had given one trunk buffer the name of the other's
+net. Gate-level simulation first failed in every run from random starts
+(``a last beat arrived with no first beat`` at 1.93 ns), because the
+testbench decoded beats before trc_rst_n had first been released. The
+testbench now counts no beat before that release, and the runs then passed.
+
+===========  ======================================================
+Check        Result
+===========  ======================================================
+structure    pass, 7 of 7
+equiv        pass, 6 of 6, against the synthesized netlist
+rtl          pass, 6 of 6, against the RTL
+crossings    pass, 11 of 11
+gatesim      pass, 24 of 24 (twelve runs on each netlist)
+placement    pass, 4 of 4
+macros       pass, 11 of 11
+grid         fail, 19,268 supply pins of late cells on no net
+===========  ======================================================
+
+The supply pins of the cells added after the floorplan are tied by
+global_connect only in the fill step of the detailed route, so the grid
+check fails on this database by construction and is to be judged on the
+routed one. The checks that need extraction (timing, clocks, electrical,
+power, IR drop) stopped with ``extraction found no routed net`` and were
+not judged. The own scan flush (16 chains, longest 956 flops, 1,156 shift
+cycles) and the four-state check of the control outputs passed on the
+netlist written from this database, and the broken-chain case failed them
+as it must.

@@ -19,32 +19,42 @@ the trace buffer columns and the stream side).
 
 ## Status
 
-The design is **not signed off**. No full sign-off run has been made yet:
-the first full pass had reached detailed routing when this table was
-written. The table below gives each target of the specification against the
-latest measured figure and the run that measured it (runs/runs.rst). Figures
-at global route use estimated parasitics, and every figure that involves the
-macros rests on their typical-only Liberty, so it is an estimate.
+The design is **not signed off**, and no whole sign-off run has been made
+yet. Run 6, built from the frozen RTL with the outline fixed at 210.816 x
+131.760 um, reached global route with no overflow and met timing there. Its
+detailed route takes about 70 to 95 minutes a pass at 8 threads, and the
+first pass ended with 20,922 markers, so neither a clean route nor a GDS
+exists yet (runs/detail_route.rst). The table below gives each target of the
+specification against the latest measured figure and the run that measured
+it (runs/runs.rst). Figures at global route use estimated parasitics, and
+every figure that involves the macros rests on their typical-only Liberty,
+so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | WNS >= 0 | +16.2 ps, TNS 0 | run 4, global route |
-| Hold, func, FF | WNS >= 0 | +0.3 ps | run 4, global route |
+| Setup, func, SS | WNS >= 0 | +31.9 ps, TNS 0 | run 6, global route |
+| Hold, func, FF | WNS >= 0 | +5.1 ps | run 6, global route |
 | Setup and hold, shift | >= 0 | not measured | |
-| Placed cells | about 50,000 | 64,460 at WINDOW_DEPTH 4 (70,072 at 8) | trial netlist, placed |
-| SLVT share of cells | <= 28% | 0% | run 4, global route |
-| mc_clk insertion delay | <= 350 ps | 604 ps, missed | run 4, global route |
-| Skew outside offset groups | <= 80 ps | 110.8 ps at SS, missed | run 4, global route |
-| Offset groups, mean arrival | within 20 ps of plan | -97.6, -69.8, -94.4 ps against -100, -60, -80 ps | run 4, global route |
-| Hold buffers | < 8% of cell area | 1.8% | run 4, tree repair |
+| Placed cells | about 50,000 | 63,782 at WINDOW_DEPTH 4 | run 6, placed |
+| SLVT share of cells | <= 28% | 0% | run 6, global route |
+| mc_clk insertion delay | <= 350 ps | 455.6 ps, missed | run 6, global route |
+| Skew outside offset groups | <= 80 ps | 71.0 ps at SS, 49.1 ps at FF | run 6, global route |
+| Offset groups, mean arrival | within 20 ps of plan | -109.5, -68.7, -100.6 ps against -100, -60, -80 ps; trace buffer missed by 0.6 ps | run 6, global route |
+| Hold buffers | < 8% of cell area | 1.45% | run 6, global route |
 | Static IR drop | <= 2% per rail | not measured | |
 | Commands per cycle (bench) | >= 2.0 | 2.0, no loss | testbench, +test=workload |
-| Utilization | 50% | 50.8% placed, 54.7% after the tree | run 4 |
+| Line and branch coverage | >= 90% | 99.1% and 98.1% | RTL, all twelve runs |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | RTL |
+| Utilization | 50% | 50.6% placed, 55.5% at global route | run 6 |
 
-The testbench passes all twelve runs on the RTL. Mutants, coverage, gate
-simulation, equivalence, DRC, LVS, power and IR drop have not been run on a
-routed layout yet. Every known miss stands in `signoff/pending` with its
-figure.
+On the netlist of run 6 at global route, which the detailed route does not
+change, `signoff run` passed structure, equivalence with synthesis and with
+the RTL, crossings (11 of 11) and gate-level simulation of all twelve runs
+on both netlists. The own scan flush through all 16 chains and the
+four-state check of the control outputs passed on that netlist too. DRC,
+LVS, extraction, routed timing in both modes, power and IR drop need the
+routed layout and have not been run. Every known miss stands in
+`signoff/pending` with its figure.
 
 ## Tools
 
