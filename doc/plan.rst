@@ -400,7 +400,10 @@ The mc_clk pin is on the west edge, so a buffered trunk takes the clock to a
 root near the centre of the die, about 95 um from the farthest sinks. The tree
 is built from there with M5 wire RC for clock nets and LVT clock buffers. The
 macros are detached before the tree is built and hung on taps of the right
-depth after it. The insertion delay is to be measured after routing. The
+depth after it. Clock gates that drive more than 24 registers, or
+whose registers span more than 20 um, are split onto clusters of their
+registers before the tree is built, so that no gated branch is deeper than
+that of a bank shadow gate. The insertion delay is to be measured after routing. The
 constraints set no slew limit of their own on clock paths, so clock pins are
 held to the library's limits by the electrical checks of sign-off.
 
