@@ -285,8 +285,11 @@ window, SYNC slot          a SYNC marker merged into a SYNC slot that is still
                            waiting
 =========================  =========================================================
 
-No run starts or holds an APB access while the mc_clk domain is in reset,
-which is a gap of the reset runs.
+The resets run starts two accesses three apb_clk edges after mc_rst_n falls,
+and both complete with PSLVERR = 1 as the specification requires, but through
+other branches. No run starts an access late enough in an mc_clk reset for
+the bridge to reject it at once, or keeps one waiting until the bridge
+abandons it, which is a gap of the reset runs.
 
 6 Running
 ---------
