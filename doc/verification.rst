@@ -275,8 +275,9 @@ Place                      Branch
 =========================  =========================================================
 APB bridge, request        the mc_clk domain enters reset while an access waits in
                            its access phase, which gets an error response
-APB bridge, reject (2)     an access that starts while the mc_clk domain is in
-                           reset
+APB bridge, reject (2)     a rejected access whose psel falls before its access
+                           phase, or whose setup phase lasts two cycles, both of
+                           which the APB protocol forbids
 packer                     an idle count that reaches its 2^16 limit while a packet
                            is part filled
 window, loss totals (3)    more than 65,535 records lost between two SYNC records,
@@ -285,11 +286,10 @@ window, SYNC slot          a SYNC marker merged into a SYNC slot that is still
                            waiting
 =========================  =========================================================
 
-The resets run starts two accesses three apb_clk edges after mc_rst_n falls,
-and both complete with PSLVERR = 1 as the specification requires, but through
-other branches. No run starts an access late enough in an mc_clk reset for
-the bridge to reject it at once, or keeps one waiting until the bridge
-abandons it, which is a gap of the reset runs.
+The resets run starts accesses three and about twenty apb_clk edges after
+mc_rst_n falls, and all of them complete with PSLVERR = 1 and PRDATA = 0 as
+the specification requires. No run keeps an access waiting in the bridge
+while an mc_clk reset begins, which is a gap of the reset runs.
 
 6 Running
 ---------

@@ -1238,6 +1238,11 @@ module ammolite_dte_tb;
           repeat (3) @(posedge io.apb_clk);
           reg_read(A_ID, d, 1);
           reg_write(A_POLICY, 32'h0000_0003, 1);
+          // Deep in the reset, once the bridge has seen the mc_clk side leave
+          // its ready state
+          repeat (8) @(posedge io.apb_clk);
+          if (!io.mc_rst_n) reg_read(A_ID, d, 1);
+          if (!io.mc_rst_n) reg_write(A_POLICY, 32'h0000_0005, 1);
         end
       join
       settle("mc_clk reset in traffic");
