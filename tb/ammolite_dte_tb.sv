@@ -1241,8 +1241,10 @@ module ammolite_dte_tb;
           // Deep in the reset, once the bridge has seen the mc_clk side leave
           // its ready state
           repeat (8) @(posedge io.apb_clk);
-          if (!io.mc_rst_n) reg_read(A_ID, d, 1);
-          if (!io.mc_rst_n) reg_write(A_POLICY, 32'h0000_0005, 1);
+          if (io.mc_rst_n) fail("the mc_clk reset ended before the late accesses");
+          reg_read(A_ID, d, 1);
+          reg_write(A_POLICY, 32'h0000_0005, 1);
+          if (io.mc_rst_n) fail("the mc_clk reset ended during the late accesses");
         end
       join
       settle("mc_clk reset in traffic");
