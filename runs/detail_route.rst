@@ -34,8 +34,12 @@ database with ``ROUTE_ITERATIONS=1``. The router counts its passes from 0, so
 this stops it after its second pass, not its first as intended. The first
 pass ended again with 20,922 markers after 70 minutes, and the second pass
 reached 10% after 9.6 minutes (23.2 GB), so it needs about 95 minutes. The
-DRC figures of that layout will be those of a draft, and its routed timing
-stands on wiring that the later passes will move.
+draft was stopped at 20% of its second pass, and the route was started a
+third time with ``ROUTE_ITERATIONS=0`` (the first pass alone) at 12 threads,
+with nothing else running, which reached 20% of the first pass in 3.3
+minutes against 5.4 at 8 threads. The DRC figures of that layout are those
+of a draft, and its routed timing stands on wiring that the later passes
+will move.
 
 3 Next step
 -----------
