@@ -32,6 +32,7 @@ SCAN_DB       := $(BUILD_DIR)/4_2_scan.odb
 TREE_DB       := $(BUILD_DIR)/5_1_cts.odb
 CTS_DB        := $(BUILD_DIR)/5_cts.odb
 GRT_DB        := $(BUILD_DIR)/6_1_grt.odb
+ROUTE_DB      := $(BUILD_DIR)/6_2_route.odb
 FILL_DB       := $(BUILD_DIR)/6_3_fill.odb
 FINAL_DB      := $(BUILD_DIR)/6_final.odb
 FINAL_GDS     := $(BUILD_DIR)/6_final.gds
@@ -57,6 +58,7 @@ INPUTS_5_1_cts          := $(SETUP) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gate_s
 INPUTS_5_cts            := $(SETUP) $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
 INPUTS_6_1_grt          := $(SETUP) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
 INPUTS_6_2_route        := $(SETUP) $(FLOW_DIR)/detail_route.tcl
+INPUTS_6_3_fill         := $(SETUP) $(FLOW_DIR)/fill.tcl
 INPUTS_6_final          := $(SETUP) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
 INPUTS_6_gds            := $(FLOW_DIR)/gds.py
 
@@ -152,8 +154,11 @@ $(GRT_DB): $(CTS_DB) $(STAMP)/6_1_grt.hash
 	$(call stage,6_1_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 	@cat $(BUILD_DIR)/reports/6_1_grt_wns.txt
 
-$(FILL_DB): $(GRT_DB) $(STAMP)/6_2_route.hash
+$(ROUTE_DB): $(GRT_DB) $(STAMP)/6_2_route.hash
 	$(call stage,6_2_route,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+$(FILL_DB): $(ROUTE_DB) $(STAMP)/6_3_fill.hash
+	$(call stage,6_3_fill,$(OPENROAD) $(FLOW_DIR)/fill.tcl)
 
 $(FINAL_DB): $(FILL_DB) $(STAMP)/6_final.hash
 	$(call stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)

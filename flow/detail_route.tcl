@@ -28,16 +28,3 @@ detailed_route \
   {*}$route_options
 
 write_db $build/6_2_route.odb
-
-# ============================================================================
-# Fill
-# ============================================================================
-# Fill cells carry supply rails only, so they go in after routing. Decap
-# cells are left out, because their M1 can break spacing to routed wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-write_db $build/6_3_fill.odb
