@@ -18,7 +18,7 @@ Run  Description                                 Stage         WNS (ps)  TNS    
 3    depth 4, chains by branch, margin 15 ps     tree repair   -12.7     n/a     -84.0     n/a       n/a    n/a          n/a
 4    depth 4, chains by branch, margin 8 ps      global route  +16.2     0       +0.3      0         n/a    11,012 um2   70,950
 5    frozen RTL, layer adjustment, GRT repair    global route  +29.2     0       +5.1      0         n/a    10,934 um2   69,899
-6    run 5 with the gate split                   global route  +31.9     0       +5.1      0         n/a    11,227 um2   70,874
+6    run 5 with the gate split                   draft route   +69.9     0       -12.6     0         n/a    11,227 um2   70,874
 7    run 6 with SLVT clock cells                 global route  +37.6     0       +5.3      0         n/a    11,072 um2   69,550
 ===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======
 
@@ -91,3 +91,36 @@ not judged. The own scan flush (16 chains, longest 956 flops, 1,156 shift
 cycles) and the four-state check of the control outputs passed on the
 netlist written from this database, and the broken-chain case failed them
 as it must.
+
+Whole sign-off run of run 6
+---------------------------
+
+Run 6 was routed with one detailed-route pass (``ROUTE_ITERATIONS=0``, 12
+threads, 51 minutes). Its fill step then stopped with ``DPL-0050 No fillers
+found for LVTN``, since only RVT fillers were listed, so fill, final and GDS
+were run by hand on the routed database with LVT and RVT fillers, and fill is
+now a stage of its own. The whole run was ``signoff run
+signoff/ammolite_dte.toml -D build=build/ammolite_dte_run6``. In the table
+above, WNS is the flow's own report on extracted parasitics and hold is
+sign-off's worst at FF. The misses are listed below.
+
+==========  ================================================================
+Check       Miss
+==========  ================================================================
+lvs         1,084 shorts, from the markers that the draft route left
+electrical  67 pins over the slew limit, worst 0.398 ns against 0.32 ns at
+            the SE pins of split window clock gates
+slack       func hold -12.6 ps at FF on 5 scan_in to SI endpoints
+slack       shift setup -2.19 ns on 3 reset-synchronizer inputs
+slack       shift hold -194 ps on 493 endpoints, functional D paths between
+            domains that scan_clk alone clocks in shift mode
+slack       shift output hold -99 ps on 35 outputs
+==========  ================================================================
+
+The slew misses come from the gate split: scan_en reaches every copy of a
+split gate, and its buffering was made before the split. The shift-mode
+misses are constraint faults of the shift mode, which times the functional
+D inputs and the outputs as if they shifted. Both, the func hold misses and
+the full route are the next work. The own checks on this layout passed
+except mc_clk insertion delay (413.2 ps against 350 ps), and their bad
+cases failed them as they must.

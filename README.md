@@ -11,50 +11,59 @@ buffer and drained as a 128-bit AXI4-Stream on the trace clock. The block is
 one flat level, `ammolite_dte`, in ASAP7, with two fakeregfile_64x64 history
 memories and four fakeram_256x64 trace buffer memories.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed database of the trial netlist run at WINDOW_DEPTH 4
-(west: command capture and bank shadows beside the two history macros, east:
-the trace buffer columns and the stream side).
+The picture is the routed layout of run 6 with its fill (west: command
+capture and bank shadows beside the two history macros, east: the trace
+buffer columns and the stream side).
 
 ## Status
 
-The design is **not signed off**, and no whole sign-off run has been made
-yet. Run 6, built from the frozen RTL with the outline fixed at 210.816 x
-131.760 um, reached global route with no overflow and met timing there. Its
-detailed route takes about 70 to 95 minutes a pass at 8 threads, and the
-first pass ended with 20,922 markers, so neither a clean route nor a GDS
-exists yet (runs/detail_route.rst). The table below gives each target of the
-specification against the latest measured figure and the run that measured
-it (runs/runs.rst). Figures at global route use estimated parasitics, and
-every figure that involves the macros rests on their typical-only Liberty,
-so it is an estimate.
+The design is **not signed off**. Run 6, built from the frozen RTL with the
+outline fixed at 210.816 x 131.760 um, reached GDS with a one-pass draft
+detailed route, which left 20,922 router markers (runs/detail_route.rst). The
+whole `signoff run` was made on that layout in both modes, with the results
+in the second table. The first table gives each target of the specification
+against the figure of run 6, from extracted parasitics unless a stage is
+named (runs/runs.rst). Every figure that involves the macros rests on their
+typical-only Liberty, so it is an estimate. The fill, final and GDS stages of
+run 6 were run by hand on its draft route, because the fill step of the route
+stage stopped it (DPL-0050), and fill is now a stage of its own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | WNS >= 0 | +31.9 ps, TNS 0 | run 6, global route |
-| Hold, func, FF | WNS >= 0 | +5.1 ps | run 6, global route |
-| Setup and hold, shift | >= 0 | not measured | |
+| Setup, func, SS | WNS >= 0 | met (flow report +69.9 ps, TNS 0) | run 6, draft route |
+| Hold, func | WNS >= 0 | -12.6 ps at FF, 5 endpoints, missed | run 6, sign-off |
+| Setup and hold, shift | >= 0 | setup -2.19 ns, hold -194 ps, missed | run 6, sign-off |
 | Placed cells | about 50,000 | 63,782 at WINDOW_DEPTH 4 | run 6, placed |
-| SLVT share of cells | <= 28% | 0% | run 6, global route |
-| mc_clk insertion delay | <= 350 ps | 455.6 ps, missed | run 6, global route |
-| Skew outside offset groups | <= 80 ps | 71.0 ps at SS, 49.1 ps at FF | run 6, global route |
-| Offset groups, mean arrival | within 20 ps of plan | -109.5, -68.7, -100.6 ps against -100, -60, -80 ps; trace buffer missed by 0.6 ps | run 6, global route |
-| Hold buffers | < 8% of cell area | 1.45% | run 6, global route |
-| Static IR drop | <= 2% per rail | not measured | |
+| SLVT share of cells | <= 28% | 0% | run 6, draft route |
+| mc_clk insertion delay | <= 350 ps | 413.2 ps, missed | run 6, draft route |
+| Skew outside offset groups | <= 80 ps | 66.4 ps at SS, 47.8 ps at FF | run 6, draft route |
+| Offset groups, mean arrival | within 20 ps of plan | -101.8, -66.7, -89.8 ps against -100, -60, -80 ps | run 6, draft route |
+| Hold buffers | < 8% of cell area | 1.45% | run 6, draft route |
 | Commands per cycle (bench) | >= 2.0 | 2.0, no loss | testbench, +test=workload |
 | Line and branch coverage | >= 90% | 99.1% and 98.1% | RTL, all twelve runs |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | RTL |
-| Utilization | 50% | 50.6% placed, 55.5% at global route | run 6 |
+| Utilization | 50% | 50.6% placed, 55.5% routed | run 6 |
 
-On the netlist of run 6 at global route, which the detailed route does not
-change, `signoff run` passed structure, equivalence with synthesis and with
-the RTL, crossings (11 of 11) and gate-level simulation of all twelve runs
-on both netlists. The own scan flush through all 16 chains and the
-four-state check of the control outputs passed on that netlist too. DRC,
-LVS, extraction, routed timing in both modes, power and IR drop need the
-routed layout and have not been run. Every known miss stands in
-`signoff/pending` with its figure.
+The whole sign-off run of run 6 gave the results below.
+
+| Check | Result |
+|---|---|
+| lock, design, size, structure, bench, coverage, mutants | pass |
+| gatesim, equiv, rtl, crossings (11 of 11) | pass |
+| placement, macros, grid, parasitics, corners, power | pass |
+| antenna | not applicable, the kit has no antenna rules |
+| lvs | fail, 1,084 shorts of the draft route |
+| electrical | fail, 67 pins over the slew limit at split clock gates' SE pins |
+| slack | fail, func hold -12.6 ps, and the shift-mode misses above |
+| drc, ir, and the checks after them | see runs/runs.rst |
+
+The own checks on the same layout gave: scan flush through all 16 chains
+pass, control outputs known after reset pass, SLVT share, hold buffers,
+outline and utilization pass, clock skew and offsets pass, and mc_clk
+insertion delay fail. Every miss stands in `signoff/pending` with its
+figure.
 
 ## Tools
 
