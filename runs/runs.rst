@@ -102,7 +102,8 @@ were run by hand on the routed database with LVT and RVT fillers, and fill is
 now a stage of its own. The whole run was ``signoff run
 signoff/ammolite_dte.toml -D build=build/ammolite_dte_run6``. In the table
 above, WNS is the flow's own report on extracted parasitics and hold is
-sign-off's worst at FF. The misses are listed below.
+sign-off's worst at FF. The verdict was SIGNOFF FAIL with 23 checks passed,
+and the misses are listed below.
 
 ==========  ================================================================
 Check       Miss
@@ -115,7 +116,14 @@ slack       shift setup -2.19 ns on 3 reset-synchronizer inputs
 slack       shift hold -194 ps on 493 endpoints, functional D paths between
             domains that scan_clk alone clocks in shift mode
 slack       shift output hold -99 ps on 35 outputs
+routing     31 of 35 rule items, the router markers of the draft route
+record      no run with --record yet
+drc         9 rules on 62 of 308 windows (M4.AUX.3 65, M4.S.2 50, M4.S.1
+            46, V4.S.1-2-3 26, five more with 1 to 4), from the draft route
 ==========  ================================================================
+
+Static IR drop, power, clocks, grid, crossings, equivalence with synthesis
+and the RTL, gate-level simulation, coverage and mutants passed.
 
 The slew misses come from the gate split: scan_en reaches every copy of a
 split gate, and its buffering was made before the split. The shift-mode

@@ -45,19 +45,24 @@ stage stopped it (DPL-0050), and fill is now a stage of its own.
 | Line and branch coverage | >= 90% | 99.1% and 98.1% | RTL, all twelve runs |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | RTL |
 | Utilization | 50% | 50.6% placed, 55.5% routed | run 6 |
+| Power, SS, workload activity | none set | 51.1 mW (estimate, macros by Liberty) | run 6, sign-off |
 
-The whole sign-off run of run 6 gave the results below.
+The whole sign-off run of run 6 (SIGNOFF FAIL, 23 checks passed) gave the
+results below.
 
 | Check | Result |
 |---|---|
 | lock, design, size, structure, bench, coverage, mutants | pass |
 | gatesim, equiv, rtl, crossings (11 of 11) | pass |
-| placement, macros, grid, parasitics, corners, power | pass |
+| placement, macros, grid, parasitics, corners, power, ir (static) | pass |
+| clocks, sdc, constrained, exceptions | pass |
 | antenna | not applicable, the kit has no antenna rules |
 | lvs | fail, 1,084 shorts of the draft route |
+| routing | fail, 31 of 35 rule items, the router markers of the draft route |
+| record | fail, no run with --record yet |
 | electrical | fail, 67 pins over the slew limit at split clock gates' SE pins |
 | slack | fail, func hold -12.6 ps, and the shift-mode misses above |
-| drc, ir, and the checks after them | see runs/runs.rst |
+| drc | fail, 9 rules on 62 sampled windows (M4 bends and spacing, V4 spacing) from the draft route |
 
 The own checks on the same layout gave: scan flush through all 16 chains
 pass, control outputs known after reset pass, SLVT share, hold buffers,
