@@ -104,4 +104,7 @@ database.
 | tests/cases/ | bad inputs for the project's own checks |
 
 `make place` builds the placed database, `make model` runs the protocol
-models, and `make signoff` rebuilds every stage and runs the sign-off.
+models, and `make signoff` rebuilds every stage and runs the sign-off and
+the own checks. `ROUTE_ITERATIONS=N` stops the detailed route after pass N
+(counted from 0) for a draft layout, and `BUILD_DIR` chooses the build
+folder that is built and judged.
