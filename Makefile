@@ -14,6 +14,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC  := constraints/func/$(DESIGN).sdc
 SDC_SHIFT := constraints/shift/$(DESIGN).sdc
 SDC_FILES := $(wildcard constraints/*/*.sdc)
+# The flow reads the func SDC alone, which sources the common files; the
+# shift SDC reaches sign-off only, so a change to it reruns no stage.
+SDC_FLOW  := $(wildcard constraints/func/*.sdc constraints/common/*.sdc)
 BAD_CASES := $(wildcard tests/cases/floorplan/*.tcl)
 
 export DESIGN BUILD_DIR FLOW_DIR PLATFORM_DIR RTL_FILES WINDOW_DEPTH THREADS ROUTE_ITERATIONS
@@ -51,15 +54,15 @@ STAMP := $(BUILD_DIR)/stamps
 INPUTS_1_synth          := design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
 INPUTS_2_floorplan      := $(SETUP) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
 INPUTS_3_pdn            := $(SETUP) $(FLOW_DIR)/pdn.tcl
-INPUTS_4_1_global_place := $(SETUP) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
-INPUTS_4_place          := $(SETUP) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
-INPUTS_4_2_scan         := $(SETUP) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
-INPUTS_5_1_cts          := $(SETUP) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gate_split.tcl $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
-INPUTS_5_cts            := $(SETUP) $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
-INPUTS_6_1_grt          := $(SETUP) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_4_1_global_place := $(SETUP) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
+INPUTS_4_place          := $(SETUP) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
+INPUTS_4_2_scan         := $(SETUP) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
+INPUTS_5_1_cts          := $(SETUP) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gate_split.tcl $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
+INPUTS_5_cts            := $(SETUP) $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
+INPUTS_6_1_grt          := $(SETUP) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_tighten.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
 INPUTS_6_2_route        := $(SETUP) $(FLOW_DIR)/detail_route.tcl
 INPUTS_6_3_fill         := $(SETUP) $(FLOW_DIR)/fill.tcl
-INPUTS_6_final          := $(SETUP) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FILES)
+INPUTS_6_final          := $(SETUP) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
 INPUTS_6_gds            := $(FLOW_DIR)/gds.py
 
 .PHONY: FORCE
@@ -214,7 +217,7 @@ check-floorplan-bad: $(GLOBAL_DB)
 # ============================================================================
 # These cover the targets that the signoff command does not measure. Each
 # has a bad case under tests/cases/ that must fail.
-.PHONY: check-clocks check-cells check-scan check-xstate own-checks own-checks-bad
+.PHONY: check-clocks check-cells check-scan check-xstate check-scan-function check-scan-function-bad own-checks own-checks-bad
 
 CHECK_ENV := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_SDC=$(SDC_FUNC)
 
@@ -232,7 +235,32 @@ check-scan: $(FINAL_DB)
 check-xstate: $(FINAL_DB)
 	$(call check,check_xstate,scripts/netlist_sim.sh xcheck $(BUILD_DIR)/6_final.v $(BUILD_DIR))
 
-own-checks: check-clocks check-cells check-scan check-xstate
+# The shift SDC's false path on D of the scan flops holds only if SE = 1
+# selects SI alone in every SDFH cell. This reads the kit's Liberty and needs
+# no build; with a netlist it also covers every SDFH master used there.
+SCAN_FUNCTION := python3 scripts/check_scan_function.py $(PLATFORM_DIR)
+SCAN_FUNCTION_CASES := $(wildcard tests/cases/scan_function/*.lib)
+
+check-scan-function:
+	@mkdir -p $(BUILD_DIR)/logs
+	$(call check,check_scan_function,$(SCAN_FUNCTION) $(if $(wildcard $(BUILD_DIR)/6_final.v),--netlist $(BUILD_DIR)/6_final.v))
+
+check-scan-function-bad:
+	@mkdir -p $(BUILD_DIR)/logs
+	@missed=0; \
+	for case in $(SCAN_FUNCTION_CASES); do \
+	  name=$$(basename $$case); \
+	  expected=$$(sed -n 's/^# Expected failure: *//p' $$case); \
+	  log=$(BUILD_DIR)/logs/bad_$$name.log; \
+	  if $(SCAN_FUNCTION) --case $$case > $$log 2>&1; then echo "MISSED  $$name: the check passed"; missed=$$((missed + 1)); \
+	  elif [ -z "$$expected" ] || ! grep -q "^FAIL  *$$expected" $$log; then echo "MISSED  $$name: $$expected did not fail"; missed=$$((missed + 1)); \
+	  else echo "CAUGHT  $$name: $$(grep -m1 "^FAIL  *$$expected" $$log)"; fi; \
+	done; \
+	if [ -z "$(SCAN_FUNCTION_CASES)" ]; then echo "MISSED  no bad case for the scan-flop function check"; missed=1; fi; \
+	if [ $$missed -gt 0 ]; then echo "CHECK-SCAN-FUNCTION-BAD FAIL: $$missed cases missed"; exit 1; fi; \
+	echo "CHECK-SCAN-FUNCTION-BAD PASS"
+
+own-checks: check-clocks check-cells check-scan check-xstate check-scan-function
 
 # Each bad case must make its own check fail on the line that it names.
 own-checks-bad: $(FINAL_DB)
@@ -257,6 +285,7 @@ own-checks-bad: $(FINAL_DB)
 	done; \
 	if [ $$missed -gt 0 ]; then echo "OWN-CHECKS-BAD FAIL: $$missed cases missed"; exit 1; fi; \
 	echo "OWN-CHECKS-BAD PASS"
+	@$(MAKE) --no-print-directory check-scan-function-bad
 
 # ============================================================================
 # Sign-off, views and models

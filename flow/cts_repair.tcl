@@ -35,7 +35,12 @@ report_tns -max -digits 1
 # The hold margin of 8 ps covers the step from placement parasitics to the
 # extracted layout. At 15 ps about 7,000 endpoints, most of them scan links
 # with 8 to 15 ps of slack, would have taken a buffer each.
-repair_design
+# The split clock gates put their SE pins on one scan-enable net of about
+# 150 loads. Run 6 left it at 0.398 ns on routed parasitics against the
+# Liberty limit of 0.32 ns, with placement estimates under the limit, so
+# the design repair aims 20% under the slew limit and 10% under the
+# capacitance limit.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_utilization 70
 repair_timing -hold -hold_margin 8 -max_utilization 70
 

@@ -44,10 +44,21 @@ check_antennas -report_file $reports/6_1_antenna.txt
 # a few window-to-merge paths and scan hold paths miss by up to 14 ps here.
 # They are repaired before detailed routing, and the nets that the repair and
 # legalization touch are routed again.
+#
+# Run 6 showed, at sign-off's fast corner, two scan inputs 6 and 13 ps short
+# of hold and three scan links under 1 ps short, after a repair with a
+# margin of 5 ps here. The margin is 8 ps now, and the scan inputs' hold
+# budget is tightened by 15 ps in this session only (the committed SDC is
+# unchanged), so that their first scan links get the delay that sign-off
+# needs. The design repair on routed estimates catches slew that the
+# placement estimate missed, such as the scan-enable net of the split clock
+# gates.
+source $::env(FLOW_DIR)/hold_tighten.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
+repair_timing -hold -hold_margin 8 -max_utilization 70
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
