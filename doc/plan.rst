@@ -124,6 +124,31 @@ Every flop is a plain D flop that scan replaces with SDFH. The flops are
 stitched into 16 chains, each within one clock domain, with synchronizer
 stages kept consecutive and no chain ending on a first stage.
 
+Shift-mode timing follows from the SDFH function. Its next state is SI while
+SE is 1 and D while SE is 0, and shift holds ``scan_en`` at 1 by case
+analysis, so no scan flop captures D while the chains shift. The Liberty
+checks on D carry the condition !SE, but each has an unconditional default
+arc beside it, which the timer keeps. Without an exception the functional
+paths between the three trees, which all carry scan_clk in shift, were timed
+as shift paths (run 6: 519 hold misses down to -126 ps, and the reset inputs'
+bound of one mc_clk period missed by 2.2 ns against the shift budget). The
+shift SDC therefore declares D of every scan flop false, listing only the
+flops whose SE pin the session's case analysis holds at 1. The exception is
+a false path inside scan_clk, and its proof has two parts, both run: the list
+comes from the case analysis itself, and the project's scan-flop check reads
+the next state of every SDFH cell in the kit's Liberty and fails where SE = 1
+does not select SI alone (it is seen to fail on a cell whose next state
+follows D). The scan flush of the final netlist shows the same at gate level:
+every chain carries its pattern while the functional logic toggles.
+
+In shift the port budgets count from the mean scan_clk arrival over all
+registers, which the mc_clk tree sets. The apb_clk tree is much shorter, so
+the APB outputs and ``scan_out[0]`` launch early against that mean: in run 6
+they missed their hold budget of 0 ps by 66 to 99 ps in shift, with 45 ps to
+spare in func. The flow repairs func timing only, so its hold repair sets the
+func hold budget of those 35 outputs 200 ps stricter in its own session; the
+committed SDC keeps the specification's budgets.
+
 4 Resets
 --------
 

@@ -10,3 +10,4 @@ source /opt/signoff/sdc.tcl
 source constraints/shift/scan.sdc
 source constraints/shift/ports.sdc
 source constraints/common/resets.sdc
+source constraints/shift/held_data.sdc
