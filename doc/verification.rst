@@ -336,3 +336,36 @@ not, because the per-index ACT and column commands use these two groups. The
 rules against the latest command of the rank (tRRD_S, tFAW, tCCD_S and tWTR_S)
 are not checked across the gap either, and no command in the idle run is
 timed to a 2^14-cycle boundary.
+
+7 Own Checks on the Layout
+--------------------------
+
+The checks below cover targets that the sign-off command does not measure.
+``make signoff`` runs each on the final layout, and each has a bad case under
+``tests/cases/`` that must make it fail on the line that the case names
+(``make own-checks-bad``). The scan-flop function check needs no layout and
+also runs in CI with its bad case.
+
+=========================  ==================================================  ==========================
+Check                      Fails where                                         Bad case
+=========================  ==================================================  ==========================
+check_clocks.tcl           mc_clk insertion over 350 ps, skew outside the      late_leaf, offset_off_plan
+                           offset groups over 80 ps, or a group's mean
+                           arrival more than 20 ps off the plan (SS,
+                           extracted)
+check_cells.tcl            SLVT over 28% of cells, hold buffers over 8% of     slvt_swap, hold_buffers,
+                           cell area, the outline off 1.6:1, or the            square_die
+                           utilization over its limit
+netlist_sim.sh scan        a pattern flushed through any of the 16 chains      broken_chain
+                           does not arrive, inverted as SDFH chains invert,
+                           at its scan_out
+netlist_sim.sh xcheck      a control output is unknown after reset in a        open_pready
+                           four-state Icarus run of the final netlist
+check_scan_function.py     an SDFH cell of the kit's Liberty (every flavour    d_leaks
+                           and corner), or used in the netlist, follows D or
+                           ignores SI while SE is 1
+=========================  ==================================================  ==========================
+
+The last check is the proof of the shift SDC's false path on D of the scan
+flops, together with the case analysis from which that SDC builds the list
+of flops (section 3 of the Ammolite-DTE Design Plan).
