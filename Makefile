@@ -62,7 +62,7 @@ INPUTS_5_cts            := $(SETUP) $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/macro
 INPUTS_6_1_grt          := $(SETUP) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_tighten.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
 INPUTS_6_2_route        := $(SETUP) $(FLOW_DIR)/detail_route.tcl
 INPUTS_6_3_fill         := $(SETUP) $(FLOW_DIR)/fill.tcl
-INPUTS_6_final          := $(SETUP) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
+INPUTS_6_final          := $(SETUP) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
 INPUTS_6_gds            := $(FLOW_DIR)/gds.py
 
 .PHONY: FORCE

@@ -12,17 +12,11 @@ source $::env(FLOW_DIR)/parasitics.tcl
 set_thread_count $::env(THREADS)
 set reports $build/reports
 
-# insert_buffer numbers the trunk buffers and their nets from one counter,
-# so a buffer can carry the name of another buffer's net, which Verilog
-# readers refuse. Such instances are renamed before the netlist is written.
+# Instances that carry a net's name are renamed before the netlist is
+# written (names.tcl).
+source $::env(FLOW_DIR)/names.tcl
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename "${name}_buffer"
-    puts "final: instance $name renamed, a net has its name"
-  }
-}
+rename_net_named_instances final
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
