@@ -10,18 +10,12 @@ set mode   $::env(VIEW_MODE)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tag [dict get {ss SS ff FF} $corner]
 
-foreach lib [list \
-  asap7sc7p5t_AO_LVT_${tag}_nldm_211120.lib.gz \
-  asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz \
-  asap7sc7p5t_OA_LVT_${tag}_nldm_211120.lib.gz \
-  asap7sc7p5t_SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
-  asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib \
-  asap7sc7p5t_AO_RVT_${tag}_nldm_211120.lib.gz \
-  asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz \
-  asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib \
-  fakeregfile_64x64.lib \
-  fakeram_256x64.lib] {
-  read_liberty $lib_dir/$lib
+# Every threshold flavour and cell group of the corner, so that no cell of
+# the netlist is left without a timing view, and the macros' views.
+set libs [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${tag}_nldm_*.lib*]]
+lappend libs $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeram_256x64.lib
+foreach lib $libs {
+  read_liberty $lib
 }
 suppress_message STA 1212
 
