@@ -294,10 +294,12 @@ own-checks-bad: $(FINAL_DB)
 
 # Rebuilds every stage that its inputs call for, then runs the whole
 # sign-off configuration and the project's own checks. It takes hours and
-# stays out of CI.
+# stays out of CI. SIGNOFF_ARGS reaches the signoff command, for example
+# --record to write the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks own-checks-bad || status=1; \
 	exit $$status
 
