@@ -20,6 +20,7 @@ Run  Description                                 Stage         WNS (ps)  TNS    
 5    frozen RTL, layer adjustment, GRT repair    global route  +29.2     0       +5.1      0         n/a    10,934 um2   69,899
 6    run 5 with the gate split                   draft route   +69.9     0       -12.6     0         n/a    11,227 um2   70,874
 7    run 6 with SLVT clock cells                 global route  +37.6     0       +5.3      0         n/a    11,072 um2   69,550
+8    run 6, slew margin, flow hold budgets       full route    +43.7     0       +1.7      0         0      11,287 um2   71,646
 ===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======
 
 Runs 2 and 3 were stopped in hold repair, with 11,983 and 7,187 endpoints
@@ -40,7 +41,9 @@ because the stitched scan ports had no delay in functional mode. With
 the configuration it passed lock, placement, exceptions, constrained and sdc
 (SIGNOFF PARTIAL).
 
-Run 5 was stopped at 70% of its first detailed-route pass, so that run 6,
+Run 8 is the first full route: its figures are from the whole sign-off run
+(SS setup, FF hold, sign-off's DRC on sampled windows; cells and cell area
+from sign-off's placement figures). Run 5 was stopped at 70% of its first detailed-route pass, so that run 6,
 which adds the gate split, could use the router's memory. Run 7 was built on
 a branch of its own and was not routed, because its skew at global route
 missed the limit (``clock_tree.rst``). Cell area and cells are from the own
@@ -55,6 +58,9 @@ Each run that decided something has its own record:
   achieved group arrivals.
 - ``layer_adjustment.rst``: M2 and M3 kept back in global routing, and the
   repair at global route (run 5).
+- ``detail_route.rst``: the first passes and the draft route of run 6.
+- ``full_route.rst``: run 8, routed to no marker, its sign-off run and the
+  ECO trial.
 
 Sign-off checks on the netlist of run 6
 ---------------------------------------
