@@ -36,5 +36,19 @@ if {$corner eq "ss"} {
   write_sdc -no_timestamp $views/ammolite_dte_$mode.sdc
 }
 if {$corner eq "ss" && $mode eq "func"} {
+  # The four M7 bands are routing obstructions of the block's own floorplan,
+  # kept free for the parent's buses. The abstract would copy them as
+  # obstructions, so they are taken out of this session's database first,
+  # and the abstract shows the bands open (the straps between them stay).
+  set bands 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+      odb::dbObstruction_destroy $obstruction
+      incr bands
+    }
+  }
+  if {$bands != 4} {
+    error "views: $bands M7 obstructions found, 4 bands expected"
+  }
   write_abstract_lef $views/ammolite_dte.lef
 }
