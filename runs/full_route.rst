@@ -86,7 +86,11 @@ The whole ``signoff run`` on run 8 (folder ``ammolite_dte_run8/signoff``)
 ended SIGNOFF FAIL with 23 checks passed. Routing, drc, lvs and slack passed
 their items and failed only because their pending rows were still listed,
 which were then removed. The one open miss is electrical, the slew of the
-scan-enable nets. The figures that it recorded:
+scan-enable nets. A second whole run with ``--record`` (folder
+``ammolite_dte_run8/signoff_record``) then ended SIGNOFF OPEN, with 27
+checks passed and electrical open, and wrote its 17 main figures to
+``runs/signoff.csv``, which the signoff command generates. The figures of
+the run:
 
 =====================================  =================================
 Figure                                 Run 8

@@ -13,62 +13,64 @@ memories and four fakeram_256x64 trace buffer memories.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run 6 with its fill (west: command
+The picture is the routed layout of run 8 with its fill (west: command
 capture and bank shadows beside the two history macros, east: the trace
 buffer columns and the stream side).
 
 ## Status
 
-The design is **not signed off**. Run 6, built from the frozen RTL with the
-outline fixed at 210.816 x 131.760 um, reached GDS with a one-pass draft
-detailed route, which left 20,922 router markers (runs/detail_route.rst). The
-whole `signoff run` was made on that layout in both modes, with the results
-in the second table. The first table gives each target of the specification
-against the figure of run 6, from extracted parasitics unless a stage is
-named (runs/runs.rst). Every figure that involves the macros rests on their
-typical-only Liberty, so it is an estimate. The fill, final and GDS stages of
-run 6 were run by hand on its draft route, because the fill step of the route
-stage stopped it (DPL-0050), and fill is now a stage of its own.
+The design is **not signed off**. Run 8, built from the frozen RTL with the
+outline fixed at 210.816 x 131.760 um by the flow of this repository (no
+stage input has changed since commit df3cf5d), was routed to no router
+marker and reached GDS (runs/full_route.rst). The whole `signoff run` on it,
+in both modes, passed routing, drc, lvs and slack, and leaves one
+specification miss, electrical: the slew at the SE pins of the split clock
+gates. The first table gives each target of the specification against the
+figure of run 8, from sign-off's extracted timing unless a stage is named
+(runs/runs.rst). Every figure that involves the macros rests on their
+typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | WNS >= 0 | met (flow report +69.9 ps, TNS 0) | run 6, draft route |
-| Hold, func | WNS >= 0 | -12.6 ps at FF, 5 endpoints, missed | run 6, sign-off |
-| Setup and hold, shift | >= 0 | setup -2.19 ns, hold -194 ps, missed | run 6, sign-off |
-| Placed cells | about 50,000 | 63,782 at WINDOW_DEPTH 4 | run 6, placed |
-| SLVT share of cells | <= 28% | 0% | run 6, draft route |
-| mc_clk insertion delay | <= 350 ps | 413.2 ps, missed | run 6, draft route |
-| Skew outside offset groups | <= 80 ps | 66.4 ps at SS, 47.8 ps at FF | run 6, draft route |
-| Offset groups, mean arrival | within 20 ps of plan | -101.8, -66.7, -89.8 ps against -100, -60, -80 ps | run 6, draft route |
-| Hold buffers | < 8% of cell area | 1.45% | run 6, draft route |
+| Setup, func, SS | WNS >= 0 | +43.7 ps, TNS 0 | run 8, sign-off |
+| Hold, func | WNS >= 0 | +1.7 ps at FF, +15.5 ps at SS | run 8, sign-off |
+| Setup and hold, shift | >= 0 | setup +6.06 ns, hold +2.6 ps | run 8, sign-off |
+| Slew | <= 0.32 ns | 0.604 ns at FF on 149 SE pins, missed | run 8, sign-off |
+| Placed cells | about 50,000 | 71,646 (63,848 after synthesis) | run 8, sign-off |
+| SLVT share of cells | <= 28% | 0% | run 8, own check |
+| mc_clk insertion delay | <= 350 ps | 409.8 ps, missed | run 8, own check |
+| Skew outside offset groups | <= 80 ps | 61.9 ps at SS, 43.5 ps at FF | run 8, own check |
+| Offset groups, mean arrival | within 20 ps of plan | -103.8, -66.5, -90.2 ps against -100, -60, -80 ps | run 8, own check |
+| Hold buffers | < 8% of cell area | 1.91% | run 8, own check |
 | Commands per cycle (bench) | >= 2.0 | 2.0, no loss | testbench, +test=workload |
 | Line and branch coverage | >= 90% | 99.1% and 98.1% | RTL, all twelve runs |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | RTL |
-| Utilization | 50% | 50.6% placed, 55.5% routed | run 6 |
-| Power, SS, workload activity | none set | 51.1 mW (estimate, macros by Liberty) | run 6, sign-off |
+| Utilization | 50% | 55.7% routed | run 8 |
+| Static IR drop | 2% | 0.81% (5.1 mV) | run 8, sign-off |
+| Power, SS, workload activity | none set | 51.1 mW (estimate, macros by Liberty) | run 8, sign-off |
 
-The whole sign-off run of run 6 (SIGNOFF FAIL, 23 checks passed) gave the
-results below.
+The whole sign-off run of run 8 with `--record` (after the pending rows of
+the checks that passed were removed) ended SIGNOFF OPEN, with 27 checks
+passed and electrical open; it gave the results below.
 
 | Check | Result |
 |---|---|
 | lock, design, size, structure, bench, coverage, mutants | pass |
 | gatesim, equiv, rtl, crossings (11 of 11) | pass |
 | placement, macros, grid, parasitics, corners, power, ir (static) | pass |
-| clocks, sdc, constrained, exceptions | pass |
+| routing (0 router markers), drc (0 on 62 sampled windows), lvs | pass |
+| slack (both modes, three corners), clocks, sdc, constrained, exceptions | pass |
 | antenna | not applicable, the kit has no antenna rules |
-| lvs | fail, 1,084 shorts of the draft route |
-| routing | fail, 31 of 35 rule items, the router markers of the draft route |
-| record | fail, no run with --record yet |
-| electrical | fail, 67 pins over the slew limit at split clock gates' SE pins |
-| slack | fail, func hold -12.6 ps, and the shift-mode misses above |
-| drc | fail, 9 rules on 62 sampled windows (M4 bends and spacing, V4 spacing) from the draft route |
+| electrical | fail, 149 SE pins over the slew limit (signoff/pending) |
+| record | not compared in the recording run: it wrote 17 figures to runs/signoff.csv, which the signoff command generates with --record |
 
-The own checks on the same layout gave: scan flush through all 16 chains
-pass, control outputs known after reset pass, SLVT share, hold buffers,
-outline and utilization pass, clock skew and offsets pass, and mc_clk
-insertion delay fail. Every miss stands in `signoff/pending` with its
-figure.
+The own checks on the same layout are listed in the Ammolite-DTE
+Verification Plan, section 7: mc_clk insertion delay fails (409.8 ps against
+350 ps, in signoff/pending), and the rest pass. Every miss stands in
+`signoff/pending` with its figure. The shift SDC declares D of every scan
+flop whose SE is held at 1 false; its proof is the case analysis from which
+the list is built and the project's scan-flop check (Ammolite-DTE Design
+Plan, section 3).
 
 ## Tools
 
@@ -85,9 +87,9 @@ The landing checks are run with
     bash .ci/run
 
 which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement (`make ci-place`), the floorplan and scan
-target check with its bad cases, and `signoff run --early` on the placed
-database.
+the scan-flop function check with its bad case, the flow through global
+placement (`make ci-place`), the floorplan and scan target check with its bad
+cases, and `signoff run --early` on the placed database.
 
 ## Layout
 
@@ -106,5 +108,9 @@ database.
 `make place` builds the placed database, `make model` runs the protocol
 models, and `make signoff` rebuilds every stage and runs the sign-off and
 the own checks. `ROUTE_ITERATIONS=N` stops the detailed route after pass N
-(counted from 0) for a draft layout, and `BUILD_DIR` chooses the build
-folder that is built and judged.
+(counted from 0) for a draft layout, `BUILD_DIR` chooses the build folder
+that is built and judged, and `SIGNOFF_ARGS=--record` records the run's
+figures. A full build takes about four hours at `THREADS=12`, three of them
+in the detailed route. `make views` writes the hand-off views (GDS, LEF
+abstract with the M7 bands open, Liberty at SS and FF each from a session of
+its own, netlist, SPEF, SDC of both modes).
