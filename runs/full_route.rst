@@ -110,6 +110,12 @@ power, SS, workload activity           51.1 mW
 static IR drop                         0.81% (5.1 mV)
 =====================================  =================================
 
+The worst paths of the run are excerpted in ``run8_worst_paths.txt``: setup
+from the ordering window's read pointer to the merge register (+43.7 ps,
+SS), func hold from ``scan_in[10]`` to its first scan link (+1.7 ps, FF),
+which kept only part of the 15 ps that the flow-only budget gave it at
+global route, and shift hold on a scan link (+2.6 ps, FF).
+
 6 Next step
 -----------
 
