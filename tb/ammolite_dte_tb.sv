@@ -302,6 +302,8 @@ module ammolite_dte_tb;
     bit            trig_checking    = 0;
     longint        trig_ignore_until = 0;
     longint        driven_edge = -1;
+    command_t      port_due [2][longint];
+    bit            late_commands = 0;
     bit            stalled          = 0;
     bit [127:0]    stalled_data     = 0;
     bit            stalled_last     = 0;
@@ -481,6 +483,7 @@ module ammolite_dte_tb;
         first_take = mc_edge + 2;
         open_epoch();
       end
+      if (mc_live) check_port_due(mc_edge - first_take);
     endfunction
 
     function void trc_rise();
@@ -497,6 +500,42 @@ module ammolite_dte_tb;
       if (io.apb_rst_n && !apb_live) begin
         apb_live       = 1;
         apb_first_high = apb_edge;
+      end
+    endfunction
+
+    // Port as the design samples it at an mc_clk edge
+    function bit port_carries(bit sub, command_t c);
+      command_t p;
+      bit       valid;
+      valid  = sub ? io.cmd1_valid : io.cmd0_valid;
+      p.op   = sub ? io.cmd1_op    : io.cmd0_op;
+      p.rank = sub ? io.cmd1_rank  : io.cmd0_rank;
+      p.bg   = sub ? io.cmd1_bg    : io.cmd0_bg;
+      p.bank = sub ? io.cmd1_bank  : io.cmd0_bank;
+      p.row  = sub ? io.cmd1_row   : io.cmd0_row;
+      p.col  = sub ? io.cmd1_col   : io.cmd0_col;
+      return valid === 1 && p.op === c.op && p.rank === c.rank && p.bg === c.bg && p.bank === c.bank &&
+             (c.op != OP_ACT || p.row === c.row) && (!is_column(c.op) || p.col === c.col);
+    endfunction
+
+    function string port_text(bit sub);
+      if ((sub ? io.cmd1_valid : io.cmd0_valid) !== 1) return "no command";
+      return op_name(sub ? io.cmd1_op : io.cmd0_op);
+    endfunction
+
+    // A timed command must be on the port at the edge that takes its timestamp. One whose
+    // edge has passed before it was due is reported too.
+    function void check_port_due(longint ts);
+      longint moment;
+      for (int s = 0; s < 2; s++) begin
+        while (port_due[s].first(moment) && moment <= ts) begin
+          if (moment < ts)
+            fail($sformatf("command due at %0d on subchannel %0d was set after its edge had passed", moment, s));
+          else if (!port_carries(1'(s), port_due[s][moment]))
+            fail($sformatf("command due at %0d on subchannel %0d is not on the port at the edge that takes it (%s due, port holds %s)",
+                           moment, s, op_name(port_due[s][moment].op), port_text(1'(s))));
+          port_due[s].delete(moment);
+        end
       end
     endfunction
 
@@ -2364,9 +2403,13 @@ module ammolite_dte_tb;
     // ==========================================================================
     // Test: refresh count saturation and the idle SYNC (DR-11)
     // ==========================================================================
+    // The edge that takes the command checks the port itself, so a driver that sends late
+    // is caught. +late_commands holds every command back one cycle to show that it is.
     task at(longint moment, command_t c);
-      pause(moment);
-      if (next_ts() != moment) fail($sformatf("command due at %0d is taken at %0d", moment, next_ts()));
+      pause(moment - 1);
+      if (late_commands) idle(1);
+      for (int s = 0; s < 2; s++)
+        if (directed_sub == s || directed_sub == 2) port_due[s][moment] = c;
       send(c);
     endtask
 
@@ -2457,6 +2500,7 @@ module ammolite_dte_tb;
       directed_sub = 1;
       send(act(1, 3, 3, 18'h00033));
       after(13, rd(1, 3, 3));
+      if (port_due[0].size() + port_due[1].size() != 0) fail("timed commands of the idle run were never checked at the port");
       finish_test();
     endtask
 
@@ -2660,6 +2704,7 @@ module ammolite_dte_tb;
       void'($value$plusargs("seed=%d", seed));
       bench_state = 32'h9E37_79B9 ^ seed;
       if ($test$plusargs("verbose")) verbose = 1;
+      if ($test$plusargs("late_commands")) late_commands = 1;
       void'($value$plusargs("print_limit=%d", print_limit));
       case (test_name)
         "idle":    limit_ns = 1.5e5;
