@@ -228,6 +228,54 @@ check-floorplan-bad: $(GLOBAL_DB)
 	echo "CHECK-FLOORPLAN-BAD PASS"
 
 # ============================================================================
+# Testbench bad cases
+# ============================================================================
+# Sign-off builds and judges the testbench itself. This build serves only the
+# bad cases of the testbench's own checks, each a set of plusargs that must
+# make the run fail on the line that the case names.
+.PHONY: bench-bad
+
+BENCH_DIR   := $(BUILD_DIR)/bench
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_CASES := $(wildcard tests/cases/bench/*.args)
+BENCH_BIN   := $(BENCH_DIR)/obj/Vammolite_dte_tb
+
+# The clock gate and clock mux wrappers instantiate kit cells. The gate's
+# model is written by hand, and the mux's two cells come from the Liberty.
+$(BENCH_DIR)/cells.v:
+	@mkdir -p $(BENCH_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_*.lib*); \
+	  read_liberty -ignore_miss_func $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_*.lib*); \
+	  write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+$(BENCH_BIN): $(BENCH_DIR)/cells.v design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/models/*)
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "=== bench_build"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -j $(THREADS) --Mdir $(BENCH_DIR)/obj --top-module ammolite_dte_tb \
+	  $(BENCH_DIR)/cells.v tb/models/asap7_icg.v tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv \
+	  $(RTL_FILES) $(BENCH_FILES) > $(BUILD_DIR)/logs/bench_build.log 2>&1 || \
+	  { tail -30 $(BUILD_DIR)/logs/bench_build.log; echo "=== bench_build FAILED"; exit 1; }
+
+bench-bad: $(BENCH_BIN)
+	@mkdir -p $(BUILD_DIR)/logs
+	@missed=0; \
+	for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case .args); \
+	  expected=$$(sed -n 's/^# Expected failure: *//p' $$case); \
+	  log=$(BUILD_DIR)/logs/bench_bad_$$name.log; \
+	  $(BENCH_BIN) +period_ns=1.25 $$(grep -v '^#' $$case) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then echo "MISSED  $$name: the run passed"; missed=$$((missed + 1)); \
+	  elif [ -z "$$expected" ] || ! grep -q "^BENCH FAIL at [0-9.]* ns: $$expected" $$log; then \
+	    echo "MISSED  $$name: '$$expected' did not fail"; missed=$$((missed + 1)); \
+	  else echo "CAUGHT  $$name: $$(grep -m1 "^BENCH FAIL at [0-9.]* ns: $$expected" $$log)"; fi; \
+	done; \
+	if [ -z "$(BENCH_CASES)" ]; then echo "MISSED  no bad case under tests/cases/bench"; missed=1; fi; \
+	if [ $$missed -gt 0 ]; then echo "BENCH-BAD FAIL: $$missed cases missed"; exit 1; fi; \
+	echo "BENCH-BAD PASS"
+
+# ============================================================================
 # Own sign-off checks
 # ============================================================================
 # These cover the targets that the signoff command does not measure. Each
@@ -316,6 +364,7 @@ own-checks-bad: $(FINAL_DB)
 	if [ $$missed -gt 0 ]; then echo "OWN-CHECKS-BAD FAIL: $$missed cases missed"; exit 1; fi; \
 	echo "OWN-CHECKS-BAD PASS"
 	@$(MAKE) --no-print-directory check-scan-function-bad
+	@$(MAKE) --no-print-directory bench-bad
 
 # ============================================================================
 # Sign-off, views and models
