@@ -210,9 +210,9 @@ flags          DR-7 sequences, pending flags across a policy write,  flags of ea
                traffic
 idle           255 predicted REFab and 255 REFsb, then no record     REFCNT records of each kind, exactly one idle SYNC at   DR-11,
                for 2^16 + 3,000 cycles, in which three untraced      2^16 cycles, the next delta counted from it, no         DR-2
-               subchannel and rank pairs see every rank event kind   violation against the events 2^16 cycles old
-               and, exactly 2^16 cycles later, commands that would
-               break a rule against them if they were recent
+               subchannel and rank pairs see every rank event kind   violation against the events 2^16 cycles old, each
+               and, exactly 2^16 cycles later, commands that would   timed command on the port at the edge of its
+               break a rule against them if they were recent         timestamp
 bypass         same-bank commands 1, 2 and 3 cycles apart through    each history field through each bypass stage, the       DR-12
                every history field, every rule at its limit and      newest copy first, tRCD one cycle after ACT, tRAS
                one below, on each subchannel and both, then          five cycles after ACT
@@ -414,13 +414,34 @@ not checked across the gap either, and no command in the idle run is timed to
 a 2^14-cycle boundary. tFAW is checked across 2^16 cycles, with ACTs on epoch
 boundaries, by the chains at the end of the history run (section 5.2).
 
-The idle run's helper ``at`` compares the time stamp with the time that it
-names before the command is sent, and every command is then taken one cycle
-later, so its check can never fail. The spacing of the two passes is still
-exactly 2^16 cycles, because every command is late by the same cycle, so the
-results of the idle run hold. The check is a known weakness and is listed
-here rather than relied on; the tFAW chains of the history run check the
-time at which each command is taken.
+The idle run places its commands with the task ``at``, which names the
+timestamp of each. The mc_clk edge that takes that timestamp (section 1.3)
+checks that the command stands on the port of its subchannel, so the check
+reads what the design samples rather than what the driver meant to send, and a
+timed command that no edge checked fails the run. The table of run times
+above predates this check. The commands are now taken at their timestamps,
+one cycle earlier, and the idle run spans 71,842 mc_clk cycles. A bench check
+of the frozen RTL with this testbench (``signoff run signoff/ammolite_dte.toml
+--only bench``) passed all twelve runs in 77 s, with 35.8 s of simulation CPU
+time at a load average of about 11.
+
+The bad case ``tests/cases/bench/idle_late.args`` adds ``+late_commands``,
+which holds every timed command of the idle run back by one cycle. ``make
+bench-bad`` builds the testbench with Verilator, runs each case under
+``tests/cases/bench/`` and fails when a run passes or does not fail on the
+line that its case names. ``make own-checks-bad`` runs it too, so ``make
+signoff`` does. The first failure of the idle run with that case is given
+below.
+
+::
+
+    $ make bench-bad
+    CAUGHT  idle_late: BENCH FAIL at 2886.560 ns: command due at 2140 on subchannel 0 is not on the port at the edge that takes it (PREab due, port holds no command)
+    BENCH-BAD PASS
+
+The run ends with ``BENCH FAIL: 240 failures``, and every one of them comes
+from this check, because a delay of one cycle for every command keeps the
+spacing of the two passes at exactly 2^16 cycles.
 
 7 Own Checks on the Layout
 --------------------------
