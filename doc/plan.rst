@@ -599,10 +599,10 @@ listed below with the x values of that first estimate.
 
 The outline was fixed at RTL freeze from the measured area of the frozen
 RTL (synthesis of run 5 at WINDOW_DEPTH 4, with every flop counted as its
-scan twin). The table below gives the derivation. The core height is rounded to
-a multiple of 2.16 um (eight rows and 45 M4 tracks, so that macros flush with
-either edge have their pins on track), the width to whole sites (0.054 um),
-and the die adds a 2.16 um margin on every side.
+scan twin). The table below gives the derivation. The core height is rounded
+to the nearest multiple of 2.16 um (eight rows and 45 M4 tracks, so that
+macros flush with either edge have their pins on track), the width to whole
+sites (0.054 um), and the die adds a 2.16 um margin on every side.
 
 ============================  ==============
 Quantity                      Value
@@ -615,6 +615,25 @@ utilization at the floorplan  49.4%
 die                           210.816 x 131.760 um (27,777 um2)
 aspect                        1.600
 ============================  ==============
+
+The outline moves in steps of 2.16 um of core height, with the die width
+following at 1.6:1, and one step changes the core area by about 3.4%. The
+rounding keeps the frozen outline while the needed core height lies within
+half a step of 127.44 um, between 126.36 and 128.52 um. Cores of those
+heights have 25,875 and 26,761 um2, which at 50% hold designs of 12,937 and
+13,380 um2, or 49.2% and 50.8% of the frozen core. This window is the
+tolerance on the 50% target at the floorplan, with cells and macros counted
+as in the derivation and the taps, which the floorplan adds later, left out.
+The table below gives the frozen outline and its two neighbours for the
+frozen area.
+
+===========  ====================  ==========  ===========
+Core height  Core                  Core area   Utilization
+===========  ====================  ==========  ===========
+125.28 um    203.040 x 125.280 um  25,437 um2  51.1%
+127.44 um    206.496 x 127.440 um  26,316 um2  49.4%
+129.60 um    209.952 x 129.600 um  27,210 um2  47.7%
+===========  ====================  ==========  ===========
 
 The regions below scale with the die width from the 186 um of the first
 estimate.
