@@ -235,6 +235,7 @@ check-floorplan-bad: $(GLOBAL_DB)
 .PHONY: check-clocks check-cells check-scan check-xstate check-scan-function check-scan-function-bad macro-hold own-checks own-checks-bad
 
 CHECK_ENV := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_SDC=$(SDC_FUNC)
+CELLS_ENV := CHECK_DB=$(FINAL_DB) CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB)
 
 # The clock check also writes the achieved offsets into the run record,
 # naming the run by RUN_NAME (for example RUN_NAME="run 9").
@@ -246,8 +247,10 @@ check-clocks: $(FINAL_DB)
 	  CHECK_RECORD=$(OFFSET_RECORD) CHECK_RUN="$(RUN_NAME)" $(OPENROAD) scripts/check_clocks.tcl)
 	@cat $(BUILD_DIR)/reports/clock_offsets.txt
 
-check-cells: $(FINAL_DB)
-	$(call check,check_cells,env CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_cells.tcl)
+# The utilization target is read at the floorplan, and the routed figure is
+# reported beside it.
+check-cells: $(FLOORPLAN_DB) $(FINAL_DB)
+	$(call check,check_cells,env $(CELLS_ENV) $(OPENROAD) scripts/check_cells.tcl)
 
 check-scan: $(FINAL_DB)
 	$(call check,check_scan,scripts/netlist_sim.sh scan $(BUILD_DIR)/6_final.v $(BUILD_DIR))
@@ -292,7 +295,7 @@ own-checks: check-clocks check-cells check-scan check-xstate check-scan-function
 
 # Each bad case must make its own check fail on the line that it names. The
 # clock cases write their offset section into a copy of the run record.
-own-checks-bad: $(FINAL_DB)
+own-checks-bad: $(FLOORPLAN_DB) $(FINAL_DB)
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@missed=0; \
 	for case in tests/cases/clocks/*.tcl tests/cases/cells/*.tcl tests/cases/scan/*.sed tests/cases/xstate/*.sed; do \
@@ -304,7 +307,7 @@ own-checks-bad: $(FINAL_DB)
 	    */clocks/*) record=$(BUILD_DIR)/reports/clock_offsets_$${name%.tcl}.rst; cp $(OFFSET_RECORD) $$record; \
 	                env $(CHECK_ENV) CHECK_CASE=$$case CHECK_REPORT=$(BUILD_DIR)/reports/clock_offsets_bad.txt \
 	                  CHECK_RECORD=$$record CHECK_RUN="$(RUN_NAME) with $$name" $(OPENROAD) scripts/check_clocks.tcl > $$log 2>&1 ;; \
-	    */cells/*)  env CHECK_DB=$(FINAL_DB) CHECK_CASE=$$case $(OPENROAD) scripts/check_cells.tcl > $$log 2>&1 ;; \
+	    */cells/*)  env $(CELLS_ENV) CHECK_CASE=$$case $(OPENROAD) scripts/check_cells.tcl > $$log 2>&1 ;; \
 	    */scan/*)   scripts/netlist_sim.sh scan $(BUILD_DIR)/6_final.v $(BUILD_DIR) $$case > $$log 2>&1 ;; \
 	    */xstate/*) scripts/netlist_sim.sh xcheck $(BUILD_DIR)/6_final.v $(BUILD_DIR) $$case > $$log 2>&1 ;; \
 	  esac; \
