@@ -440,8 +440,9 @@ check_clocks.tcl           mc_clk insertion over 350 ps, skew outside the      l
                            a run record without the marker lines of its
                            offset section
 check_cells.tcl            SLVT over 28% of cells, hold buffers over 8% of     slvt_swap, hold_buffers,
-                           cell area, the outline off 1.6:1, or the            square_die
-                           utilization over its limit
+                           cell area, the outline off 1.6:1, or the            square_die,
+                           utilization of the floorplan database outside       floorplan_step_up,
+                           the window of the Design Plan, section 9            floorplan_step_down
 netlist_sim.sh scan        a pattern flushed through any of the 16 chains      broken_chain
                            does not arrive, inverted as SDFH chains invert,
                            at its scan_out
@@ -458,6 +459,20 @@ achieved arrivals at SS and FF, its endpoints and its verdict. The bad cases
 write theirs into copies in the build folder. The cell check prints the
 hold-buffer share on a line of its own (``FIGURE hold_buffer_share_percent
 1.91`` on run 8), which the run table quotes.
+
+The cell check reads the floorplan database (``2_floorplan.odb``) beside the
+final one, because the 50% target belongs to the outline at the floorplan.
+It counts cells and macros there without taps, as the plan's derivation
+does, and prints the routed utilization, taps included, as a figure with no
+limit. On run 9 it reads::
+
+  PASS  utilization    49.36 % at the floorplan, 9712.1 um2 of cells and 3277.1 um2 of macros in 26315.9 um2, target 50 %, window 49.2 to 50.8 %
+  FIGURE floorplan_utilization_percent 49.36
+  FIGURE routed_utilization_percent 53.2
+
+The bad cases ``floorplan_step_up`` and ``floorplan_step_down`` redraw the
+floorplan one step of the outline rule larger and smaller, and the check
+fails on them at 47.74% and 51.06%.
 
 The hold report ``scripts/macro_hold.tcl`` (``make macro-hold``, part of the
 own checks) gives the worst FF hold at the input pins of each offset
