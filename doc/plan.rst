@@ -498,7 +498,7 @@ Margin                 Value                                        Stages
 setup                  10 ps                                        tree repair, global route
 hold                   8 ps                                         tree repair, global route
 scan input hold        15 ps more than the committed budget         global route
-apb_clk output hold    200 ps more than the committed budget        global route
+apb_clk output hold    the shift gap at FF, derived at the stage    global route
 slew                   20% under the Liberty limit (256 of 320 ps)  tree repair, global route
 capacitance            10% under the Liberty limit                  tree repair, global route
 fanout                 64 loads a driver, within a box of 40 um     before the clock tree
@@ -528,6 +528,18 @@ setup about 30 ps pessimistic at global route. The remaining 6.6 ps of that
 scan input came from the reference pin of its budget, which a session with
 both corners loaded places later than sign-off's fast session does. The
 15 ps of the scan input budget covers it.
+
+The apb_clk output row follows from shift. There the port budgets count from
+the mean scan_clk arrival over the registers behind no clock gate, which the
+mc_clk tree sets, while the APB outputs and scan_out[0] launch from the short
+apb_clk tree. The flow repairs func only, so the func hold budget of these
+35 outputs is tightened by that gap, taken at FF from the tree of the session
+as the mean arrival of the ungated registers less that of the apb_clk
+registers, each with the lead of scan_clk over the functional clock at its
+root mux. On run 9's routed layout the gap is 95.7 ps, and the tightened
+func slack of apb_prdata[11] lies 4.9 ps under its shift slack. The fixed
+200 ps used before over-asked by about 105 ps, and run 9's global-route hold
+repair stopped on these outputs at -75.7 ps (RSZ-0064).
 
 8 Scheduled Clock Skew
 ----------------------

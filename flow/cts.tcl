@@ -32,12 +32,14 @@ set pin_y [expr {double([$pin yCenter]) / $dbu}]
 set mux_x [expr {double([$core xCenter]) / $dbu}]
 set mux_y [expr {double([$core yCenter]) / $dbu}]
 set trunk_net mc_clk
+set trunk_cells {}
 foreach share {0.33 0.67} {
   set x [expr {$pin_x + $share * ($mux_x - $pin_x)}]
   set y [expr {$pin_y + $share * ($mux_y - $pin_y)}]
   set trunk [insert_buffer -net $trunk_net -buffer_cell BUFx16f_ASAP7_75t_L \
     -location [list $x $y] -buffer_name mc_clk_trunk -net_name mc_clk_trunk]
-  set trunk_net [[[[$block findInst [get_full_name $trunk]] findITerm Y] getNet] getName]
+  lappend trunk_cells [$block findInst [get_full_name $trunk]]
+  set trunk_net [[[[lindex $trunk_cells end] findITerm Y] getNet] getName]
 }
 
 # ============================================================================
@@ -132,9 +134,43 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 25
 repair_clock_nets
 
+# ============================================================================
+# Shared clock path
+# ============================================================================
+# The trunk, the root mux and the top two buffer levels below it carry
+# every register's clock alike, so SLVT there shortens the insertion delay
+# without moving skew. Every path from the mux to a register passes two
+# buffers of those levels, so the balance of the tree builder holds.
+set shared_cells [concat $trunk_cells [list $mux]]
+set level_cells [list $mux]
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach driver $level_cells {
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+          && ![string match macro_clock* [[$iterm getInst] getName]]} {
+        lappend next [$iterm getInst]
+      }
+    }
+  }
+  set shared_cells [concat $shared_cells $next]
+  set level_cells $next
+}
+foreach inst $shared_cells {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL fast]} {
+    error "shared clock path: [$inst getName] is a $master"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $fast]
+  puts "shared clock path: [$inst getName] $master to $fast"
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 
 write_db $build/5_1_cts.odb
+
+set_propagated_clock [all_clocks]
+report_clock_figures $build/reports/5_1_cts_clocks.txt
 

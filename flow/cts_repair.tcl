@@ -19,13 +19,15 @@ estimate_parasitics -placement
 # ============================================================================
 # Macro clock taps
 # ============================================================================
-# The first pass loads the upper tree levels with the tap wires and slows
-# every register, so the taps are chosen a second time against the new mean.
-set ::tap_buffer_cell BUFx4_ASAP7_75t_L
+# The second pass starts from the taps of the first, with the mean that
+# they leave, and tries further nets for the pins still off target.
+set ::tap_buffer_cell    BUFx8_ASAP7_75t_L
+set ::macro_buffer_cell  BUFx12f_ASAP7_75t_L
 hang_macro_clocks 4
 hang_macro_clocks 4
 detailed_placement
 estimate_parasitics -placement
+report_clock_figures $build/reports/5_cts_taps_clocks.txt
 
 report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1
@@ -62,6 +64,7 @@ report_worst_slack -min -digits 1 >> $reports/5_cts_wns.txt
 report_tns -min -digits 1 >> $reports/5_cts_wns.txt
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/5_cts_paths.txt
 report_checks -path_delay min -scenes ff -group_path_count 20 -format end -digits 1 > $reports/5_cts_hold.txt
+report_clock_figures $reports/5_cts_clocks.txt
 
 write_db $build/5_cts.odb
 

@@ -2,7 +2,6 @@
 # gds.py : stream the final DEF with the kit's cell layouts
 # ----------------------------------------------------------------------------
 # Run as: klayout -zz -rd def=... -rd out=... -rd platform=... -r flow/gds.py
-import glob
 import re
 import sys
 
@@ -23,6 +22,7 @@ lefdef.lef_files = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     f"{platform}/lef/fakeregfile_64x64.lef",
     f"{platform}/lef/fakeram_256x64.lef",
 ]
@@ -38,8 +38,8 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-for gds in sorted(glob.glob(f"{platform}/gds/asap7sc7p5t_28_[LR]_220121a.gds")):
-    layout.read(gds)
+for flavour in ("L", "R", "SL"):
+    layout.read(f"{platform}/gds/asap7sc7p5t_28_{flavour}_220121a.gds")
 
 final = pya.Layout()
 final.dbu = layout.dbu

@@ -2,6 +2,7 @@
 # global_route.tcl : global routing, antennas and estimated timing
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/macro_clocks.tcl
 
 read_db $build/5_cts.odb
 apply_dont_use
@@ -73,6 +74,7 @@ report_worst_slack -min -digits 1 >> $reports/6_1_grt_wns.txt
 report_tns -min -digits 1 >> $reports/6_1_grt_wns.txt
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/6_1_grt_paths.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format end -digits 1 > $reports/6_1_grt_hold.txt
+report_clock_figures $reports/6_1_grt_clocks.txt
 
 write_db $build/6_1_grt.odb
 

@@ -78,14 +78,17 @@ proc gate_above {net} {
 }
 
 # Nets of the free mc_clk tree with their driver's arrival and location.
+# Only tree buffers below the root mux qualify. A trunk net ahead of the mux
+# would give the macro mc_clk in shift, and a tap on the mux output would
+# load the AO22.
 proc free_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match BUF* [[$inst getMaster] getName]] && $name ne "u_mc_clock_mux.u_clock_select"} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[string match clock_tap* $name] || [string match macro_clock* $name]} {
+    if {[string match mc_clk_trunk* $name] || [string match clock_tap* $name] || [string match macro_clock* $name]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -104,37 +107,55 @@ proc free_taps {} {
 # ============================================================================
 # Taps
 # ============================================================================
-# A sink pin gets a buffer of its own beside it, whose input is moved to the
-# free tree net that lands the pin closest to its target. The estimate is the
-# tap's arrival, a buffer delay and 0.1 ps per um from the tap's driver, and
-# a nearer tap wins a close call so that the load spreads over the tree.
+# A sink pin gets two buffers of its own. The first stands beside the pin and
+# drives its 25 fF, and the second stands beside the driver of the tree net
+# that it taps, so that the tree sees only an input pin and the wire between
+# them carries only the first buffer's input. The second buffer is moved to
+# the tap that lands the pin closest to its target. The estimate is the tap's
+# arrival, 68 ps for the two buffers and the wire from the tap's driver to
+# the pin, and a nearer tap wins a close call so that the wires stay short.
+# The 68 ps were read from the timer at the tree stage, where the estimate
+# then missed by 24 to 33 ps at any distance from 23 to 130 um.
 proc tap_buffer {iterm name} {
   set block [ord::get_db_block]
-  set buffer [$block findInst $name]
-  if {$buffer ne "NULL"} {
-    return $buffer
+  set tap [$block findInst ${name}_tap]
+  if {$tap ne "NULL"} {
+    return $tap
   }
   set box [$iterm getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_buffer_cell] $name]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_buffer_cell] $name]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set leaf [odb::dbNet_create $block "${name}_net"]
   $leaf setSigType CLOCK
   $iterm disconnect
   [$buffer findITerm Y] connect $leaf
   $iterm connect $leaf
-  return $buffer
+
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_buffer_cell] ${name}_tap]
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  set wire [odb::dbNet_create $block "${name}_tap_net"]
+  $wire setSigType CLOCK
+  [$tap findITerm Y] connect $wire
+  [$buffer findITerm A] connect $wire
+  return $tap
 }
 
-proc ranked_taps {taps buffer target bias} {
+proc ranked_taps {taps sink target bias} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$buffer getLocation] x y
+  set box [$sink getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set ranked {}
   foreach tap $taps {
     lassign $tap net arrival location
     set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
-    set estimate [expr {$arrival + 22.0 + 0.1 * $distance}]
-    lappend ranked [list [expr {abs($estimate + $bias - $target) + 0.05 * $distance}] $net $estimate]
+    set estimate [expr {$arrival + 68.0 + 0.07 * $distance + 0.0017 * $distance * $distance}]
+    lappend ranked [list [expr {abs($estimate + $bias - $target) + 0.05 * $distance}] $net $estimate $distance]
   }
   return [lsort -real -index 0 $ranked]
 }
@@ -145,15 +166,22 @@ proc move_tap {buffer net} {
     $input disconnect
   }
   $input connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] x y
+      $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
 }
 
 # ============================================================================
 # Macro taps
 # ============================================================================
 # Taps are tried with the timer, because the group means are held to 20 ps
-# of plan and the estimate alone misses by about 45 ps. All pins move in one
-# batch, and each try corrects a pin's estimate by the error that the timer
-# showed on the one before.
+# of plan. All pins move in one batch, and each try corrects a pin's
+# estimate by the error that the timer showed on the one before.
 proc hang_macro_clocks {tries} {
   update_arrivals
   set mean [register_mean_ps ss]
@@ -164,7 +192,7 @@ proc hang_macro_clocks {tries} {
     lassign $entry group offset iterm
     set buffer [tap_buffer $iterm "macro_clock_buffer_$index"]
     dict set state $index [dict create buffer $buffer target [expr {$mean + $offset}] bias 0.0 \
-      tried {} best_error "" best_net "" best_arrival 0.0 estimate 0.0 done 0]
+      tried {} best_error "" best_net "" best_arrival 0.0 estimate 0.0 distance 0.0 done 0]
     incr index
   }
 
@@ -174,14 +202,16 @@ proc hang_macro_clocks {tries} {
       if {[dict get $pin done]} {
         continue
       }
-      foreach candidate [ranked_taps $taps [dict get $pin buffer] [dict get $pin target] [dict get $pin bias]] {
-        lassign $candidate score net estimate
+      set sink [lindex $pins $index 2]
+      foreach candidate [ranked_taps $taps $sink [dict get $pin target] [dict get $pin bias]] {
+        lassign $candidate score net estimate distance
         if {[lsearch -exact [dict get $pin tried] $net] < 0} {
           break
         }
       }
       move_tap [dict get $pin buffer] $net
       dict set state $index estimate $estimate
+      dict set state $index distance $distance
       dict set state $index tried [concat [dict get $pin tried] [list $net]]
       incr moved
     }
@@ -198,6 +228,8 @@ proc hang_macro_clocks {tries} {
       set arrival [clock_arrival_ps [iterm_pin $iterm] ss]
       set error [expr {abs($arrival - [dict get $pin target])}]
       dict set state $index bias [expr {$arrival - [dict get $pin estimate]}]
+      puts [format "macro_clocks: try %d pin %d on %s at %.0f um, estimate %.1f arrival %.1f target %.1f" \
+        $try $index [$net getName] [dict get $pin distance] [dict get $pin estimate] $arrival [dict get $pin target]]
       if {[dict get $pin best_error] eq "" || $error < [dict get $pin best_error]} {
         dict set state $index best_error $error
         dict set state $index best_net $net
@@ -223,4 +255,63 @@ proc hang_macro_clocks {tries} {
   foreach line $results {
     puts $line
   }
+}
+
+# ============================================================================
+# Stage figures
+# ============================================================================
+# Register arrivals as the own clock check measures them, with the root mux
+# output and each offset group's error against its plan, in ps at SS.
+proc report_clock_figures {file} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set report [open $file w]
+  puts $report [format "%-10s %-6s %8s %8s %8s %8s %8s" clock corner sinks mean earliest latest skew]
+  foreach clock {mc_clk trc_clk apb_clk} {
+    if {![dict exists $latencies $clock]} {
+      puts $report [format "%-10s no register arrival" $clock]
+      continue
+    }
+    foreach corner {ss ff} {
+      set values {}
+      dict for {pin corners} [dict get $latencies $clock] {
+        lappend values [expr {[dict get $corners $corner] * 1e12}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set means $clock $corner $mean
+      set earliest [tcl::mathfunc::min {*}$values]
+      set latest [tcl::mathfunc::max {*}$values]
+      puts $report [format "%-10s %-6s %8d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
+        $mean $earliest $latest [expr {$latest - $earliest}]]
+    }
+  }
+
+  set mux [sta::find_pin u_mc_clock_mux.u_clock_select/Y]
+  puts $report ""
+  puts $report [format "root mux output %.1f ps at ss" [clock_arrival_ps $mux ss]]
+
+  puts $report ""
+  puts $report [format "%-14s %-6s %9s %9s %9s" group corner planned mean error]
+  foreach {group master pin_name offset reason} $::scheduled_offsets {
+    foreach corner {ss ff} {
+      set values {}
+      foreach entry [macro_clock_pins] {
+        lassign $entry entry_group entry_offset iterm
+        if {$entry_group ne $group} {
+          continue
+        }
+        set arrival [clock_arrival_ps [iterm_pin $iterm] $corner]
+        if {$arrival ne "" && [dict exists $means mc_clk $corner]} {
+          lappend values [expr {$arrival - [dict get $means mc_clk $corner]}]
+        }
+      }
+      if {![llength $values]} {
+        puts $report [format "%-14s %-6s %9.1f %9s %9s" $group $corner $offset n/a n/a]
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $report [format "%-14s %-6s %9.1f %9.1f %9.1f" $group $corner $offset $mean [expr {$mean - $offset}]]
+    }
+  }
+  close $report
+  puts "clock figures: [file tail $file]"
 }
