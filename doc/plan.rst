@@ -565,9 +565,12 @@ Every offset lies within the specification's limit of 120 ps. Insertion delay
 on mc_clk is at most 350 ps, and skew is at most 80 ps outside these groups.
 The mc_clk pin is on the west edge, so a buffered trunk takes the clock to a
 root near the centre of the die, about 95 um from the farthest sinks. The tree
-is built from there with M5 wire RC for clock nets and LVT clock buffers. The
-macros are detached before the tree is built and hung on taps of the right
-depth after it. Clock gates that drive more than 24 registers, or
+is built from there with M5 wire RC for clock nets and LVT clock buffers,
+and the trunk, the root mux and the top two buffer levels below it are then
+taken to SLVT, since every register's clock passes them alike. The macros
+are detached before the tree is built and hung on taps of the right depth
+after it, each through a buffer beside the tapped driver and a buffer
+beside the macro pin, so that the tap wire does not load the tree. Clock gates that drive more than 24 registers, or
 whose registers span more than 20 um, are split onto clusters of their
 registers before the tree is built, so that no gated branch is deeper than
 that of a bank shadow gate. The insertion delay is to be measured after routing. The
@@ -584,20 +587,28 @@ to the gated ones with as few delay buffers as this leaves necessary. The
 measured columns are SS late arrivals with placement parasitics at the tree
 stage, on the latest register of run 8 (a free register behind four delay
 buffers) and on a late gated register of the structure with gates driving
-their clusters directly (``runs/clock_tree.rst``, section 5). The wire row
+their clusters directly (``runs/clock_tree.rst``, section 5). The last
+column is the structure of release 1.1 (section 7 of that record), on its
+latest register at the tree stage, a row register of bank 54 of
+subchannel 1, with arrivals midway between early and late. The wire row
 gives the growth of the latest register's arrival (midway between early and
 late) from the tree stage to global route.
 
-===============================  ======  ========  =====================
-Part of the clock path           Budget  Run 8     Gates driving clusters
-===============================  ======  ========  =====================
-input pin, trunk and root mux    90 ps   143.0 ps  118.9 ps
-delay buffers                    none    85.5 ps   none
-tree to the gate or leaf         170 ps  226.4 ps  193.8 ps
-clock gate and its cluster wire  50 ps   none      56.5 ps
-total at the tree stage          310 ps  454.9 ps  369.2 ps
-wire and margin                  40 ps   31.7 ps   40.1 ps
-===============================  ======  ========  =====================
+===============================  ======  ========  =====================  ===========
+Part of the clock path           Budget  Run 8     Gates driving clusters  Release 1.1
+===============================  ======  ========  =====================  ===========
+input pin, trunk and root mux    90 ps   143.0 ps  118.9 ps               96.4 ps
+delay buffers                    none    85.5 ps   none                   none
+tree to the gate or leaf         170 ps  226.4 ps  193.8 ps               179.9 ps
+clock gate and its cluster wire  50 ps   none      56.5 ps                51.5 ps
+total at the tree stage          310 ps  454.9 ps  369.2 ps               327.8 ps
+wire and margin                  40 ps   31.7 ps   40.1 ps                20.3 ps
+===============================  ======  ========  =====================  ===========
+
+In release 1.1 the root is reached 6.4 ps over its budget and the tree
+9.9 ps over, while the total at the tree stage leaves 22 ps of the 350 ps
+for the step to the routed layout. Of the tree's 180 ps the leaf buffer,
+which drives its gates over up to 25 um, takes 62 ps.
 
 9 Floorplan
 -----------

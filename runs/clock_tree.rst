@@ -308,3 +308,76 @@ Every figure holds at global route except the latest register, which is
 clock wires on M5 is pessimistic, so about 340 ps is expected after routing.
 On that ground the structure was put into the flow and routed as run 9.
 
+
+7 The structure of release 1.1
+------------------------------
+
+Run 9 ended 4.2 ps over the insertion limit after routing (354.2 ps at the
+latest register). Two parts of its clock path fall on every register alike
+and were taken first. The root mux output was reached at 114.4 ps at global
+route against the 90 ps of the budget, and the macro taps, whose buffers
+stood at the macro pins, hung their long wires on the top tree levels and
+added 23.6 ps to every register. The trials below start from run 9's scan
+database (``4_2_scan.odb``) with the SLVT views added, and run the flow's
+tree, tap and repair stages and its global route. Figures are SS, midway
+between early and late, from the clock figures that these stages now
+report (``reports/*_clocks.txt``), which measure as the own clock check
+does.
+
+The trials differ as follows:
+
+- SLVT levels: the trunk and the root mux always, and one or two buffer
+  levels below the mux (one level is the first buffer of each of the gated
+  and the free tree, two adds the buffer below each of those)
+- taps: one buffer beside the tapped driver (BUFx12f or BUFx8), or two
+  buffers, a BUFx8 beside the driver and a BUFx12f beside the macro pin
+- tap nets: in trial A the search could still use the mux output and the
+  trunk ahead of the mux, which would give a macro mc_clk in shift; from B
+  on only tree buffers below the mux qualify
+- in trials A to C the search measured the distance from the buffer's last
+  place rather than from the macro pin, which trial D corrects
+
+=====  ======  ============  =======  =======  ====================  =======  =======  ====================
+Trial  SLVT    Taps          Taps     Taps     Taps errors           GRT      GRT      GRT errors
+       levels                latest   mean     read, write, trace    latest   skew     read, write, trace
+=====  ======  ============  =======  =======  ====================  =======  =======  ====================
+run 9  none    BUFx4 at pin  368.0    349.8    -0.6, +4.4, +16.2     386.3    69.3     -8.1, +4.9, +11.7
+A      1       BUFx12f       340.3    316.1    -2.9, +4.7, 0.0       n/a      n/a      n/a
+B      1       BUFx8         332.2    308.0    +20.7, -5.1, +10.0    n/a      n/a      n/a
+C      2       BUFx8         328.2    303.9    +24.9, -16.3, +12.0   347.9    56.5     -4.1, -20.7, -8.7
+D      2       BUFx12f       329.0    305.0    +12.2, -7.0, -1.0     348.4    57.1     -12.0, -10.6, -18.5
+E      2       BUFx8         327.8    303.8    +25.5, -4.9, +8.3     347.1    56.5     -4.6, -8.7, -18.9
+F      2       two buffers   328.6    304.0    +4.2, +4.6, +5.1      348.1    57.5     -2.6, +0.6, -1.2
+=====  ======  ============  =======  =======  ====================  =======  =======  ====================
+
+The run 9 row is the structure of section 6 (its taps column after the
+repair stage). At the tree stage, before any tap, the latest register read
+332.2 ps with one SLVT level and 327.8 ps with two, against 348.2 ps for
+run 9's structure, and the root mux output 96.4 ps against 109.9 ps. The
+skew stayed at 50 ps there, so the two SLVT levels keep the balance of the
+tree builder.
+
+With one tap buffer beside the driver the tree no longer carries the tap
+wires, so the register mean no longer rises with the taps (303.8 against
+303.9 ps in trial E), but the buffer then drives the 25 fF clock pin of
+the macro over the whole wire. That delay grows by about 0.8 ps per um on
+the placement estimate and falls at global route, where the wire lies on
+the upper layers, so the history_read and trace_buffer groups moved 17 to
+30 ps earlier from the tap stage to global route (trials D and E). With a
+second buffer beside the pin, the long wire carries only that buffer's
+input. The estimate of the search then missed by a near-constant 24 to
+33 ps at any distance from 23 to 130 um, and global route moved the groups
+by 4 to 7 ps only (trial F).
+
+Trial F is the structure of release 1.1. At global route it reads 348.1 ps
+latest, 318.0 ps mean and 57.5 ps skew, setup and hold slack of +72.3 and
++7.8 ps, and 1,483 and 191 hold buffers from the repair and the global
+route (run 9: 1,606 and 105, with the global-route repair stopped on the
+apb_clk outputs). The split of its latest register's path against the
+budget is in the Ammolite-DTE Design Plan, section 8. Run 9 fell by 32 ps
+from global route to the extracted layout, so about 316 ps is expected
+after routing. The search's constant was set from 40 to 68 ps after trial
+F, from the misses above, and was not run again before the release run.
+The clock gates and the lower tree levels stay in LVT, because the latest
+register is expected well under the limit without them and run 7's skew
+growth with a whole SLVT tree was not traced.
