@@ -191,14 +191,21 @@ times:
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: ci-place check-floorplan check-floorplan-bad
+.PHONY: ci-place ci-func ci-shift ci-physical check-floorplan check-floorplan-bad
 
 # CI stops after global placement, and fails on an unconstrained endpoint or
 # a query that matches nothing in either mode, on a misplaced macro, or on a
-# supply that does not reach the grid.
-ci-place: $(GLOBAL_DB)
+# supply that does not reach the grid. The three sessions share no file, so
+# CI runs them side by side with -j 3.
+ci-place: ci-func ci-shift ci-physical
+
+ci-func: $(GLOBAL_DB)
 	$(call check,ci_func,env CHECK_DB=$(GLOBAL_DB) CHECK_SDC=$(SDC_FUNC) $(OPENROAD) $(FLOW_DIR)/ci_constraints.tcl)
+
+ci-shift: $(GLOBAL_DB)
 	$(call check,ci_shift,env CHECK_DB=$(GLOBAL_DB) CHECK_SDC=$(SDC_SHIFT) CHECK_FREE_PORTS=scan_en $(OPENROAD) $(FLOW_DIR)/ci_constraints.tcl)
+
+ci-physical: $(GLOBAL_DB)
 	$(call check,ci_physical,env CHECK_DB=$(GLOBAL_DB) $(OPENROAD) $(FLOW_DIR)/ci_physical.tcl)
 
 # The legalized database is checked when it is newer than the global one.
