@@ -100,15 +100,16 @@ the scan-flop function check with its bad case, the flow through global
 placement (`make ci-place`), the floorplan and scan target check with its bad
 cases, and `signoff run --early` on the placed database.
 
-The steps run in three lanes at once: the sign-off function checks, the scan-
-flop function check and the flow. The function checks get one core fewer than
-the machine has (`-j`), because the flow lane is the longest and runs mostly
-on one core, at `THREADS=4`. As soon as global placement ends, the floorplan
-checks and the early sign-off start beside the three placement sessions of
-`make ci-place`, which run side by side. Each step writes its own log under
-build/ci. The logs are shown whole, in the order above, as the steps end, and
-a failed step is named and fails the run. The steps that read the placed
-database fail, without running, when the flow does not reach it.
+The steps run in three lanes at once: the sign-off function checks, the
+scan-flop function check and the flow. The function checks get one core fewer
+than the machine has (`-j`) at a lower priority, because the flow lane is the
+longest and runs mostly on one core, at `THREADS=4`. As soon as global
+placement ends, the floorplan checks and the early sign-off start beside the
+three placement sessions of `make ci-place`, which run side by side. Each
+step writes its own log under build/ci. The logs are shown whole, in the
+order above, as the steps end, and a failed step is named and fails the run.
+The steps that read the placed database fail, without running, when the flow
+does not reach it.
 
 ## Layout
 
