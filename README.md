@@ -111,6 +111,34 @@ order above, as the steps end, and a failed step is named and fails the run.
 The steps that read the placed database fail, without running, when the flow
 does not reach it.
 
+### CI time
+
+The times below come from a dry run of commit 9fd15c9 from a clean clone,
+with an empty HOME and an empty build folder, on this machine of 15 cores and
+47 GB while other flow runs kept its load average between 10 and 13. The run
+was held to 6 of the cores (taskset) at nice 15. The column before the lanes
+is a run of commit e30942c, which ran the same steps one after another, held
+to the same cores at the same priority.
+
+| Step | Lane | One after another | In lanes |
+|---|---|---|---|
+| signoff function | function | 556 s | 587 s |
+| scan flop function | scan | 1 s | 1 s |
+| scan flop function on a bad case | scan | 0 s | 1 s |
+| flow to placement | flow | 1,049 s | 918 s |
+| floorplan and scan targets | flow, after placement | 8 s | 11 s |
+| floorplan check on a bad case | flow, after placement | 61 s | 87 s |
+| signoff early | flow, after placement | 172 s | 195 s |
+| Total | | 1,847 s | 967 s |
+
+In lanes the total is that of the flow lane. Synthesis, floorplan, power grid
+and global placement took 771 s, mostly on one core (global placement 493 s),
+and the early sign-off then took 195 s, the longest of the steps that follow
+placement. Flow to placement includes the three placement sessions, which
+ended 147 s after global placement. Two earlier runs of the lanes, of commits
+4a5c711 and 48737c3, took 922 s and 1,031 s, as the load of the machine
+varied.
+
 ## Layout
 
 | Path | Contents |
