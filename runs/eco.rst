@@ -215,3 +215,76 @@ markers), and left +5.0 ps. The same first round on a copy of the routed
 database at 3 threads (folder ``run9eco``) took 1,414 s of detailed route,
 peaked at 13.2 GB and gave the same -14.0 ps. Fill, the final stage and the
 whole sign-off run followed on run 9 and passed (``run9.rst``).
+
+7 Trace of the scan link in run 9
+---------------------------------
+
+The link from ``count_record[1]`` to ``resync`` was traced on copies of
+run 9's databases (folder ``h_eco/trace``), with the func SDC and the flow
+budgets of the stage at FF. The first round was run again in a session of
+its own up to the end of the hold repair, and its resizer gave the same 88
+buffers (``hold11709`` to ``hold11797``) and the same -14.001 ps. The path
+is compared below in three views: the extracted route before the round,
+the repair's own timing at its end, and the extracted layout after the
+round's route.
+
+============================================  ==============  ==============  ==============
+Stage of the path (ps, fF)                    6_2_route.odb   Repair, end of  6_2_eco_1.odb
+                                              extracted       round 1         extracted
+============================================  ==============  ==============  ==============
+launch clock at ``count_record[1]/CLK``       175.54          175.54          175.54
+load on ``QN`` (net ``_001481_``)             7.33 fF         1.44 fF         1.44 fF
+slew at ``QN``                                44.82           15.13           15.13
+``CLK`` to ``QN``                             42.78           29.33           29.33
+wire to ``resync/SI``                         0.44            0.00            0.00
+data arrival                                  218.75          204.87          204.87
+capture clock at ``resync/CLK``               220.73          220.73          220.72
+uncertainty, reconvergence                    +10.00, -17.14  +10.00, -17.14  +10.00, -17.14
+library hold time                             4.33            5.28            5.28
+slack                                         +0.84           -14.00          -14.00
+============================================  ==============  ==============  ==============
+
+The estimate and the extraction agree within 0.01 ps on every stage, and
+neither clock path moved. What changed is the net ``_001481_``, which
+carries ``QN`` to ``resync/SI`` beside it and to ``_111344_/A``, 44 um away.
+Its 5.89 fF of wire is gone in both later views, because
+``6_2_eco_1.odb`` holds that net with no wire at all. It is the only open
+net of that database. ``6_2_route.odb`` and ``6_2_eco.odb`` have none.
+
+The resizer's own trace (``set_debug_level RSZ repair_hold 3`` and
+``RSZ journal 4``) shows how. At its 21st endpoint, ``resync/SI`` at
++0.84 ps, it put ``hold11719`` in front of ``resync/SI`` and then undid it::
+
+  [DEBUG RSZ-repair_hold]  count_record[1]$_SDFF_PN0_/QN hold_slack=10.742/0.838 setup_slack=1073.381/1082.304 fanouts=1
+  [DEBUG RSZ-repair_hold]  insert hold11719
+  [DEBUG RSZ-journal] journal restore starts >>>
+  [DEBUG RSZ-journal] Undid 0 up 0 up_match 0 down 0 buffer 0 clone 0 swap 0 vt_swap 0 unbuf
+  [DEBUG RSZ-journal] journal restore ends <<<
+
+The resizer undoes a hold buffer when the driver's slew rises by more than
+a fifth or when setup gets worse below its margin. With
+``-allow_setup_violations`` the same buffer was undone, so the slew test
+made the decision. The undo reconnects the pins, but the net keeps neither
+its wire in the database nor parasitics in the timer, so it is timed on its
+pin capacitance from then on. The repair's second attempt on the same
+endpoint (``hold11798``) was undone again, against the slew of the bare
+net. Each undo also sets the resizer's buffer count to zero, which is why
+the Buffers column of its table fell from 10 to 4 and ended at 0, and the
+repair then stopped with no progress counted::
+
+  [DEBUG RSZ-repair_hold] inserted -78
+      final |       0 |       0 |            0 |    +0.0% | -14.001 | -14.001 | resync$_SDFF_PP0_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The stage routed again only the nets of new, resized or moved cells, so
+``_001481_`` stayed open, and its open-net check covered only those nets and
+their neighbours. The -14.0 ps that the extraction gave was the timing of
+an open net. The second round routed it only because its first hold buffer
+(``hold11801``) was placed on that net. Run 9's final layout has no open net,
+so its sign-off stands.
+
+The slew rise itself was not reproduced outside the resizer. The same
+BUFx2 put in front of ``resync/SI`` with ``insert_buffer`` on the extracted
+session lowered the driver's slew at SS from 102.5 ps to 95.5 ps (90.5 ps
+with a placement estimate for the changed net) and took the link to
++14.6 ps (+15.1 ps).

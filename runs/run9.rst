@@ -105,10 +105,10 @@ bdb813c  extraction in a session of its own, stock   full-die passes (20 and 11 
 
 The first round added 88 hold buffers and took every endpoint to at least
 +4.9 ps but one scan link, ``count_record[1]`` to ``resync``, which read
--14.0 ps after extraction. Its clock net was unchanged by the route, so the
-link was most likely made faster by the first round's own buffers on the
-neighbouring paths, which the repair judged on estimates. The second round
-repairs what the extracted first round shows. The same first round on a
+-14.0 ps after extraction. The trace in ``eco.rst``, section 7, found the
+cause: the resizer undid a hold buffer on that link and left the driver's
+net, ``_001481_``, without its wire, and the round did not route it again.
+The second round routed it with its own hold buffer on that net. The same first round on a
 copy of the routed database at 3 threads (folder ``run9eco``) gave the same
 -14.0 ps, with 1,414 s of detailed route and a peak of 13.2 GB.
 
@@ -175,8 +175,9 @@ offset group is +47.3 ps at the rclk inputs, +10.7 ps at the wclk inputs and
   the new tree and stopped the global-route hold repair on those 35 outputs
   (RSZ-0064). Sign-off's shift hold passed, but the amount should follow
   the tree.
-- The cause of the -14.0 ps scan link after the first ECO round was reasoned
-  from the unchanged clock net and was not traced further.
+- The -14.0 ps scan link after the first ECO round was traced after the run
+  (``eco.rst``, section 7) to a net that the first round left open. The
+  final layout of run 9 has no open net.
 - The make run was not one uninterrupted process. It was started at commit
   993f14e and stopped in the ECO stage twice, and the ECO stage was changed
   between the attempts (section 4). Each restart reran only the ECO stage and
