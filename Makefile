@@ -164,9 +164,11 @@ $(ROUTE_DB): $(GRT_DB) $(STAMP)/6_2_route.hash
 	$(call stage,6_2_route,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
 # The ECO passes the routed database through unchanged when nothing needs
-# repair, and fails when its route leaves a marker. It runs twice, because
-# run 9's first round left a scan link at -14.0 ps that its own repair had
-# made faster, and a second round sees the extracted result of the first.
+# repair, and fails when its route leaves a marker or an open net. The
+# second round reads the extracted result of the first and passes it
+# through unless hold is still under 2 ps or a slew or capacitance limit is
+# broken, so it costs only the extraction and the timing when the first
+# round has met the margin.
 $(ECO_DB): $(ROUTE_DB) $(STAMP)/6_2_eco.hash
 	$(call stage,6_2_eco_1_timing,env ECO_INPUT=6_2_route ECO_OUTPUT=6_2_eco_1 $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
 	$(call stage,6_2_eco_1,env ECO_INPUT=6_2_route ECO_OUTPUT=6_2_eco_1 $(OPENROAD) $(FLOW_DIR)/eco.tcl)

@@ -503,6 +503,7 @@ slew                   20% under the Liberty limit (256 of 320 ps)  tree repair,
 capacitance            10% under the Liberty limit                  tree repair, global route
 fanout                 64 loads a driver, within a box of 40 um     before the clock tree
 fast-corner wires      60% of the platform's R and C per layer      every stage from placement
+ECO hold               6 ps, for 5 ps after extraction              ECO
 =====================  ===========================================  ==========================
 
 The slew and fanout rows follow from run 8, whose split clock gates hung 116
@@ -513,6 +514,11 @@ geometric. A net over 64 loads or 40 um has its loads cut into clusters of
 at most 24 within 30 um, each with a buffer at its centre, and the levels
 above are cut again until the driver sees at most 24 loads, or 8 where they
 still spread wider than 40 um. Tie nets are left alone.
+
+The ECO repairs on the extracted layout, with placement estimates only on
+the nets that it changes, and the stage must leave 5 ps of hold after its
+own route. On run 9's first round the extraction fell short of the repair's
+estimate by up to 0.73 ps, so the ECO aims at 6 ps.
 
 The fast-corner row follows from the hold misses of run 8. Its worst scan
 input kept 1.7 ps of the 23 ps that global route had shown. Set beside the

@@ -43,6 +43,13 @@ proc note {text} {
 # ============================================================================
 # eco_timing.tcl extracts the layout in a session of its own, since
 # extraction drops the router's patches from the wires in memory.
+#
+# A net that the repair changes is timed on a placement estimate, with the
+# fast corner's calibrated wire RC, and every other net on the SPEF that is
+# read over it. Without the estimate the resizer finds no wire model
+# (EST-0027, the platform's Liberty has none) and times a changed net on its
+# pin capacitance alone.
+estimate_parasitics -placement
 read_spef -corner ss $build/${eco_output}_before.spef
 read_spef -corner ff $build/${eco_output}_before.spef
 file delete $report
@@ -67,6 +74,11 @@ if {[dict get $before slew] == 0 && [dict get $before capacitance] == 0 &&
 source $::env(FLOW_DIR)/hold_tighten.tcl
 source constraints/func/apb.sdc
 set hold_margin 5
+
+# The repair aims 1 ps above the margin, so that the margin holds after
+# extraction. On run 9's first round the extracted hold fell short of the
+# repair's estimate by up to 0.73 ps (1,842 endpoints within 12 ps, median 0).
+set hold_target [expr {$hold_margin + 1}]
 
 # ============================================================================
 # Repair
@@ -144,7 +156,42 @@ dict for {name net} $slew_nets {
 note "$slew_buffers slew buffers on [dict size $slew_nets] nets"
 
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+
+repair_timing -hold -hold_margin $hold_target -max_utilization 70
+
+# The resizer backs a hold buffer out when the driver's slew rises by more
+# than a fifth, and the undo reconnects the pins but leaves the driver's net
+# with neither wire nor parasitics, and it then stops, because the back-out
+# also resets its buffer count. In run 9 this left the scan link into resync
+# 14 ps faster than it is. Each endpoint still under the target therefore
+# gets buffers of its own, one at a time beside its pin, and the insertion
+# gives the driver's net a placement estimate again.
+set hold_cell BUFx2_ASAP7_75t_L
+set hold_buffers 0
+set hold_ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $hold_target]
+foreach path_end $hold_ends {
+  set pin [$path_end pin]
+  set name [get_full_name $pin]
+  for {set count 0} {$count < 4} {incr count} {
+    set worst [lindex [find_timing_paths -path_delay min -corner ff -to $pin] 0]
+    if {$worst eq "" || [expr {[$worst slack] * 1e12}] >= $hold_target} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell $hold_cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold -net_name eco_hold
+    incr hold_buffers
+  }
+  set worst [lindex [find_timing_paths -path_delay min -corner ff -to $pin] 0]
+  note "endpoint $name: $count hold buffers, [format %.1f [expr {[$worst slack] * 1e12}]] ps estimated"
+}
+note "hold repair: [llength $hold_ends] endpoints under $hold_target ps after the resizer, $hold_buffers buffers added, [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps estimated"
 
 # Cells that are neither new nor resized keep their place.
 set locked {}
@@ -163,9 +210,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets with a new, resized or moved cell lose their wires and are routed again.
+# Nets with a new, resized or moved cell lose their wires and are routed
+# again. So does every net that the repair left without a wire: a buffer
+# that the resizer backs out leaves its driver's net unrouted, with no cell
+# of the net changed (net _001481_ in run 9).
+proc open_net {net} {
+  return [expr {![$net isSpecial] && [$net getWire] eq "NULL" &&
+                [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+
 set touched [dict create]
 set changed {}
+set bare 0
+foreach net [$block getNets] {
+  if {[open_net $net]} {
+    dict set touched [$net getName] $net
+    incr bare
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] &&
@@ -186,7 +248,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-note "[llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
+note "[llength $changed] cells new, resized or moved, [dict size $touched] nets to route again ($bare without a wire)"
 global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
 # ============================================================================
@@ -485,12 +547,22 @@ dict for {name shapes} $neighbours {
 }
 note "[dict size $touched] touched nets routed, [dict size $neighbours] movable nets beside them, of which $moved changed"
 
+# No later stage routes, so a guide that cannot be created again is
+# reported and left out rather than failing the stage.
+set lost_guides 0
 foreach entry $guides {
   lassign $entry net layer via_layer box congested jumper to_term
-  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  if {[catch {odb::dbGuide_create $net $layer $via_layer $box $congested} guide]} {
+    if {$lost_guides == 0} {
+      puts "eco: guide of net [$net getName] not created again: $guide ($entry)"
+    }
+    incr lost_guides
+    continue
+  }
   $guide setIsJumper $jumper
   $guide setIsConnectedToTerm $to_term
 }
+note "[expr {[llength $guides] - $lost_guides}] guides of the held nets created again, $lost_guides left out"
 
 # A bad case under tests/cases/eco/ can spoil the route here.
 if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
@@ -498,10 +570,11 @@ if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
   source $::env(ECO_CASE)
 }
 
+# Every net of the block is checked, not only the routed ones.
 set unrouted 0
-foreach name [concat [dict keys $touched] [dict keys $neighbours]] {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+foreach net [$block getNets] {
+  if {[open_net $net]} {
+    puts "eco: net [$net getName] has no wire"
     incr unrouted
   }
 }
