@@ -61,10 +61,9 @@ report_worst_slack -min -digits 1 >> $report
 
 # The stage acts when the committed constraints leave less than 2 ps of hold
 # or a pin over its slew or capacitance limit. A repair then works to 5 ps,
-# with the scan inputs' budget of hold_tighten.tcl. The apb_clk outputs keep
-# their committed budget here, because the 200 ps of the global-route
-# session over-ask with the tree of run 9 (global route: -75.7 ps against
-# the tightened func budget, +43.5 ps in shift).
+# with the flow-only budgets of hold_tighten.tcl, whose apb_clk output
+# budget is derived from the extracted tree here and so stands in for the
+# shift mode that the repair does not load.
 if {[dict get $before slew] == 0 && [dict get $before capacitance] == 0 &&
     [dict get $before hold_ps] >= 2} {
   note "nothing to repair: $eco_input.odb passed through unchanged"
@@ -72,7 +71,6 @@ if {[dict get $before slew] == 0 && [dict get $before capacitance] == 0 &&
   exit
 }
 source $::env(FLOW_DIR)/hold_tighten.tcl
-source constraints/func/apb.sdc
 set hold_margin 5
 
 # The repair aims 1 ps above the margin, so that the margin holds after
