@@ -288,3 +288,93 @@ BUFx2 put in front of ``resync/SI`` with ``insert_buffer`` on the extracted
 session lowered the driver's slew at SS from 102.5 ps to 95.5 ps (90.5 ps
 with a placement estimate for the changed net) and took the link to
 +14.6 ps (+15.1 ps).
+
+8 One round
+-----------
+
+Four changes let one round meet the margin:
+
+- A placement estimate is made before the SPEF is read over it, so that a
+  net which the repair changes has a Steiner wire with the fast corner's
+  calibrated RC (warning EST-0027 is gone).
+- Each endpoint that the resizer leaves under its target gets BUFx2 hold
+  buffers of its own, one at a time at its pin, with ``insert_buffer``. The
+  insertion also gives the bare driver net an estimate again.
+- Every signal net without a wire is routed again, and the open-net check
+  covers every net of the block.
+- The repair aims at 6 ps. The 5 ps margin is kept after extraction only
+  with the estimate-to-extraction gap measured below.
+
+The gap was measured on the round with a 5 ps target (folder ``h_eco/one``),
+by comparing each endpoint's slack in the repair session at the end of the
+repair with its slack on the extracted layout after the route. Over the
+1,842 endpoints within 12 ps, extraction gave a median gap of 0.00 ps, a
+largest shortfall of 0.73 ps (``u_window.entries[1088]/D``, 10.95 ps
+estimated, 10.22 ps extracted) and a largest gain of 3.97 ps. Among the 38
+endpoints estimated under 6 ps the largest shortfall was 0.17 ps, and the
+worst of them (``u_window.entries[1081]/D``) read 4.90 ps after extraction.
+The target is the margin plus the largest shortfall, rounded up to 1 ps.
+
+The rounds on copies of run 9's ``6_2_route.odb`` are compared below, at
+4 threads, niced, on a machine shared with other runs. Hold is the worst
+func hold at FF on the extracted layout with the flow budgets of the stage,
+and shift hold is the worst at FF with the committed shift SDC, read by a
+session of its own on the same SPEF.
+
+=============================  ================  ================  ================
+Figure                         Run 9, round 1    One round,        One round,
+                               (12 threads)      5 ps target       6 ps target
+=============================  ================  ================  ================
+hold buffers (resizer + own)   88 + 0            88 + 1            115 + 1
+nets routed again              176               178               232
+detailed route                 427 s, 0 markers  966 s, 0 markers  1,385 s, 0 markers
+open nets after the route      1                 0                 see below
+route peak memory              not kept          13.3 GB           15.9 GB
+func hold, FF                  -14.0 ps          +4.9 ps           see below
+shift hold, FF                 not read          +5.04 ps          see below
+``resync/SI``, func, FF        -14.0 ps          +18.7 ps          see below
+setup WNS, SS                  +90.1 ps          +90.0 ps          see below
+stage time (both rounds)       52 + 861 s,       57 + 1,388 s,     see below
+                               60 + 545 s        84 + 185 s
+=============================  ================  ================  ================
+
+With the 5 ps target one round left every endpoint but one at or above the
+margin. The second round found hold at +4.9 ps, above its 2 ps trigger, and
+passed the database through in 185 s. Fill and the final stage followed
+(``6_final`` read hold +4.9 ps, setup +90.0 ps). The worst endpoint,
+``u_window.entries[1081]/D``, was estimated at 5.06 ps and extracted at
+4.90 ps, which is the gap that the 6 ps target covers. The link into
+``resync`` got one buffer of the stage's own (``eco_hold11799``), estimated
+at +15.8 ps and extracted at +18.7 ps, since the rerouted net ``_001481_``
+came out heavier (8.48 fF on ``QN``) than its placement estimate.
+
+The first round with the 6 ps target (folder ``h_eco/six``) routed its 232
+nets to 0 markers in 1,385 s and then stopped before writing its database,
+when a guide of a held net could not be created again::
+
+  Error: eco.tcl, 555 Wrong # args.:odb::dbGuide_create net layer via_layer box is_congested  argument 6
+
+The same restore had passed in every earlier round, and the failing entry
+was not printed, so its cause is not known. No later stage routes, so a
+guide that cannot be created again is now reported with its entry and left
+out, and the count is written in the stage's report. The round was started
+again (folder ``h_eco/six2``) on a machine at a load of 28.
+
+9 Open
+------
+
+- The 6 ps round of ``h_eco/six2`` had not finished its route when this
+  record was written, so the one-round result at the 6 ps target, its
+  shift hold, and the guides it leaves out are not known. The 5 ps round
+  missed the margin by 0.1 ps in func and met it in shift.
+- The route of the 6 ps round peaked at 15.9 GB, over the 14 GB that a
+  helper session may take, because the changed cells hold 278 nets beside
+  them movable.
+- ``signoff run --only timing`` was not run on a one-round layout. It was
+  started on the 5 ps round and stopped to free memory for the 6 ps round.
+- The bad case ``tests/cases/eco/held_open_net.tcl``, which removes the
+  wires of a held net after the route, was not run, so the check over the
+  whole block has not yet been seen to fail. The earlier case
+  ``open_net.tcl`` matches only slew-buffer nets, which run 9 does not have.
+- The resizer's slew rise on the ``resync`` link was not reproduced outside
+  it (section 7).
