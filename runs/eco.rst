@@ -357,15 +357,16 @@ when a guide of a held net could not be created again::
 The same restore had passed in every earlier round, and the failing entry
 was not printed, so its cause is not known. No later stage routes, so a
 guide that cannot be created again is now reported with its entry and left
-out, and the count is written in the stage's report. The round was started
-again (folder ``h_eco/six2``) on a machine at a load of 28.
+out, and the count is written in the stage's report. That change has not
+yet run to the end of a round.
 
 9 Open
 ------
 
-- The 6 ps round of ``h_eco/six2`` had not finished its route when this
-  record was written, so the one-round result at the 6 ps target, its
-  shift hold, and the guides it leaves out are not known. The 5 ps round
+- The 6 ps round of ``h_eco/six2`` was stopped in the second pass of its
+  route (94 markers after the first, which took 20 minutes at a load of 28),
+  so the one-round result at the 6 ps target, its shift hold, and the guides
+  it leaves out are not known. The 5 ps round
   missed the margin by 0.1 ps in func and met it in shift.
 - The route of the 6 ps round peaked at 15.9 GB, over the 14 GB that a
   helper session may take, because the changed cells hold 278 nets beside
