@@ -220,7 +220,7 @@ whole sign-off run followed on run 9 and passed (``run9.rst``).
 ---------------------------------
 
 The link from ``count_record[1]`` to ``resync`` was traced on copies of
-run 9's databases (folder ``h_eco/trace``), with the func SDC and the flow
+run 9's databases (trial folder ``trace``), with the func SDC and the flow
 budgets of the stage at FF. The first round was run again in a session of
 its own up to the end of the hold repair, and its resizer gave the same 88
 buffers (``hold11709`` to ``hold11797``) and the same -14.001 ps. The path
@@ -305,7 +305,7 @@ Four changes let one round meet the margin:
 - The repair aims at 6 ps. The 5 ps margin is kept after extraction only
   with the estimate-to-extraction gap measured below.
 
-The gap was measured on the round with a 5 ps target (folder ``h_eco/one``),
+The gap was measured on the round with a 5 ps target (trial folder ``one``),
 by comparing each endpoint's slack in the repair session at the end of the
 repair with its slack on the extracted layout after the route. Over the
 1,842 endpoints within 12 ps, extraction gave a median gap of 0.00 ps, a
@@ -348,7 +348,7 @@ passed the database through in 185 s. Fill and the final stage followed
 at +15.8 ps and extracted at +18.7 ps, since the rerouted net ``_001481_``
 came out heavier (8.48 fF on ``QN``) than its placement estimate.
 
-The first round with the 6 ps target (folder ``h_eco/six``) routed its 232
+The first round with the 6 ps target (trial folder ``six``) routed its 232
 nets to 0 markers in 1,385 s and then stopped before writing its database,
 when a guide of a held net could not be created again::
 
@@ -363,14 +363,13 @@ yet run to the end of a round.
 9 Open
 ------
 
-- The 6 ps round of ``h_eco/six2`` was stopped in the second pass of its
+- The 6 ps round of trial folder ``six2`` was stopped in the second pass of its
   route (94 markers after the first, which took 20 minutes at a load of 28),
   so the one-round result at the 6 ps target, its shift hold, and the guides
   it leaves out are not known. The 5 ps round
   missed the margin by 0.1 ps in func and met it in shift.
-- The route of the 6 ps round peaked at 15.9 GB, over the 14 GB that a
-  helper session may take, because the changed cells hold 278 nets beside
-  them movable.
+- The route of the 6 ps round peaked at 15.9 GB, against 13.3 GB at 5 ps,
+  because the changed cells hold 278 nets beside them movable.
 - ``signoff run --only timing`` was not run on a one-round layout. It was
   started on the 5 ps round and stopped to free memory for the 6 ps round.
 - The bad case ``tests/cases/eco/held_open_net.tcl``, which removes the
