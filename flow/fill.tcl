@@ -9,10 +9,14 @@ read_db $build/6_2_eco.odb
 # Fill
 # ============================================================================
 # Fill cells carry supply rails only, so they go in after routing. Each
-# threshold needs fillers of its own implant, and the design holds LVT and
-# RVT cells. Decap cells are left out, because their M1 can break spacing to
-# routed wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# threshold needs fillers of its own implant, and the design holds LVT, RVT
+# and SLVT cells. Decap cells are left out, because their M1 can break
+# spacing to routed wires.
+filler_placement {
+  FILLERxp5_ASAP7_75t_L  FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_R  FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+}
 check_placement -verbose
 
 # ============================================================================
