@@ -137,7 +137,11 @@ and the early sign-off then took 195 s, the longest of the steps that follow
 placement. Flow to placement includes the three placement sessions, which
 ended 147 s after global placement. Two earlier runs of the lanes, of commits
 4a5c711 and 48737c3, took 922 s and 1,031 s, as the load of the machine
-varied.
+varied. A dry run of commit 2719a2c in the same way, but with all cores at
+nice 10 and beside a 12-thread flow run and an 8-thread detailed route (load
+average about 20), took 1,436 s: flow to placement 1,399 s, signoff function
+886 s, and all seven steps passed. The 20-minute aim therefore holds on a
+machine that CI has to itself, and not under that load.
 
 ## Layout
 
