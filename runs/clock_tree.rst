@@ -378,6 +378,14 @@ budget is in the Ammolite-DTE Design Plan, section 8. Run 9 fell by 32 ps
 from global route to the extracted layout, so about 316 ps is expected
 after routing. The search's constant was set from 40 to 68 ps after trial
 F, from the misses above, and was not run again before the release run.
+
+Trial F was then routed in full from its global-route database (8 threads,
+0 markers), filled and extracted, without the ECO stage. The own clock check
+read 326.1 ps latest, 298.2 ps mean and 52.8 ps skew at SS, and group errors
+of +3.3, +2.8 and +3.5 ps. ``signoff run --only routing,drc,lvs,clocks`` on
+that layout passed all four, drc on the 62 windows that it draws. The first fill of
+that layout stopped with DPL-0050 (no SLVT fillers), which is why the fill
+stage now lists the SLVT fillers too.
 The clock gates and the lower tree levels stay in LVT, because the latest
 register is expected well under the limit without them and run 7's skew
 growth with a whole SLVT tree was not traced.
