@@ -372,9 +372,15 @@ yet run to the end of a round.
   because the changed cells hold 278 nets beside them movable.
 - ``signoff run --only timing`` was not run on a one-round layout. It was
   started on the 5 ps round and stopped to free memory for the 6 ps round.
-- The bad case ``tests/cases/eco/held_open_net.tcl``, which removes the
-  wires of a held net after the route, was not run, so the check over the
-  whole block has not yet been seen to fail. The earlier case
-  ``open_net.tcl`` matches only slew-buffer nets, which run 9 does not have.
+- The bad case ``tests/cases/eco/held_open_net.tcl`` was run once, on a
+  copy of run 9's ``6_2_route.odb`` with the flow of this record (6 ps
+  target, 4 threads). The round routed its 232 nets to 0 markers in
+  1,339 s, created all 570,031 guides of the held nets again (0 left out),
+  and then failed on the net that the case opened, as it must::
+
+    held_open_net: wires of _000000_ removed
+    eco: net _000000_ has no wire
+    Error: eco.tcl, 582 eco: the route left 0 markers and 1 unrouted nets (6_2_eco_1_failed.odb)
+
 - The resizer's slew rise on the ``resync`` link was not reproduced outside
   it (section 7).
