@@ -83,4 +83,15 @@ the macros' typical-only view.
 
 - mc_clk insertion delay, 354.2 ps against 350 ps (``signoff/pending``).
 - The flow-only hold budget of the apb_clk outputs over-asks with the tree
-  of run 9 (``run9.rst``, section 7).
+  of run 9 (``run9.rst``, section 7). It is derived from the tree since.
+
+7 Candidate for release 1.1
+---------------------------
+
+Run 10 was built for release 1.1 by one ``make signoff THREADS=12
+RUN_NAME="run 10" SIGNOFF_ARGS=--record`` from a clean clone of commit
+951ff6d with an empty build folder. It routed to 0 markers, and its ECO's
+first round then left one M2 short, so the make stopped in the ECO stage
+and no release 1.1 was recorded (``run10.rst``). Release 1.0 stays the
+release. On run 10's extracted detailed route the mc_clk insertion delay is
+301.0 ps and every offset group lies within 3.9 ps of its plan.

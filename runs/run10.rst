@@ -1,0 +1,143 @@
+Run 10: SLVT Root Path and Two-Buffer Macro Taps, Stopped in the ECO
+====================================================================
+
+Run 10 was built by ``make signoff THREADS=12 RUN_NAME="run 10"
+SIGNOFF_ARGS=--record`` in a clean clone of commit 951ff6d with an empty
+build folder, as one make process, not restarted. It stopped in the first
+ECO round, whose route left one marker, so the run has no final layout, no
+sign-off run and no own checks of its own. It differs from run 9 in its clock path and its ECO stage. The
+trunk, the root mux and the top two buffer levels of the mc_clk tree are
+SLVT, each macro clock pin has a buffer beside the pin and one beside the
+tapped driver, the hold budget of the apb_clk outputs in the global-route
+and ECO sessions is derived from the tree, and the ECO repairs in one
+round to 6 ps with every open net routed again (``clock_tree.rst``,
+section 7, and ``eco.rst``, sections 7 and 8). An earlier start of the same
+run at commit 2719a2c was stopped in its tree stage, because the trial
+route of the structure had shown that the fill stage lacked SLVT fillers.
+
+1 Stages
+--------
+
+The stage times at 12 threads are listed below beside run 9's.
+
+================  =========  =========
+Stage             Run 9      Run 10
+================  =========  =========
+1_synth           140 s      138 s
+2_floorplan       20 s       17 s
+3_pdn             80 s       90 s
+4_1_global_place  456 s      520 s
+4_place           136 s      137 s
+4_2_scan          83 s       106 s
+5_1_cts           91 s       117 s
+5_cts             484 s      449 s
+6_1_grt           387 s      359 s
+6_2_route         3,200 s    3,135 s
+6_2_eco_1         52 + 861 s 78 + about 1,140 s, failed
+================  =========  =========
+
+The make process ran from 11:30 to 13:21 UTC. The detailed route peaked at
+27.2 GB.
+
+2 Tree and global route
+-----------------------
+
+The clock figures of each stage are listed below (SS, midway between early
+and late, group errors against the plan). The tree stage holds no macro, and
+the tap stage is the repair stage before its timing repair.
+
+=============================  ==========  ==========  ==========
+Figure                         Tree        Taps        Global
+                                                       route
+=============================  ==========  ==========  ==========
+latest register (limit 350)    327.8 ps    327.8 ps    347.1 ps
+mean register                  302.8 ps    303.7 ps    317.7 ps
+skew (limit 80)                50.2 ps     49.8 ps     56.5 ps
+root mux output                96.4 ps     96.4 ps     101.1 ps
+history_read error             n/a         +1.2 ps     -6.2 ps
+history_write error            n/a         +2.2 ps     -1.3 ps
+trace_buffer error             n/a         +3.0 ps     -2.4 ps
+=============================  ==========  ==========  ==========
+
+The taps left the register mean where the tree had put it (303.7 against
+302.8 ps), where run 9's taps had raised it by 23.6 ps. The repair stage
+read setup +102.1 ps and hold +7.7 ps with 1,478 hold buffers. Global route
+had no overflow and read setup +71.9 ps and hold +7.8 ps. Its hold repair
+took the apb_clk outputs' budget from the tree and ended without RSZ-0064::
+
+  hold_tighten: mux leads mc_clk -11.2 trc_clk 22.1 apb_clk 11.7 ps, 3892 ungated registers
+  hold_tighten: hold budget of 35 apb_clk outputs tightened by 61.2 ps
+  [INFO RSZ-0046] Found 164 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 219 hold buffers.
+
+The slew report at 80% of the limit lists the tie nets of the history
+macros' wmask inputs, as in run 9, and four SE pins within 0.6 ps of
+256 ps.
+
+3 Detailed route and ECO
+------------------------
+
+The route converged in seven passes in 3,135 s, with 0 markers::
+
+  [INFO DRT-0199]   Number of violations = 17230.
+  [INFO DRT-0199]   Number of violations = 2007.
+  [INFO DRT-0199]   Number of violations = 1074.
+  [INFO DRT-0199]   Number of violations = 18.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The ECO's extraction of the routed layout read setup +89.1 ps and func hold
+-1.2 ps at FF, with no pin over its slew or capacitance limit. The round
+repaired hold to its 6 ps target. As in run 9, the resizer backed out its
+buffer on the scan link into ``resync``, and the stage's own buffer took
+that link to +15.7 ps on its estimate. The round then routed 399 nets, with
+404 short nets beside the changed cells left movable, and ended with one
+marker after 1,094 s of detailed route, whose last pass was its 60th::
+
+  eco: 201 cells new, resized or moved, 399 nets to route again (399 without a wire)
+  eco: detailed route: 1094 s, 1 markers
+  Error: eco.tcl, 582 eco: the route left 1 markers and 0 unrouted nets (6_2_eco_1_failed.odb)
+
+The marker is a short on M2 between ``net6184`` and ``net11474`` at
+(184.207, 71.046) um. The marker stood from the third pass to the last,
+so one of the two nets is most likely a held net that the router may not
+move. That was not checked before the end of the session. The stage failed,
+as it must with a marker, and make stopped there.
+
+4 Routed layout before the ECO
+------------------------------
+
+The ECO leaves the clock nets alone, so the own clock check and the macro
+hold check were run by hand on ``6_2_route.odb`` with the ECO's extraction
+(``6_2_eco_1_before.spef``)::
+
+  PASS  insertion mc_clk       latest 301.0 ps, mean 275.3 ps, limit 350
+  PASS  skew mc_clk ss         51.0 ps, limit 80
+  PASS  skew mc_clk ff         41.4 ps, limit 80
+  PASS  offset history_read    -96.1 ps against -100 planned, limit 20
+  PASS  offset history_write   -56.9 ps against -60 planned, limit 20
+  PASS  offset trace_buffer    -77.5 ps against -80 planned, limit 20
+
+The latest register fell from 354.2 ps in run 9 to 301.0 ps, and the group
+errors from +16.2, +6.1 and +17.7 ps to +3.9, +3.1 and +2.5 ps. The worst FF
+hold at the macro inputs of each group is +48.9 ps at rclk, +13.9 ps at
+wclk and +12.4 ps at the trace buffers (run 9: +47.3, +10.7, +14.7 ps). These
+are figures of a layout without the ECO's hold buffers, fill and final
+stage, and not those of a signed-off layout.
+
+@@SALVAGE@@
+
+5 Open and unchecked
+--------------------
+
+- The ECO's route left one M2 short, so run 10 has no final layout and is
+  not signed off. Which of the two nets was held, and whether the stage
+  should free a held net under a marker and route it again, is open.
+- The sign-off run, the own checks on a final layout, the views and
+  ``signoff run --release`` did not run on run 10.
+- The insertion delay and the offsets meet their limits on the extracted
+  routed layout before the ECO (section 4). The ECO adds no clock cell, but
+  the row in ``signoff/pending`` stays until a final layout is checked.
+- The search constant of the macro taps (68 ps) ran for the first time in
+  run 10. Its groups were within 3.9 ps after routing.

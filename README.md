@@ -34,6 +34,17 @@ build folder, with the flow of commit 9a50300 (runs/run9.rst). The commits
 after it change records and documents only. `signoff run --release` was not
 run, because a miss is open. runs/release.rst holds the release record.
 
+Run 10, built for release 1.1 by one `make signoff THREADS=12` from a clean
+clone of commit 951ff6d, takes the trunk, the root mux and the top two
+mc_clk tree levels to SLVT and hangs each macro clock pin on a buffer beside
+the pin and one beside the tapped driver (runs/clock_tree.rst, section 7).
+It routed to 0 markers, and on its extracted detailed route the insertion
+delay is 301.0 ps (mean 275.3 ps) and the offset groups are within 3.9 ps
+of plan. Its ECO's first round then left one M2 short, so the make stopped
+there, and run 10 has no final layout, sign-off run or own checks
+(runs/run10.rst). Release 1.0 therefore stays the release, and the
+insertion delay stays in `signoff/pending`.
+
 The targets of the specification are listed below against run 9, from
 sign-off's extracted timing unless an own check is named. Every figure that
 involves the macros rests on their typical-only Liberty, so it is an
@@ -55,7 +66,7 @@ estimate.
 | Commands per cycle (bench) | >= 2.0 | 2.0, no loss | testbench, +test=workload |
 | Line and branch coverage | >= 90% | 99.1% and 98.1% | RTL, all runs |
 | Mutants, all and control | 85% and 70% | 29 of 30 (96.7%), 20 of 20 | RTL, run 9's sign-off |
-| Utilization | 50% | 53.2% routed | run 9 |
+| Utilization | 50% at the outline, window 49.2 to 50.8% (Design Plan, section 9) | 49.4% at the floorplan, 53.2% routed | run 9, own check |
 | Static IR drop | 2% | 0.81% (5.1 mV) | run 9, sign-off |
 | Power, SS, workload activity | none set | 48.5 mW (estimate, macros by Liberty) | run 9, sign-off |
 
