@@ -14,6 +14,8 @@ round to 6 ps with every open net routed again (``clock_tree.rst``,
 section 7, and ``eco.rst``, sections 7 and 8). An earlier start of the same
 run at commit 2719a2c was stopped in its tree stage, because the trial
 route of the structure had shown that the fill stage lacked SLVT fillers.
+Its layout after the tree and after the detailed route is drawn in
+``run10_placed.png`` and ``run10_routed.png``.
 
 1 Stages
 --------
@@ -125,8 +127,6 @@ hold at the macro inputs of each group is +48.9 ps at rclk, +13.9 ps at
 wclk and +12.4 ps at the trace buffers (run 9: +47.3, +10.7, +14.7 ps). These
 are figures of a layout without the ECO's hold buffers, fill and final
 stage, and not those of a signed-off layout.
-
-@@SALVAGE@@
 
 5 Open and unchecked
 --------------------
