@@ -102,10 +102,14 @@ marker after 1,094 s of detailed route, whose last pass was its 60th::
   Error: eco.tcl, 582 eco: the route left 1 markers and 0 unrouted nets (6_2_eco_1_failed.odb)
 
 The marker is a short on M2 between ``net6184`` and ``net11474`` at
-(184.207, 71.046) um. The marker stood from the third pass to the last,
-so one of the two nets is most likely a held net that the router may not
-move. That was not checked before the end of the session. The stage failed,
-as it must with a marker, and make stopped there.
+(184.207, 71.046) um, and it stood from the third pass to the last.
+``net11474`` is new, between two hold buffers of the round (``hold11474``
+to ``hold10755``). ``net6184`` is an existing net of 26 loads driven by
+``place6184``, longer than the 20 um up to which a net beside a changed cell
+is left movable, so it was held as fixed shapes and the router could not
+move it off the new net. The stage failed, as it must with a marker, and
+make stopped there. A stage that frees the held nets under a remaining
+marker and routes again would settle it, and was not written.
 
 4 Routed layout before the ECO
 ------------------------------
@@ -131,9 +135,9 @@ stage, and not those of a signed-off layout.
 5 Open and unchecked
 --------------------
 
-- The ECO's route left one M2 short, so run 10 has no final layout and is
-  not signed off. Which of the two nets was held, and whether the stage
-  should free a held net under a marker and route it again, is open.
+- The ECO's route left one M2 short against a held net, so run 10 has no
+  final layout and is not signed off. The ECO does not yet free a held net
+  under a remaining marker and route it again.
 - The sign-off run, the own checks on a final layout, the views and
   ``signoff run --release`` did not run on run 10.
 - The insertion delay and the offsets meet their limits on the extracted
