@@ -360,8 +360,29 @@ guide that cannot be created again is now reported with its entry and left
 out, and the count is written in the stage's report. That change has not
 yet run to the end of a round.
 
-9 Open
-------
+9 Run 10
+--------
+
+Run 10 ran the stage of this record, with the 6 ps target, on its own routed
+layout (func hold -1.2 ps at FF after extraction). The resizer again backed
+out its buffer on the scan link into ``resync``, and the stage's own buffer
+took the link to +15.7 ps on its estimate. The round changed 201 cells and
+routed 399 nets, with 404 short nets beside them movable, in 1,094 s at
+12 threads, and left one marker from its third pass on::
+
+  violation type: Short
+          srcs: net:net6184 net:net11474
+          bbox = (184.2070, 71.0460) - (184.3070, 71.0640) on Layer M2
+
+``net11474`` joins two new hold buffers. ``net6184`` is an untouched net of
+26 loads, longer than the 20 um up to which a net beside a changed cell is
+left movable, so it was held as fixed shapes. The stage failed on the marker
+and the run stopped (``run10.rst``). The same round with a 5 ps target on a
+copy of that layout also stood at one M2 marker after its first passes, and
+was stopped.
+
+10 Open
+-------
 
 - The 6 ps round of trial folder ``six2`` was stopped in the second pass of its
   route (94 markers after the first, which took 20 minutes at a load of 28),
