@@ -30,9 +30,9 @@ This is release 1.0. The block is **not signed off**: the whole `signoff
 run` passes, but one of the project's own checks fails, the mc_clk
 insertion delay (354.2 ps against 350 ps). The layout of the release is
 run 9, built by `make signoff THREADS=12` from a clean clone with an empty
-build folder, with the flow of commit 9a50300 (runs/run9.rst). The commits
-after it change records and documents only. `signoff run --release` was not
-run, because a miss is open. runs/release.rst holds the release record.
+build folder, with the flow of commit 9a50300 (runs/run9.rst), which
+rebuilds it. The flow of later commits differs (run 10 below). `signoff run
+--release` was not run, because a miss is open. runs/release.rst holds the release record.
 
 Run 10, built for release 1.1 by one `make signoff THREADS=12` from a clean
 clone of commit 951ff6d, takes the trunk, the root mux and the top two
