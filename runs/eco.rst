@@ -381,8 +381,23 @@ and the run stopped (``run10.rst``). The same round with a 5 ps target on a
 copy of that layout also stood at one M2 marker after its first passes, and
 was stopped.
 
+A second route of the markers' nets was then tried on another copy, in the
+same session after the first route and the release of the held nets, with
+every other net held again (2 nets routed, 795 beside them movable). The
+router stopped at the start of its first pass::
+
+  [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+
+So the router does not take a second ``detailed_route`` in the session of
+the first, and the change was not put into the flow. A second route in a
+session of its own, on the written database, is the next thing to try.
+
 10 Open
 -------
+
+- An ECO route that leaves a marker against a held net fails the stage, as
+  in run 10 (section 9). A second route of the markers' nets in a session of
+  its own was not tried.
 
 - The 6 ps round of trial folder ``six2`` was stopped in the second pass of its
   route (94 markers after the first, which took 20 minutes at a load of 28),

@@ -108,8 +108,9 @@ to ``hold10755``). ``net6184`` is an existing net of 26 loads driven by
 ``place6184``, longer than the 20 um up to which a net beside a changed cell
 is left movable, so it was held as fixed shapes and the router could not
 move it off the new net. The stage failed, as it must with a marker, and
-make stopped there. A stage that frees the held nets under a remaining
-marker and routes again would settle it, and was not written.
+make stopped there. A second route of the two nets in the same session,
+tried afterwards on a copy, stopped the router with DRT-0053, so a second
+route needs a session of its own (``eco.rst``, section 9).
 
 4 Routed layout before the ECO
 ------------------------------
@@ -136,8 +137,8 @@ stage, and not those of a signed-off layout.
 --------------------
 
 - The ECO's route left one M2 short against a held net, so run 10 has no
-  final layout and is not signed off. The ECO does not yet free a held net
-  under a remaining marker and route it again.
+  final layout and is not signed off. The ECO does not yet route the nets
+  of a remaining marker again in a session of its own.
 - The sign-off run, the own checks on a final layout, the views and
   ``signoff run --release`` did not run on run 10.
 - The insertion delay and the offsets meet their limits on the extracted
