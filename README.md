@@ -152,7 +152,9 @@ varied. A dry run of commit 2719a2c in the same way, but with all cores at
 nice 10 and beside a 12-thread flow run and an 8-thread detailed route (load
 average about 20), took 1,436 s: flow to placement 1,399 s, signoff function
 886 s, and all seven steps passed. The 20-minute aim therefore holds on a
-machine that CI has to itself, and not under that load.
+machine that CI has to itself, and not under that load. A dry run of
+commit ca409a8 on the otherwise idle machine took 862 s (flow to placement
+821 s, signoff function 280 s), and all seven steps passed.
 
 ## Layout
 
