@@ -348,15 +348,18 @@ note "[llength $changed] changed cells take the pin access of [dict size $peers]
 # guides of these nets are set aside, because the router would otherwise try
 # to join them to pins that a special net does not route.
 #
-# Short nets (within 20 um) with a wire on M1 or M2 within 0.1 um of a
-# changed cell stay ordinary routed nets, so that the router can move them
-# where a new pin cannot be reached past them. It keeps their wires in its
-# first three passes and rips them up only over a marker after that. Longer
-# nets stay fixed, because every tile that an ordinary net crosses is set up
-# in the first two passes (a margin of 0.5 um on M1 to M3 left 931 nets
-# movable, and the route passed 14 GB in its first pass).
+# Nets with a wire on M1 or M2 within 0.1 um of a changed cell stay
+# ordinary routed nets, so that the router can move them where a new pin
+# cannot be reached past them. It keeps their wires in its first three
+# passes and rips them up only over a marker after that. Their length does
+# not matter: run 10's round held every such net longer than 20 um, and its
+# one marker was a short on M2 at the edge of a new hold buffer against a
+# held 26-load net whose wire crossed the buffer (runs/eco.rst). On that
+# round the length rule held 69 of 466 such nets. The margin stays small,
+# because every tile that an ordinary net crosses is set up in the first two
+# passes (a margin of 0.5 um on M1 to M3 left 931 nets movable, and the
+# route passed 14 GB in its first pass).
 set margin [expr {$dbu / 10}]
-set short_net [expr {20 * $dbu}]
 set bin [expr {2 * $dbu}]
 set cell_boxes {}
 set cell_bins [dict create]
@@ -461,29 +464,19 @@ foreach net [$block getNets] {
     set shapes [wire_shapes $wire]
   }
   set near 0
-  set xs {}
-  set ys {}
   foreach shape $shapes {
-    lappend xs [lindex $shape 1] [lindex $shape end-1]
-    lappend ys [lindex $shape 2] [lindex $shape end]
-  }
-  if {[llength $shapes] > 0 &&
-      [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $short_net &&
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $short_net} {
-    foreach shape $shapes {
-      if {[llength $shape] == 3} {
-        lassign $shape via x y
-        set bottom [$via getBottomLayer]
-        set level [expr {$bottom eq "NULL" ? 1 : [$bottom getRoutingLevel]}]
-        set corners [list $x $y $x $y]
-      } else {
-        set level [[lindex $shape 0] getRoutingLevel]
-        set corners [lrange $shape 1 end]
-      }
-      if {$level <= 2 && [near_changed_cell {*}$corners]} {
-        set near 1
-        break
-      }
+    if {[llength $shape] == 3} {
+      lassign $shape via x y
+      set bottom [$via getBottomLayer]
+      set level [expr {$bottom eq "NULL" ? 1 : [$bottom getRoutingLevel]}]
+      set corners [list $x $y $x $y]
+    } else {
+      set level [[lindex $shape 0] getRoutingLevel]
+      set corners [lrange $shape 1 end]
+    }
+    if {$level <= 2 && [near_changed_cell {*}$corners]} {
+      set near 1
+      break
     }
   }
   if {$near} {
