@@ -93,9 +93,10 @@ skipped in every pass. Three details of the router had to be dealt with:
   ``dbITerm::setAccessPoint``) on the pins of special nets, so the route
   leaves out the pin access, as described below.
 
-Short nets (within 20 um) with a wire on M1 or M2 within 0.1 um of a
-changed cell stay ordinary routed nets, so that the router can move them
-where a new pin cannot be reached past them. With every neighbour held
+Nets with a wire on M1 or M2 within 0.1 um of a changed cell stay ordinary
+routed nets, so that the router can move them where a new pin cannot be
+reached past them. Up to run 10 only such nets within 20 um stayed movable;
+since run 10's marker (section 9) their length no longer counts. With every neighbour held
 fixed, one M2 short stayed from pass 5 on (passes counted from 0); the
 copies of that trial also lacked the patches, which an extraction in the
 same session had dropped. A wider neighbourhood (M1 to M3 within 0.5 um,
@@ -392,12 +393,40 @@ So the router does not take a second ``detailed_route`` in the session of
 the first, and the change was not put into the flow. A second route in a
 session of its own, on the written database, is the next thing to try.
 
-10 Open
+10 Movable neighbours of any length
+-----------------------------------
+
+The wire of ``net6184`` crossed the new hold buffer ``hold11474`` on M2
+(the short lies on the buffer's lower edge, at y = 71.046 um against the
+cell's 71.010 um), so the neighbour test had found it, and only its length
+(27 pins spread over 18 by 24 um) held it fixed. On run 10's failed round, 466
+nets had a wire on M1 or M2 within 0.1 um of a changed cell, and the length
+rule held 69 of them, up to 77 um long. The length rule was therefore
+dropped: every net with such a wire stays movable.
+
+The round was run again with that rule on a copy of run 10's
+``6_2_route.odb`` (folder ``eco11``, 12 threads, beside the first stages of
+run 11). It made the same repair and routed clean::
+
+  201 cells new, resized or moved, 399 nets to route again (399 without a wire)
+  67533 untouched nets held as fixed shapes (1387997 boxes), 473 beside changed cells left movable
+  detailed route: 856 s, 0 markers
+  399 touched nets routed, 473 movable nets beside them, of which 6 changed
+  561103 guides of the held nets created again, 0 left out
+  after: slew 0 capacitance 0 hold_ps 5.9
+
+The route's passes left 109, 11, 8 and 0 markers and peaked at 22.4 GB. The
+extracted func hold at FF is +5.9 ps against the 5 ps margin, so one round
+met hold. Run 11 was built from the commit with this rule.
+
+11 Open
 -------
 
-- An ECO route that leaves a marker against a held net fails the stage, as
-  in run 10 (section 9). A second route of the markers' nets in a session of
-  its own was not tried.
+- An ECO route that leaves a marker against a held net still fails the
+  stage. Since section 10 such a net is movable whenever its wire lies
+  beside a changed cell on M1 or M2; a held net further away was not seen
+  in a marker. A second route of the markers' nets in a session of its own
+  was not tried.
 
 - The 6 ps round of trial folder ``six2`` was stopped in the second pass of its
   route (94 markers after the first, which took 20 minutes at a load of 28),
