@@ -126,12 +126,21 @@ hold check were run by hand on ``6_2_route.odb`` with the ECO's extraction
   PASS  offset history_write   -56.9 ps against -60 planned, limit 20
   PASS  offset trace_buffer    -77.5 ps against -80 planned, limit 20
 
-The latest register fell from 354.2 ps in run 9 to 301.0 ps, and the group
-errors from +16.2, +6.1 and +17.7 ps to +3.9, +3.1 and +2.5 ps. The worst FF
-hold at the macro inputs of each group is +48.9 ps at rclk, +13.9 ps at
-wclk and +12.4 ps at the trace buffers (run 9: +47.3, +10.7, +14.7 ps). These
-are figures of a layout without the ECO's hold buffers, fill and final
-stage, and not those of a signed-off layout.
+These figures are wrong in the insertion delay. The ECO's SPEF was written
+in the ECO session, after it renamed the instances that carry a net's name
+(``flow/names.tcl``), so
+read against ``6_2_route.odb`` it names pins that the database lacks: the
+check printed 1,001 STA-1652 warnings, among them pins of the trunk buffers
+``mc_clk_trunk8536`` and ``mc_clk_trunk8537``, and left those nets without
+parasitics. The whole mc_clk tree below the trunk came out 21.5 ps early at
+SS (16.5 ps at FF); trc_clk, apb_clk and the group errors, which are taken
+against the register mean, read the same as on a consistent layout. The
+same route, carried through the ECO, fill and the final stage on a copy
+(``eco.rst``, section 10), reads 322.4 ps latest and 296.8 ps mean at SS,
+50.8 and 41.3 ps of skew, and the same group errors of +3.9, +3.1 and
++2.5 ps, with no STA-1652 warning. The macro hold figures of this section
+(+48.9 ps at rclk, +13.9 ps at wclk, +12.4 ps at the trace buffers) come
+from the same mismatched session and are not used.
 
 5 Open and unchecked
 --------------------
@@ -141,8 +150,9 @@ stage, and not those of a signed-off layout.
   of a remaining marker again in a session of its own.
 - The sign-off run, the own checks on a final layout, the views and
   ``signoff run --release`` did not run on run 10.
-- The insertion delay and the offsets meet their limits on the extracted
-  routed layout before the ECO (section 4). The ECO adds no clock cell, but
-  the row in ``signoff/pending`` stays until a final layout is checked.
+- The insertion delay and the offsets meet their limits on the routed
+  layout carried through the ECO on a copy (section 4: 322.4 ps latest).
+  The row in ``signoff/pending`` stays until a final layout of a run is
+  checked.
 - The search constant of the macro taps (68 ps) ran for the first time in
   run 10. Its groups were within 3.9 ps after routing.
