@@ -128,9 +128,8 @@ hold check were run by hand on ``6_2_route.odb`` with the ECO's extraction
 
 These figures are wrong in the insertion delay. The ECO's SPEF was written
 in the ECO session, after it renamed the instances that carry a net's name
-(``flow/names.tcl``), so
-read against ``6_2_route.odb`` it names pins that the database lacks: the
-check printed 1,001 STA-1652 warnings, among them pins of the trunk buffers
+(``flow/names.tcl``), so read against ``6_2_route.odb`` it names pins that
+the database lacks: the check printed 1,001 STA-1652 warnings, among them pins of the trunk buffers
 ``mc_clk_trunk8536`` and ``mc_clk_trunk8537``, and left those nets without
 parasitics. The whole mc_clk tree below the trunk came out 21.5 ps early at
 SS (16.5 ps at FF); trc_clk, apb_clk and the group errors, which are taken
