@@ -613,7 +613,8 @@ wire and margin                  40 ps   31.7 ps   40.1 ps                20.3 p
 
 In release 1.1 the root is reached 6.4 ps over its budget and the tree
 9.9 ps over, while the total at the tree stage leaves 22 ps of the 350 ps
-for the step to the routed layout. Of the tree's 180 ps the leaf buffer,
+for the step to the routed layout. On the extracted final layout of run 11
+the latest register reads 322.4 ps, 5.4 ps under its tree-stage figure. Of the tree's 180 ps the leaf buffer,
 which drives its gates over up to 25 um, takes 62 ps.
 
 9 Floorplan

@@ -389,3 +389,8 @@ stage now lists the SLVT fillers too.
 The clock gates and the lower tree levels stay in LVT, because the latest
 register is expected well under the limit without them and run 7's skew
 growth with a whole SLVT tree was not traced.
+
+Run 11, the release run of this structure with the search constant of
+68 ps, read 327.8 ps at the tree stage and 347.1 ps at global route, and
+322.4 ps latest, 296.8 ps mean and 50.8 ps skew at SS on its extracted
+final layout, with group errors of +3.9, +3.1 and +2.5 ps (``run11.rst``).

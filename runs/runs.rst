@@ -24,6 +24,7 @@ Run  Description                                 Stage         WNS (ps)  TNS    
 8    run 6, slew margin, flow hold budgets       full route    +43.7     0       +1.7      0         0      11,287 um2   71,646  1.91%
 9    fanout trees, gates driving clusters, ECO   full route    +90.1     0       +5.0      0         0      10,627 um2   68,393  1.49%
 10   SLVT root path, two-buffer macro taps       full route    +89.1     0       -1.2      0         n/a    n/a          n/a     n/a
+11   run 10 with the ECO's movable neighbours    full route    +89.1     0       +5.9      0         0      10,610 um2   68,134  1.30%
 ===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======  ============
 
 Run 9 is recorded in ``run9.rst``. Its global route read -75.7 ps of hold
@@ -34,8 +35,14 @@ makes too strict, and the ECO stage took the extracted hold from -2.7 to
 Run 10 is recorded in ``run10.rst``. Its figures are those of the
 extracted detailed route before the ECO, whose first round then left one
 M2 short and stopped the run, so it has no final layout, cell count or
-hold-buffer share. On that routed layout the mc_clk insertion delay is
-301.0 ps and every offset group is within 3.9 ps of its plan.
+hold-buffer share.
+
+Run 11 is release 1.1, recorded in ``run11.rst`` and ``release.rst``. It
+repeated run 10 up to the detailed route, and its ECO, which now leaves
+long nets beside a changed cell movable, met hold in one round. Its whole
+sign-off run ended SIGNOFF PASS and every own check passed, with the mc_clk
+insertion delay at 322.4 ps and every offset group within 3.9 ps of its
+plan.
 
 Runs 2 and 3 were stopped in hold repair, with 11,983 and 7,187 endpoints
 under the margin, so their figures are from before repair. Run 4 was first stopped by a fault of the flow after its
