@@ -460,10 +460,11 @@ check_clocks.tcl           mc_clk insertion over 350 ps, skew outside the      l
                            more than 20 ps off the plan (SS, extracted), or    record_without_section
                            a run record without the marker lines of its
                            offset section
-check_cells.tcl            SLVT over 28% of cells, hold buffers over 8% of     slvt_swap, hold_buffers,
-                           cell area, the outline off 1.6:1, or the            square_die,
-                           utilization of the floorplan database outside       floorplan_step_up,
-                           the window of the Design Plan, section 9            floorplan_step_down
+check_cells.tcl            SLVT over 28% of cells, hold buffers (the           slvt_swap, hold_buffers,
+                           resizer's and the ECO's own) over 8% of cell        eco_hold_buffers,
+                           area, the outline off 1.6:1, or the utilization     square_die,
+                           of the floorplan database outside the window of     floorplan_step_up,
+                           the Design Plan, section 9                          floorplan_step_down
 netlist_sim.sh scan        a pattern flushed through any of the 16 chains      broken_chain
                            does not arrive, inverted as SDFH chains invert,
                            at its scan_out

@@ -43,7 +43,8 @@ proc area_of {master dbu} {
 # Cell census
 # ============================================================================
 # Fill and taps are physical only and count neither as cells nor as area.
-# Hold buffers are the resizer's hold* instances.
+# Hold buffers are the resizer's hold* instances and the ECO's own eco_hold*,
+# either of them with the suffix that names.tcl gives an instance named like a net.
 set cells 0
 set slvt 0
 set cell_area 0.0
@@ -70,7 +71,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(eco_)?hold[0-9]+(_buffer)?$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + [area_of $master $dbu]}]
   }
