@@ -417,7 +417,12 @@ run 11). It made the same repair and routed clean::
 
 The route's passes left 109, 11, 8 and 0 markers and peaked at 22.4 GB. The
 extracted func hold at FF is +5.9 ps against the 5 ps margin, so one round
-met hold. Run 11 was built from the commit with this rule.
+met hold. Run 11 was built from the commit with this rule, and its stage
+repeated the round exactly (898 s of detailed route, 0 markers, +5.9 ps).
+Its second round found hold above its 2 ps trigger and passed the database
+through unchanged, and fill, the final stage and the whole sign-off run
+followed (``run11.rst``). The second round stays as that check, at the cost
+of one extraction and one timing session (178 s in run 11).
 
 11 Open
 -------
