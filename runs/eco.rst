@@ -433,15 +433,15 @@ of one extraction and one timing session (178 s in run 11).
   in a marker. A second route of the markers' nets in a session of its own
   was not tried.
 
-- The 6 ps round of trial folder ``six2`` was stopped in the second pass of its
-  route (94 markers after the first, which took 20 minutes at a load of 28),
-  so the one-round result at the 6 ps target, its shift hold, and the guides
-  it leaves out are not known. The 5 ps round
-  missed the margin by 0.1 ps in func and met it in shift.
-- The route of the 6 ps round peaked at 15.9 GB, against 13.3 GB at 5 ps,
-  because the changed cells hold 278 nets beside them movable.
-- ``signoff run --only timing`` was not run on a one-round layout. It was
-  started on the 5 ps round and stopped to free memory for the 6 ps round.
+- On run 9's copy the 6 ps round of trial folder ``six2`` was stopped in
+  the second pass of its route (94 markers after the first, at a load of
+  28), so its result there is not known. On run 11 the 6 ps round met hold
+  in one round (+5.9 ps func and +6.1 ps shift at FF in sign-off), left out
+  no guide, and its route peaked at 22.1 GB at 12 threads with 473 movable
+  nets.
+- The 6 ps target covers the largest shortfall of extraction against the
+  repair's estimate seen on run 9 (section 8). Run 11's estimate and its
+  extraction were not compared endpoint by endpoint.
 - The bad case ``tests/cases/eco/held_open_net.tcl`` was run once, on a
   copy of run 9's ``6_2_route.odb`` with the flow of this record (6 ps
   target, 4 threads). The round routed its 232 nets to 0 markers in

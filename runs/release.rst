@@ -1,13 +1,111 @@
-Release 1.0
-===========
+Releases
+========
+
+The releases of Ammolite-DTE are listed below, the latest first. Each is
+the layout of one run with the documents and records of the commit that
+carries its record.
+
+1 Release 1.1
+-------------
+
+Release 1.1 is the layout of run 11 (``run11.rst``). The block is signed
+off: the whole sign-off run passed, every own check passed and every bad
+case of the own checks was caught, and the release run of the signoff
+command RELEASE_VERDICT_SHORT.
+
+1.1 Build
+~~~~~~~~~
+
+The layout was built by one ``make signoff THREADS=12 RUN_NAME="run 11"
+SIGNOFF_ARGS=--record`` in a clean clone of commit d69afca with an empty
+build folder, as one make process, not restarted, from synthesis to GDS,
+the sign-off run, the own checks and their bad cases (14:47 to 17:43 UTC).
+The commits after d69afca change records, documents, a report script
+(``scripts/output_hold.tcl``), the recorded figures and the pending list
+only, and no input of a stage.
+
+1.2 Verdict
+~~~~~~~~~~~
+
+The sign-off run of the make ended::
+
+  SIGNOFF PASS ammolite_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote 17 figures to ``runs/signoff.csv``. The insertion-delay row was
+then removed from ``signoff/pending``, which left the list empty, and
+``signoff run signoff/ammolite_dte.toml --release`` was run on the same
+build folder at the commit that removed it::
+
+RELEASE_VERDICT_BLOCK
+
+1.3 Own checks
+~~~~~~~~~~~~~~
+
+The own checks passed as listed in ``run11.rst``, section 4: mc_clk
+insertion 322.4 ps latest and 296.8 ps mean against 350 ps, skew 50.8 /
+41.3 ps (SS / FF), SLVT 8 of 68,134 cells, hold buffers 1.30% (1,897
+buffers counted by the make's check, 1,898 by the corrected one), outline 210.816 x 131.760 um,
+utilization 49.36% at the floorplan and 53.2% routed, scan flush of 16
+chains in 1,156 shift cycles, four-state control and the scan-flop
+function. 13 bad cases were caught and none was missed. The worst FF hold
+at the macro inputs is +48.9, +13.9 and +12.6 ps (rclk, wclk, trace
+buffers).
+
+1.4 Offsets
+~~~~~~~~~~~
+
+Every offset group is within 20 ps of its plan at SS on the extracted final
+layout, with errors of +3.9, +3.1 and +2.5 ps (release 1.0: +16.2, +6.1 and
++17.7 ps). The reconciliation is in ``clock_offsets.rst``, section 3,
+written by ``scripts/check_clocks.tcl`` from run 11, and the errors at the
+tap stage and at global route are in its section 2.
+
+1.5 Hold buffers
+~~~~~~~~~~~~~~~~
+
+The hold buffers take 1.30% of the standard-cell area, against 1.49% in
+release 1.0. The tree's repair stage added 1,478, global route 219 and the
+ECO 201 (200 by the resizer and one of its own). The make's cell check
+counted 1,897 of them (138.3 um2), because it missed the ECO's own buffer.
+The check now counts it, and on the same layout reads 1,898 buffers, 138.4
+of 10,609.8 um2 (``run11.rst``, section 4).
+
+1.6 Views
+~~~~~~~~~
+
+``scripts/write_views.sh``, the script of ``make views``, wrote every view
+of run 11 in 582 s at three threads: the GDS, the LEF abstract with the
+four M7 bands open, Liberty at SS and at FF each from a session of its own,
+the netlist, SPEF for each corner and the SDC of both modes with the offset
+table. The views are generated, not committed. The Ammolite-DTE Integration
+Notes give their figures.
+
+1.7 Stage times
+~~~~~~~~~~~~~~~
+
+The stages to GDS took 2 h 11 min at 12 threads, the sign-off run 20
+minutes and the own checks 25, on a machine that the first 35 minutes shared
+with a trial of the ECO stage and the detailed route with that trial's
+sign-off run. The time of each stage is listed in ``run11.rst``, section 1.
+
+1.8 Open
+~~~~~~~~
+
+- Hold at FF is met by +5.9 ps (func) and +6.1 ps (shift), and the shift
+  output hold of the apb_clk outputs by +8.6 ps (``run11.rst``, section 5).
+- The boundary trace of the Liberty views (Ammolite-DTE Integration Notes,
+  section 9) dates from run 8.
+
+2 Release 1.0
+-------------
 
 Release 1.0 of Ammolite-DTE is the layout of run 9 with the documents and
 records of the commit that carries this file. The block is not signed off:
 the whole ``signoff run`` passes, and one of the project's own checks, the
 mc_clk insertion delay, fails by 4.2 ps.
 
-1 Build
--------
+2.1 Build
+~~~~~~~~~
 
 The layout was built by ``make signoff THREADS=12 RUN_NAME="run 9"
 SIGNOFF_ARGS=--record`` in a clean clone of the repository with an empty
@@ -17,8 +115,8 @@ for the layout of the release (``run9.rst``, section 4). Between those
 commits no input of a stage before the ECO changed. The commits after
 9a50300 change records, documents and the pending row only.
 
-2 Verdict
----------
+2.2 Verdict
+~~~~~~~~~~~
 
 The sign-off run ended::
 
@@ -27,8 +125,8 @@ The sign-off run ended::
 ``signoff run signoff/ammolite_dte.toml --release`` was not run, because
 the insertion delay stands open in ``signoff/pending``.
 
-3 Own checks
-------------
+2.3 Own checks
+~~~~~~~~~~~~~~
 
 The own checks of ``make signoff`` gave the results below on run 9.
 
@@ -60,16 +158,16 @@ macro-hold``) is +47.3 ps at the rclk inputs of the history macros, +10.7 ps
 at their wclk inputs (the 128 tied wmask pins carry no hold path) and
 +14.7 ps at the trace buffers. Run 8 read +80.8, +16.2 and +7.2 ps.
 
-4 Offset reconciliation
------------------------
+2.4 Offset reconciliation
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The offsets of the SDC table against their achieved arrivals are in
 ``clock_offsets.rst``, section 3, written by ``scripts/check_clocks.tcl``
 from run 9. Every group is within 20 ps of its plan at SS (errors +16.2,
 +6.1 and +17.7 ps). The table was not revised since it was set.
 
-5 Views
--------
+2.5 Views
+~~~~~~~~~
 
 ``make views`` on run 9 wrote the GDS, the LEF abstract with the four M7
 bands open, Liberty at SS and at FF each from a session of its own, the
@@ -78,20 +176,20 @@ table, in 674 s at four threads. The views are generated, not committed.
 The Ammolite-DTE Integration Notes give their figures and say which rest on
 the macros' typical-only view.
 
-6 Open
-------
+2.6 Open
+~~~~~~~~
 
 - mc_clk insertion delay, 354.2 ps against 350 ps (``signoff/pending``).
 - The flow-only hold budget of the apb_clk outputs over-asks with the tree
   of run 9 (``run9.rst``, section 7). It is derived from the tree since.
 
-7 Candidate for release 1.1
----------------------------
+2.7 Candidate for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 10 was built for release 1.1 by one ``make signoff THREADS=12
 RUN_NAME="run 10" SIGNOFF_ARGS=--record`` from a clean clone of commit
 951ff6d with an empty build folder. It routed to 0 markers, and its ECO's
 first round then left one M2 short, so the make stopped in the ECO stage
 and no release 1.1 was recorded (``run10.rst``). Release 1.0 stays the
-release. On run 10's extracted detailed route the mc_clk insertion delay is
-301.0 ps and every offset group lies within 3.9 ps of its plan.
+release. Run 11, built the same way from commit d69afca, became release 1.1
+(section 1).

@@ -11,9 +11,9 @@ buffer and drained as a 128-bit AXI4-Stream on the trace clock. The block is
 one flat level, `ammolite_dte`, in ASAP7, with two fakeregfile_64x64 history
 memories and four fakeram_256x64 trace buffer memories.
 
-![Routed layout of run 9](runs/run9_routed.png)
+![Routed layout of run 11](runs/run11_routed.png)
 
-The picture is the routed layout of run 9 before fill (runs/run9_placed.png
+The picture is the routed layout of run 11 before fill (runs/run11_placed.png
 is the placed one). Cells are coloured by unit and shaded by local density,
 the clock tree is drawn from its routed wires down to the clock gates, and
 the hatched columns are the four M7 bands reserved for the parent. The bank
@@ -26,51 +26,44 @@ draws both pictures.
 
 ## Status
 
-This is release 1.0. The block is **not signed off**: the whole `signoff
-run` passes, but one of the project's own checks fails, the mc_clk
-insertion delay (354.2 ps against 350 ps). The layout of the release is
-run 9, built by `make signoff THREADS=12` from a clean clone with an empty
-build folder, with the flow of commit 9a50300 (runs/run9.rst), which
-rebuilds it. The flow of later commits differs (run 10 below). `signoff run
---release` was not run, because a miss is open. runs/release.rst holds the release record.
+This is release 1.1, and the block is **signed off**. Its layout is run 11,
+built by one `make signoff THREADS=12 RUN_NAME="run 11"
+SIGNOFF_ARGS=--record` from a clean clone of commit d69afca with an empty
+build folder, not restarted (runs/run11.rst). The whole sign-off run ended
+SIGNOFF PASS, every own check passed and every bad case of the own checks
+was caught. RELEASE_LINE runs/release.rst holds the release record.
+Release 1.0 (run 9) missed the mc_clk insertion delay by 4.2 ps. Release 1.1
+takes the trunk, the root mux and the top two tree levels to SLVT and
+hangs each macro clock pin on a buffer beside the pin and one beside the
+tapped driver (runs/clock_tree.rst, section 7), which brings the latest
+register to 322.4 ps.
 
-Run 10, built for release 1.1 by one `make signoff THREADS=12` from a clean
-clone of commit 951ff6d, takes the trunk, the root mux and the top two
-mc_clk tree levels to SLVT and hangs each macro clock pin on a buffer beside
-the pin and one beside the tapped driver (runs/clock_tree.rst, section 7).
-It routed to 0 markers, and on its extracted detailed route the insertion
-delay is 301.0 ps (mean 275.3 ps) and the offset groups are within 3.9 ps
-of plan. Its ECO's first round then left one M2 short, so the make stopped
-there, and run 10 has no final layout, sign-off run or own checks
-(runs/run10.rst). Release 1.0 therefore stays the release, and the
-insertion delay stays in `signoff/pending`.
-
-The targets of the specification are listed below against run 9, from
+The targets of the specification are listed below against run 11, from
 sign-off's extracted timing unless an own check is named. Every figure that
 involves the macros rests on their typical-only Liberty, so it is an
 estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | WNS >= 0 | +90.1 ps, TNS 0 | run 9, sign-off |
-| Hold, func | WNS >= 0 | +5.0 ps at FF, +19.7 ps at SS | run 9, sign-off |
-| Setup and hold, shift | >= 0 | setup +6.13 ns, hold +5.0 ps at FF | run 9, sign-off |
-| Slew | <= 0.32 ns | 0.292 ns worst (FF), 0 pins over | run 9, sign-off |
-| Placed cells | about 72,000, corrected at RTL freeze from a first estimate of about 50,000 | 68,393 (63,848 after synthesis) | run 9, sign-off |
-| Outline | 210.816 x 131.760 um | 210.816 x 131.760 um | run 9, sign-off and own check |
-| SLVT share of cells | <= 28% | 0% | run 9, own check |
-| mc_clk insertion delay | <= 350 ps | 354.2 ps latest, 328.8 ps mean, missed | run 9, own check |
-| Skew outside offset groups | <= 80 ps | 49.7 ps at SS, 41.7 ps at FF | run 9, own check |
-| Offset groups, mean arrival | within 20 ps of plan | -83.8, -53.9, -62.3 ps against -100, -60, -80 ps | run 9, own check (runs/clock_offsets.rst) |
-| Hold buffers | < 8% of cell area | 1.49% (2,165 buffers, 157.8 of 10,626.5 um2) | run 9, own check |
+| Setup, func, SS | WNS >= 0 | +89.1 ps, TNS 0 | run 11, sign-off |
+| Hold, func | WNS >= 0 | +5.9 ps at FF, +24.8 ps at SS | run 11, sign-off |
+| Setup and hold, shift | >= 0 | setup +6.16 ns, hold +6.1 ps at FF | run 11, sign-off |
+| Slew | <= 0.32 ns | 0.278 ns worst (FF), 0 pins over | run 11, sign-off |
+| Placed cells | about 72,000, corrected at RTL freeze from a first estimate of about 50,000 | 68,134 (63,848 after synthesis) | run 11, sign-off |
+| Outline | 210.816 x 131.760 um | 210.816 x 131.760 um | run 11, sign-off and own check |
+| SLVT share of cells | <= 28% | 8 cells (0.0%) | run 11, own check |
+| mc_clk insertion delay | <= 350 ps | 322.4 ps latest, 296.8 ps mean | run 11, own check |
+| Skew outside offset groups | <= 80 ps | 50.8 ps at SS, 41.3 ps at FF | run 11, own check |
+| Offset groups, mean arrival | within 20 ps of plan | -96.1, -56.9, -77.5 ps against -100, -60, -80 ps | run 11, own check (runs/clock_offsets.rst) |
+| Hold buffers | < 8% of cell area | 1.30% (1,898 buffers, 138.4 of 10,609.8 um2) | run 11, own check (runs/run11.rst, section 4) |
 | Commands per cycle (bench) | >= 2.0 | 2.0, no loss | testbench, +test=workload |
 | Line and branch coverage | >= 90% | 99.1% and 98.1% | RTL, all runs |
-| Mutants, all and control | 85% and 70% | 29 of 30 (96.7%), 20 of 20 | RTL, run 9's sign-off |
-| Utilization | 50% at the outline, window 49.2 to 50.8% (Design Plan, section 9) | 49.4% at the floorplan, 53.2% routed | run 9, own check |
-| Static IR drop | 2% | 0.81% (5.1 mV) | run 9, sign-off |
-| Power, SS, workload activity | none set | 48.5 mW (estimate, macros by Liberty) | run 9, sign-off |
+| Mutants, all and control | 85% and 70% | 29 of 30 (96.7%), 20 of 20 | RTL, run 11's sign-off |
+| Utilization | 50% at the outline, window 49.2 to 50.8% (Design Plan, section 9) | 49.4% at the floorplan, 53.2% routed | run 11, own check |
+| Static IR drop | 2% | 0.81% (5.1 mV) | run 11, sign-off |
+| Power, SS, workload activity | none set | 48.6 mW (estimate, macros by Liberty) | run 11, sign-off |
 
-The whole sign-off run of run 9 with `--record` ended SIGNOFF PASS, with
+The whole sign-off run of run 11 with `--record` ended SIGNOFF PASS, with
 28 checks passed and six not applicable (frozen, antenna, rebuilt, levels,
 faults, record). The checks are listed below.
 
@@ -85,12 +78,10 @@ faults, record). The checks are listed below.
 | record | not compared in the recording run: it wrote 17 figures to runs/signoff.csv, which the signoff command generates with --record |
 
 The own checks on the same layout are listed in the Ammolite-DTE
-Verification Plan, section 7, and their results in runs/run9.rst. The
-mc_clk insertion delay fails and stands in `signoff/pending` with its figure
-and cause; the rest pass. The shift SDC declares D of every scan flop whose
-SE is held at 1 false; its proof is the case analysis from which the list
-is built and the project's scan-flop check (Ammolite-DTE Design Plan,
-section 3).
+Verification Plan, section 7, and their results in runs/run11.rst. The
+shift SDC declares D of every scan flop whose SE is held at 1 false; its
+proof is the case analysis from which the list is built and the project's
+scan-flop check (Ammolite-DTE Design Plan, section 3).
 
 ## Tools
 
@@ -166,7 +157,7 @@ commit ca409a8 on the otherwise idle machine took 862 s (flow to placement
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | model/ | Murphi models of the record stream and the history pipeline |
 | doc/ | design plan, interface specification, review table, verification plan, integration notes |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configuration and locked limits |
 | runs/ | run table, run records, layout pictures |
 | tests/cases/ | bad inputs for the project's own checks |
 
@@ -183,9 +174,10 @@ placed cells of each stage database by the step that added them, and
 (counted from 0) for a draft layout, `BUILD_DIR` chooses the build folder
 that is built and judged, `RUN_NAME` names the run in the offset section
 that the clock check writes into runs/clock_offsets.rst, and
-`SIGNOFF_ARGS=--record` records the run's figures. In run 9 the stages to
-GDS took about 1 h 55 min at `THREADS=12` (53 minutes of detailed route and
-24 of ECO), and the sign-off run and own checks about 45 minutes more. `make views`
+`SIGNOFF_ARGS=--record` records the run's figures. In run 11 the stages to
+GDS took 2 h 11 min at `THREADS=12` (67 minutes of detailed route and 28 of
+ECO) on a machine shared with other runs, and the sign-off run and own
+checks 45 minutes more. `make views`
 writes the hand-off views (GDS, LEF abstract with the M7 bands open, Liberty
 at SS and FF each from a session of its own, netlist, SPEF for each corner,
 SDC of both modes with the offset table), and fails when one of them is not
