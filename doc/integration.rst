@@ -10,8 +10,9 @@ needs to place, connect, clock, power and time the block. What is seen at the
 ports is specified in the Ammolite-DTE Interface Specification, and the
 structure behind them in the Ammolite-DTE Design Plan.
 
-The block passed the whole sign-off in run 9, the final run, and one of the
-project's own checks is open (section 10). Its views are written from run 9.
+The block is signed off in run 11, which is release 1.1 and replaces run 9
+of release 1.0. Run 11 passed the whole sign-off and every one of the
+project's own checks (section 10), and its views are written from run 11.
 The figures that change from run to run are kept in the tables of sections
 10 and 11, which name the run that made them.
 
@@ -50,7 +51,7 @@ south edge. Pins on the west and east edges are on M4 with shapes of 0.084 x
 um. A position is the centre of the pin in um from the lower left corner of
 the outline, as y on the west and east edges and as x on the north edge. A
 bus is given as the span of its bits, which are not in bit order along the
-edge, and the LEF abstract gives each bit. The 337 signal pins of run 9 are
+edge, and the LEF abstract gives each bit. The 337 signal pins of run 11 are
 listed below. The table is printed from the final database by
 ``scripts/pin_table.tcl``, which also checks that every signal pin has
 exactly one shape and lies on an edge. A run that keeps the floorplan keeps
@@ -191,9 +192,9 @@ most of them behind clock gates. Its insertion delay at SS is measured by the
 project's own check, ``scripts/check_clocks.tcl`` (``make check-clocks``),
 on the extracted layout, midway between early and late arrival, with the
 macro clock pins left out. The specification limits the
-latest register arrival to 350 ps, scheduled offsets aside. Run 9 misses that
-limit by 4.2 ps (section 10), and the register arrivals of every clock are
-in section 11.
+latest register arrival to 350 ps, scheduled offsets aside. Run 11 meets
+that limit with 322.4 ps at the latest register and 296.8 ps as the mean,
+and the register arrivals of every clock are in section 11.
 
 The port budgets count from the mean register arrival, so the parent
 balances the block's clock pin as a sink whose insertion delay is that mean.
@@ -397,7 +398,7 @@ the clock pin of the register whose arrival lies nearest the mean.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction, and the corners differ by their Liberty alone. Sign-off's own SS
-and FF extractions of run 9 are the same as well.
+and FF extractions of run 11 are the same as well.
 
 ``make views`` fails when a view is missing or empty. The views of an earlier
 run are deleted before any is written, so that none can stand in for a view
@@ -410,9 +411,9 @@ also stops on a views folder that cannot be written.
 For the views of another build folder, ``make views BUILD_DIR=...`` is used.
 A folder that holds only ``6_final.gds``, ``.v``, ``.spef`` and ``.odb`` can
 be given to ``scripts/write_views.sh BUILD_DIR VIEWS_DIR`` directly, from the
-project's root. Writing the views of run 9 took 674 s at four threads, and
-its memory was not measured. Those of run 8 took 6.6 minutes at two threads,
-with at most 2.0 GB of memory.
+project's root. Writing the views of run 11 took 582 s at three threads,
+beside the whole sign-off run, and its memory was not measured. Those of
+run 8 took 6.6 minutes at two threads, with at most 2.0 GB of memory.
 
 9 Estimates in the Liberty Views
 --------------------------------
@@ -421,8 +422,8 @@ The macros have a typical Liberty view only, and both timing models read it,
 with the 10% macro derate of the constraints. No boundary arc of the models
 passes through a macro. Every path from an input ends at a register, and
 every output is driven by exactly one register. This was traced on run 8
-from every port at both corners, and it was not repeated on run 9. As a
-control, the same trace from the register that drives a history macro's
+from every port at both corners. The trace was not repeated on run 9 or on
+run 11, so for their views it rests on run 8. As a control, the same trace from the register that drives a history macro's
 write enable finds the macro. The figures that rest on the typical view are
 the following.
 
@@ -441,34 +442,48 @@ kit's cells at their own corner. Power is not part of the views (section 6).
 10 Open Misses
 --------------
 
-The whole sign-off run of run 9 ended SIGNOFF PASS, with 28 checks passed.
-The project's own checks passed except mc_clk insertion delay, which stands
-in ``signoff/pending`` with its figure and is listed below.
+No miss is open in run 11. Its whole sign-off run ended SIGNOFF PASS, with
+28 checks passed and six that do not apply to this block (frozen, antenna,
+rebuilt, levels, faults and record). The project's own checks all passed
+too. They are listed below with the lines that ``make signoff`` printed.
 
-================  =======================  ====================  ===============================================
-Miss              Limit                    Run 9                 Cause and effect at the boundary
-================  =======================  ====================  ===============================================
-mc_clk insertion  350 ps, latest register  354.2 ps latest,      the root mux output is reached at 114.4 ps at
-                  at SS                    328.8 ps mean         global route against the 90 ps budgeted, and
-                                                                 five buffer levels and the gate take the rest.
-                                                                 The parent balances against the mean (section
-                                                                 3.2).
-================  =======================  ====================  ===============================================
+==================  ==========================  ==========================================
+Own check           Limit                       Run 11
+==================  ==========================  ==========================================
+mc_clk insertion    350 ps, latest register     322.4 ps latest, 296.8 ps mean
+                    at SS
+clock skew          80 ps outside the groups    worst 50.8 ps (mc_clk at SS)
+offset groups       20 ps from plan at SS       history_read 3.9 ps, history_write 3.1 ps,
+                                                trace_buffer 2.5 ps
+SLVT cells          28% of cells                8 of 68,134 cells
+hold buffers        8% of cell area             1.30%
+outline             aspect 1.6                  210.816 x 131.760 um, 1.600
+utilization         49.2 to 50.8% at floorplan  49.36%
+scan flush          every chain                 16 chains, 1,156 shift cycles
+reset X check       no unknown control output   known in 400 samples after reset
+scan cells          SI alone while SE is 1      every SDFH cell in 9 kit Liberty files
+==================  ==========================  ==========================================
 
-The two other misses of run 8 are met in run 9. No pin is over the slew
-limit (worst 0.292 ns at FF), and the 68,393 placed cells lie within the
-plan's corrected estimate of about 72,000. The causes and the attempts are in
-the run records Run 9: Full Route with the Fanout Trees and the Shorter Clock
-Tree and Clock Tree Structure. The hold slack at FF is met, with a thin
-margin (section 11). Some checks could not judge everything. The kit has no
-antenna rules, and the macros are black boxes in DRC and LVS. The DRC ran 258
-rules on 62 sampled windows and found no marker, and it leaves out 29,638
-markers in 15 rules that stock blocks of the kit break too.
+mc_clk insertion, which run 9 missed by 4.2 ps, is met because the trunk,
+the root mux and the top two buffer levels are SLVT and each macro clock
+pin has a tap buffer beside the pin and one beside its driver (run record
+Clock Tree Structure, section 7). No pin is over the slew limit (worst
+0.278 ns at FF), and the 68,134 placed cells lie within the plan's corrected
+estimate of about 72,000. The hold slack at FF is met, with a thin margin
+(section 11).
+
+Some checks cannot judge everything. The kit has no antenna rules, so the
+antenna check does not apply. The macros are black boxes in DRC and LVS,
+taken as their LEF pins, and LVS traces the metal and vias of the GDS to the
+cells' pins without extracting devices, because the kit has no LVS deck. The
+DRC of run 11 ran 258 rules on 62 of the die's 308 windows and found no
+marker, and it leaves out 29,678 markers in 15 rules that stock blocks of
+the kit break too.
 
 11 Run Figures
 --------------
 
-The figures of run 9, on its extracted layout, are listed below. Times are
+The figures of run 11, on its extracted layout, are listed below. Times are
 in ps unless a unit is given. Register arrivals are taken after the clock
 pin, midway between early and late, and the clock tree paths of the Liberty
 views without the derate (section 3.2). The setup and hold times are those of
@@ -478,30 +493,30 @@ both output edges at 10 fF, all on the rising clock edge.
 ================================================  =============================  =============================  =================
 Figure                                            SS                             FF                             Source
 ================================================  =============================  =============================  =================
-mc_clk registers, mean (earliest to latest)       328.8 (304.4 to 354.2)         202.6 (184.8 to 226.5)         check-clocks
-mc_clk skew outside the offset groups             49.7                           41.7                           check-clocks
-trc_clk registers, mean (earliest to latest)      178.1 (169.4 to 187.7)         105.6 (98.7 to 113.6)          check-clocks
-apb_clk registers, mean (earliest to latest)      102.9 (97.8 to 105.0)          64.2 (58.3 to 66.5)            check-clocks
-scan_clk registers in shift, mean                 318.1                          190.8                          sign-off
-port registers from the mean, mc_clk              18.3 (limit 62.5)              17.1                           sign-off
-port registers from the mean, trc_clk / apb_clk   9.6 / 4.9                      7.9 / 5.6                      sign-off
-history_read against the mean, plan -100          -83.8                          -56.5                          check-clocks
-history_write against the mean, plan -60          -53.9                          -37.5                          check-clocks
-trace_buffer against the mean, plan -80           -62.3                          -44.3                          check-clocks
-mc_clk clock_tree_path, min / max                 237.9 / 368.0                  142.4 / 234.6                  Liberty
-trc_clk clock_tree_path, min / max                162.4 / 195.2                  95.2 / 118.0                   Liberty
-apb_clk clock_tree_path, min / max                93.0 / 109.9                   55.8 / 69.5                    Liberty
-clock pin capacitance, mc / trc / apb / scan_clk  7.66 / 2.81 / 2.99 / 0.87 fF   8.11 / 2.92 / 3.10 / 0.95 fF   Liberty
-scan_mode pin capacitance                         31.1 fF                        31.8 fF                        Liberty
-command inputs, setup / hold                      19.1 / 226.3                   -10.0 / 153.3                  Liberty
-m_axis_tready, setup / hold                       341.3 / 78.6                   209.1 / 52.7                   Liberty
-APB inputs, setup / hold                          346.7 / 36.2                   173.6 / 33.3                   Liberty
-trig_out, clock to output                         443.3 to 478.7                 261.7 to 274.7                 Liberty
-m_axis outputs, clock to output                   291.8 to 419.0                 162.3 to 227.1                 Liberty
-APB outputs, clock to output                      384.3 to 585.9                 211.9 to 312.8                 Liberty
-setup / hold slack, functional                    +90.1 / +19.7                  +487.8 / +5.0                  sign-off
-setup / hold slack, shift                         +6.13 ns / +27.0               +6.39 ns / +5.0                sign-off
-power at the workload activity (macros)           48.5 mW (31.1 mW)              \-                             sign-off
+mc_clk registers, mean (earliest to latest)       296.8 (271.6 to 322.4)         189.5 (172.0 to 213.3)         check-clocks
+mc_clk skew outside the offset groups             50.8                           41.3                           check-clocks
+trc_clk registers, mean (earliest to latest)      178.4 (169.7 to 188.4)         106.0 (98.9 to 114.3)          check-clocks
+apb_clk registers, mean (earliest to latest)      104.1 (99.3 to 106.4)          64.8 (59.0 to 67.1)            check-clocks
+scan_clk registers in shift, mean                 289.9                          178.2                          sign-off
+port registers from the mean, mc_clk              17.7 (limit 62.5)              16.2                           sign-off
+port registers from the mean, trc_clk / apb_clk   10.0 / 4.5                     8.3 / 5.4                      sign-off
+history_read against the mean, plan -100          -96.1                          -62.7                          check-clocks
+history_write against the mean, plan -60          -56.9                          -39.8                          check-clocks
+trace_buffer against the mean, plan -80           -77.5                          -51.0                          check-clocks
+mc_clk clock_tree_path, min / max                 190.7 / 335.2                  120.5 / 221.0                  Liberty
+trc_clk clock_tree_path, min / max                162.6 / 196.1                  95.4 / 118.6                   Liberty
+apb_clk clock_tree_path, min / max                94.6 / 111.3                   56.5 / 70.1                    Liberty
+clock pin capacitance, mc / trc / apb / scan_clk  7.76 / 2.69 / 3.51 / 0.90 fF   8.26 / 2.81 / 3.62 / 0.97 fF   Liberty
+scan_mode pin capacitance                         30.9 fF                        31.6 fF                        Liberty
+command inputs, setup / hold                      50.7 / 194.1                   3.9 / 139.0                    Liberty
+m_axis_tready, setup / hold                       346.0 / 77.4                   215.2 / 52.1                   Liberty
+APB inputs, setup / hold                          337.4 / 37.8                   170.2 / 34.1                   Liberty
+trig_out, clock to output                         411.9 to 445.7                 250.4 to 262.3                 Liberty
+m_axis outputs, clock to output                   292.0 to 418.8                 162.5 to 227.4                 Liberty
+APB outputs, clock to output                      314.3 to 348.6                 178.2 to 189.6                 Liberty
+setup / hold slack, functional                    +89.1 / +24.8                  +488.6 / +5.9                  sign-off
+setup / hold slack, shift                         +6.16 ns / +25.0               +6.40 ns / +6.1                sign-off
+power at the workload activity (macros)           48.6 mW (31.1 mW)              \-                             sign-off
 mean supply current                               77 mA                          \-                             power / 0.63 V
 static IR drop of the block, VDD / VSS            5.03 / 5.12 mV                 \-                             sign-off
                                                   (0.80 / 0.81%)
@@ -513,8 +528,10 @@ scan flush of the final netlist                   pass, 1,156 shift             
 ================================================  =============================  =============================  =================
 
 The sources are ``reports/clock_offsets.txt`` of the build folder
-(check-clocks), the report of the whole sign-off run (sign-off), the views of
-``make views`` (Liberty), ``reports/scan_lengths.txt`` (scan stage) and the
-log of ``make check-scan``. The pin, supply and band tables come from
-``scripts/pin_table.tcl``, which printed the same tables for run 9 as for
-run 8.
+(check-clocks), the report of the whole sign-off run (sign-off), the
+Liberty views of ``make views`` (Liberty), ``reports/scan_lengths.txt``
+(scan stage) and the log of ``make check-scan``. The Liberty figures are
+printed by ``python3 scripts/lib_figures.py VIEWS_DIR``, which gives the
+same figures for run 9's views as the table of release 1.0. The pin, supply
+and band tables were printed by ``scripts/pin_table.tcl`` from run 11's
+final database, and they are the same as those of run 9 and run 8.
