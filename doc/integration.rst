@@ -420,12 +420,18 @@ run 8 took 6.6 minutes at two threads, with at most 2.0 GB of memory.
 
 The macros have a typical Liberty view only, and both timing models read it,
 with the 10% macro derate of the constraints. No boundary arc of the models
-passes through a macro. Every path from an input ends at a register, and
-every output is driven by exactly one register. This was traced on run 8
-from every port at both corners. The trace was not repeated on run 9 or on
-run 11, so for their views it rests on run 8. As a control, the same trace from the register that drives a history macro's
-write enable finds the macro. The figures that rest on the typical view are
-the following.
+passes through a macro. Every path from an input ends at a register, or,
+from m_axis_tready, also at the enables of the 17 clock gates of the
+AXI4-Stream output register, which sample it on trc_clk. Every output is
+driven by exactly one register. This was traced on run 11's final database
+from every port, at SS and at FF in functional mode, by
+``scripts/boundary_trace.tcl``, which fails on a path that ends at a macro
+or a port and on an output with more than one start. The trace reads no
+parasitics, because they change the delays of the arcs but not which arcs
+exist. It was also traced on run 8, and not on run 9. As a control, the
+script traces from the register that drives a history macro's write enable
+and finds the macro. The figures that rest on the typical view are the
+following.
 
 - The min_clock_tree_path of mc_clk at both corners. It is the arrival at
   the rclk pin of a history macro, whose tap buffer drives the pin
