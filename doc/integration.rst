@@ -451,7 +451,7 @@ kit's cells at their own corner. Power is not part of the views (section 6).
 No miss is open in run 11. Its whole sign-off run ended SIGNOFF PASS, with
 28 checks passed and six that do not apply to this block (frozen, antenna,
 rebuilt, levels, faults and record). The project's own checks all passed
-too. They are listed below with the lines that ``make signoff`` printed.
+too. They are listed below with the figures that ``make signoff`` printed.
 
 ==================  ==========================  ==========================================
 Own check           Limit                       Run 11
