@@ -428,7 +428,10 @@ from every port, at SS and at FF in functional mode, by
 ``scripts/boundary_trace.tcl``, which fails on a path that ends at a macro
 or a port and on an output with more than one start. The trace reads no
 parasitics, because they change the delays of the arcs but not which arcs
-exist. It was also traced on run 8, and not on run 9. As a control, the
+exist. It was also traced on run 8, and not on run 9. The bad case
+``tests/cases/boundary/input_to_macro.tcl`` (``TRACE_CASE``) joins the read
+enable of a history macro to the cmd0_valid input, and the trace then fails
+on that input (``FAIL input cmd0_valid max:register 40 max:macro 1``). As a control, the
 script traces from the register that drives a history macro's write enable
 and finds the macro. The figures that rest on the typical view are the
 following.

@@ -11,7 +11,7 @@ carries its record.
 Release 1.1 is the layout of run 11 (``run11.rst``). The block is signed
 off: the whole sign-off run passed, every own check passed and every bad
 case of the own checks was caught, and the release run of the signoff
-command RELEASE_VERDICT_SHORT.
+command passed with nothing pending.
 
 1.1 Build
 ~~~~~~~~~
@@ -36,7 +36,12 @@ then removed from ``signoff/pending``, which left the list empty, and
 ``signoff run signoff/ammolite_dte.toml --release`` was run on the same
 build folder at the commit that removed it::
 
-RELEASE_VERDICT_BLOCK
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ammolite_dte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 1,325 s and compared the run's figures with ``runs/signoff.csv``
+(record, 19 items), which the recording run leaves out. Its other checks
+gave the same results as the recording run.
 
 1.3 Own checks
 ~~~~~~~~~~~~~~

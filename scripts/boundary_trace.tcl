@@ -14,6 +14,10 @@ foreach lib $libs {
 }
 suppress_message STA 1212
 read_db $build/6_final.odb
+if {[info exists ::env(TRACE_CASE)] && $::env(TRACE_CASE) ne ""} {
+  puts "boundary_trace: applying [file tail $::env(TRACE_CASE)]"
+  source $::env(TRACE_CASE)
+}
 set ::clock_tree_built 1
 read_sdc constraints/func/ammolite_dte.sdc
 

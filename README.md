@@ -31,7 +31,9 @@ built by one `make signoff THREADS=12 RUN_NAME="run 11"
 SIGNOFF_ARGS=--record` from a clean clone of commit d69afca with an empty
 build folder, not restarted (runs/run11.rst). The whole sign-off run ended
 SIGNOFF PASS, every own check passed and every bad case of the own checks
-was caught. RELEASE_LINE runs/release.rst holds the release record.
+was caught. `signoff run signoff/ammolite_dte.toml --release` then ended
+SIGNOFF PASS with 29 checks passed, its record of the run's figures among
+them, and nothing pending. runs/release.rst holds the release record.
 Release 1.0 (run 9) missed the mc_clk insertion delay by 4.2 ps. Release 1.1
 takes the trunk, the root mux and the top two tree levels to SLVT and
 hangs each macro clock pin on a buffer beside the pin and one beside the
