@@ -20,9 +20,11 @@ The layout was built by one ``make signoff THREADS=12 RUN_NAME="run 11"
 SIGNOFF_ARGS=--record`` in a clean clone of commit d69afca with an empty
 build folder, as one make process, not restarted, from synthesis to GDS,
 the sign-off run, the own checks and their bad cases (14:47 to 17:43 UTC).
-The commits after d69afca change records, documents, a report script
-(``scripts/output_hold.tcl``), the recorded figures and the pending list
-only, and no input of a stage.
+The commits after d69afca change records, documents, the recorded
+figures, the pending list, three report scripts (``output_hold.tcl``,
+``boundary_trace.tcl`` and ``lib_figures.py`` under ``scripts/``) and the
+cell check's count of hold buffers with a new bad case (section 1.5). None
+of them is an input of a stage.
 
 1.2 Verdict
 ~~~~~~~~~~~
@@ -31,8 +33,8 @@ The sign-off run of the make ended::
 
   SIGNOFF PASS ammolite_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-It wrote 17 figures to ``runs/signoff.csv``. The insertion-delay row was
-then removed from ``signoff/pending``, which left the list empty, and
+It wrote 17 figures to ``runs/signoff.csv``. The insertion-delay row, the
+last one of ``signoff/pending``, was then removed with the file, and
 ``signoff run signoff/ammolite_dte.toml --release`` was run on the same
 build folder at the commit that removed it::
 
