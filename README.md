@@ -147,7 +147,9 @@ average about 20), took 1,436 s: flow to placement 1,399 s, signoff function
 886 s, and all seven steps passed. The 20-minute aim therefore holds on a
 machine that CI has to itself, and not under that load. A dry run of
 commit ca409a8 on the otherwise idle machine took 862 s (flow to placement
-821 s, signoff function 280 s), and all seven steps passed.
+821 s, signoff function 280 s), and all seven steps passed. A dry run of
+commit ab232de, the release 1.1 record, in the same way on the idle machine
+took 773 s, and all seven steps passed.
 
 ## Layout
 
