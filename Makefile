@@ -289,7 +289,7 @@ bench-bad: $(BENCH_BIN)
 # ============================================================================
 # These cover the targets that the signoff command does not measure. Each
 # has a bad case under tests/cases/ that must fail.
-.PHONY: check-clocks check-cells check-scan check-xstate check-scan-function check-scan-function-bad macro-hold own-checks own-checks-bad
+.PHONY: check-clocks check-cells check-scan check-xstate check-scan-function check-scan-function-bad check-ci-retry macro-hold own-checks own-checks-bad
 
 CHECK_ENV := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_SDC=$(SDC_FUNC)
 CELLS_ENV := CHECK_DB=$(FINAL_DB) CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB)
@@ -347,6 +347,21 @@ macro-hold: $(FINAL_DB)
 	$(call check,macro_hold,env $(CHECK_ENV) CHECK_REPORT=$(BUILD_DIR)/reports/macro_hold.txt $(OPENROAD) scripts/macro_hold.tcl)
 	@grep '^FIGURE' $(BUILD_DIR)/logs/macro_hold.log
 	@cat $(BUILD_DIR)/reports/macro_hold.txt
+
+# CI's rule for running the mutant check a second time (scripts/ci_retry.py)
+# must take the one start failure of signoff's mutant check and nothing else:
+# each case names the decision that it expects.
+check-ci-retry:
+	@missed=0; \
+	for case in tests/cases/ci_retry/*.json; do \
+	  name=$$(basename $$case); \
+	  expected=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["expect"])' $$case); \
+	  got=$$(python3 scripts/ci_retry.py $$case); \
+	  if [ "$${got%%  *}" = "$$expected" ]; then echo "AS EXPECTED  $$name: $$got"; \
+	  else echo "WRONG  $$name: expected $$expected, got $$got"; missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$missed -gt 0 ]; then echo "CHECK-CI-RETRY FAIL: $$missed cases decided wrongly"; exit 1; fi; \
+	echo "CHECK-CI-RETRY PASS"
 
 own-checks: check-clocks check-cells check-scan check-xstate check-scan-function macro-hold
 

@@ -505,3 +505,23 @@ fails only when a group has no hold path. It has no bad case.
 The last check is the proof of the shift SDC's false path on D of the scan
 flops, together with the case analysis from which that SDC builds the list
 of flops (section 3 of the Ammolite-DTE Design Plan).
+
+8 Repeating the Mutant Check in CI
+----------------------------------
+
+signoff 1.6d can fail to start one of the bench runs of its mutant check
+with "Text file busy", because its threads write and execute run wrappers
+side by side (README, section "Known faults of the sign-off command"). CI
+runs the mutant check once more only when ``scripts/ci_retry.py`` finds that
+start failure to be the whole of what failed in the first run's report. The
+rule is held to four cases under ``tests/cases/ci_retry/`` by ``make
+check-ci-retry``, which CI runs: the start failure alone is run again; a
+mutant score under its bar, the start failure beside a failed bench check,
+and a run that failed nothing are not. With the rule changed to ignore the
+reason of the failure (``if other:`` made always false), the check failed::
+
+    WRONG  survivors.json: expected NO-RETRY, got RETRY  the mutant check failed only to start a bench run (Text file busy), 1 item(s)
+    CHECK-CI-RETRY FAIL: 1 cases decided wrongly
+
+The repeat runs the mutant check in full; a second start failure fails the
+CI step. ``make signoff`` never repeats it.

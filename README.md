@@ -100,7 +100,8 @@ The landing checks are run with
     bash .ci/run
 
 which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants,coverage`,
-the scan-flop function check with its bad case, the flow through global
+the scan-flop function check with its bad case, the rule by which the mutant
+check is run a second time (below) with its cases, the flow through global
 placement (`make ci-place`), the floorplan and scan target check with its bad
 cases, and `signoff run --early` on the placed database.
 
@@ -114,6 +115,35 @@ step writes its own log under build/ci. The logs are shown whole, in the
 order above, as the steps end, and a failed step is named and fails the run.
 The steps that read the placed database fail, without running, when the flow
 does not reach it.
+
+### Known faults of the sign-off command
+
+signoff 1.6d prepares its mutant check by running every bench run side by
+side in threads, and each thread writes a small wrapper script for its run
+and then executes it. When another thread starts a process while a wrapper
+is still open for writing, that process holds the file until it executes
+its own program, and the wrapper fails to start with "Text file busy"
+(ETXTBSY). The mutant check then ends in an error before any mutant is run.
+A CI run of commit b7a763e failed this way after 721 s, with every other
+step passing: `ERROR mutants 0 of 1 items passed`, "the bench did not
+start: prlimit: failed to execute .../mutants/bench0/test=policy.sh: Text
+file busy". The odds rise when the machine is loaded, as it is in CI by the
+flow lane.
+
+The sign-off command is not changed here. CI runs the mutant check once
+more, into a folder of its own (build/signoff_mutants_again), only when
+scripts/ci_retry.py finds in the first run's report.json that the verdict
+is FAIL, the mutant check is the only check that failed, and each of its
+failing items names "Text file busy". The second run's verdict is then the
+step's, and both runs are in the step's log. A mutant check that fails for
+any other reason, or beside another failed check, fails the step at once.
+`make check-ci-retry` holds the rule to four cases (tests/cases/ci_retry):
+the start failure alone is run again, and a survivor count under the bar,
+the start failure beside a failed bench check, and a run that failed
+nothing are not. With the rule changed to ignore the reason of the
+failure, the survivor case is decided wrongly and the check fails. A
+second start failure in the repeated run fails the step. `make signoff`
+does not repeat the check: a start failure there fails the sign-off run.
 
 ### CI time
 
