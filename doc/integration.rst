@@ -208,8 +208,13 @@ The Liberty views give each clock pin min_clock_tree_path and
 max_clock_tree_path arcs, for a parent tree that balances macro sinks from
 Liberty. The first is the earliest arrival at any clock sink of the block,
 which is the rclk pin of a history macro, and the second the latest arrival
-at a register, both without the 5% derate of the constraints. Neither is the
-mean. If the parent balances the pin against another delay, the block's
+at a register, both without the 5% derate of the constraints and from an
+ideal edge at the pin (section 8). Neither is the mean. The register
+arrivals of the own check, and so the mean, are taken with the constraints'
+BUFx4 driving the clock pin, as the specification's insertion delay is;
+from an ideal edge the mc_clk registers clock earlier by about what the
+driver added to the views' clock tree paths, 20.4 to 22.1 ps at SS and 8.1
+to 8.5 ps at FF (section 8). If the parent balances the pin against another delay, the block's
 registers clock earlier or later than the parent assumes by the difference.
 With a smaller delay, for example the specification's 350 ps, trig_out loses
 that much of its 625 ps output budget, and the command inputs lose as much
@@ -367,34 +372,58 @@ not change from run to run.
 ``BUILD_DIR/views``. It first rebuilds every stage of the flow whose inputs
 have changed, up to the GDS, and then runs ``scripts/write_views.sh``. That
 script copies the layout files and opens three OpenROAD sessions of
-``flow/views.tcl``: SS in functional mode, FF in functional mode and SS in
-shift mode. The views are listed below.
+``flow/views.tcl``: two that write the constraints, SS in functional mode
+(with the abstract) and SS in shift mode, and two that write the timing
+models, SS and FF in functional mode. The views are listed below.
 
 ==========================  ===========================================  ===========================
 File                        Content                                      Written by
 ==========================  ===========================================  ===========================
 ammolite_dte.gds            layout with the kit's cells, macros as       the flow (``flow/gds.py``)
                             empty cells
-ammolite_dte.lef            abstract: outline, pins, obstructions on     SS functional session
-                            M1 to M7 with the four bands open
-ammolite_dte_ss.lib         timing model at SS, 0.63 V, 100 C            SS functional session
-ammolite_dte_ff.lib         timing model at FF                           FF functional session
+ammolite_dte.lef            abstract: outline, pins, obstructions on     SS functional constraints
+                            M1 to M7 with the four bands open            session
+ammolite_dte_ss.lib         timing model at SS, 0.63 V, 100 C            SS model session
+ammolite_dte_ff.lib         timing model at FF                           FF model session
 ammolite_dte.v              netlist without tap and filler cells         the flow
 ammolite_dte_ss.spef        extracted parasitics for SS                  the flow
 ammolite_dte_ff.spef        extracted parasitics for FF                  the flow
-ammolite_dte_func.sdc       functional constraints, offset table as      SS functional session
-                            comments
-ammolite_dte_shift.sdc      shift constraints                            SS shift session
+ammolite_dte_func.sdc       functional constraints, offset table as      SS functional constraints
+                            comments                                     session
+ammolite_dte_shift.sdc      shift constraints                            SS shift constraints
+                                                                         session
 ==========================  ===========================================  ===========================
 
 Each timing model is written in a session of its own with its corner alone,
 because with several corners loaded every model takes the slow
-clock-to-output. The models are written with an ideal edge at every input,
-since the parent drives the ports itself and the driving cell of the block's
-constraints would otherwise be counted into every arc. The SDC files are
-written before that edge is set, so they hold the committed constraints as
-the layout resolves them. In them every port budget takes as its reference
-the clock pin of the register whose arrival lies nearest the mean.
+clock-to-output. The parent drives the ports itself, so the model sessions
+read the constraints with their ``set_driving_cell`` left out and give
+every input an ideal edge; the tables then give each arc for the parent's
+own transition and load. OpenSTA counts a port's driving cell into every
+arc of ``write_timing_model``, and ``set_input_transition`` does not take
+it away. The models are written without the constraints' derates, which the
+parent applies itself. The SDC files come from the constraints sessions,
+which read the committed constraints whole, so they hold them as the layout
+resolves them, drivers included. In them every port budget takes as its
+reference the clock pin of the register whose arrival lies nearest the
+mean, so leaving the drivers out of the model sessions moves no budget.
+
+Until release 1.1's views were written again, the model sessions read the
+drivers and set only the ideal edge, which left the BUFx4 of the
+constraints in every arc. Run 11's views were then written a second time
+from the same final database with the sessions above. The SDC files and
+the abstract came out the same, byte for byte. At SS the clock-to-output
+times fell by 22.0 to 22.1 ps on mc_clk, 9.0 ps on trc_clk and 11.4 to
+11.5 ps on apb_clk, and the max_clock_tree_path arcs by 22.1, 9.0 and
+11.5 ps (the min_clock_tree_path arcs by 20.4, 8.7 and 10.8 ps): the
+driver's own delay, 18.8 ps on mc_clk in a timing report, and the slower
+edge that it gave the first trunk buffer. At FF the clock-to-output times
+fell by 8.5, 3.7 and 4.5 ps. The setup times of the inputs rose and their
+hold times fell by the clock's share less that of the data input's own
+driver (command inputs at SS: setup 50.7 to 64.6 ps, hold 194.1 to 179.7
+ps). The first views gave a parent clock-to-output times up to 22 ps too
+long, which hides hold misses at the parent, and input setup times up to
+14 ps too short. Section 11 gives the figures of the views as written now.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction, and the corners differ by their Liberty alone. Sign-off's own SS
@@ -411,8 +440,10 @@ also stops on a views folder that cannot be written.
 For the views of another build folder, ``make views BUILD_DIR=...`` is used.
 A folder that holds only ``6_final.gds``, ``.v``, ``.spef`` and ``.odb`` can
 be given to ``scripts/write_views.sh BUILD_DIR VIEWS_DIR`` directly, from the
-project's root. Writing the views of run 11 took 582 s at three threads,
-beside the whole sign-off run, and its memory was not measured. Those of
+project's root. Writing the views of run 11 took 439 s at four threads
+in the four sessions, beside a CI dry run, and 582 s at three threads in
+the three sessions of the first views, beside the whole sign-off run; the
+memory of neither was measured. Those of
 run 8 took 6.6 minutes at two threads, with at most 2.0 GB of memory.
 
 9 Estimates in the Liberty Views
@@ -495,7 +526,8 @@ the kit break too.
 The figures of run 11, on its extracted layout, are listed below. Times are
 in ps unless a unit is given. Register arrivals are taken after the clock
 pin, midway between early and late, and the clock tree paths of the Liberty
-views without the derate (section 3.2). The setup and hold times are those of
+views without the derate and without the driving cell of the constraints
+(sections 3.2 and 8). The setup and hold times are those of
 the worst bit of each group, and the clock-to-output times span the bits and
 both output edges at 10 fF, all on the rising clock edge.
 
@@ -512,17 +544,17 @@ port registers from the mean, trc_clk / apb_clk   10.0 / 4.5                    
 history_read against the mean, plan -100          -96.1                          -62.7                          check-clocks
 history_write against the mean, plan -60          -56.9                          -39.8                          check-clocks
 trace_buffer against the mean, plan -80           -77.5                          -51.0                          check-clocks
-mc_clk clock_tree_path, min / max                 190.7 / 335.2                  120.5 / 221.0                  Liberty
-trc_clk clock_tree_path, min / max                162.6 / 196.1                  95.4 / 118.6                   Liberty
-apb_clk clock_tree_path, min / max                94.6 / 111.3                   56.5 / 70.1                    Liberty
+mc_clk clock_tree_path, min / max                 170.2 / 313.1                  112.5 / 212.5                  Liberty
+trc_clk clock_tree_path, min / max                153.9 / 187.1                  91.8 / 115.0                   Liberty
+apb_clk clock_tree_path, min / max                83.8 / 99.9                    52.2 / 65.5                    Liberty
 clock pin capacitance, mc / trc / apb / scan_clk  7.76 / 2.69 / 3.51 / 0.90 fF   8.26 / 2.81 / 3.62 / 0.97 fF   Liberty
 scan_mode pin capacitance                         30.9 fF                        31.6 fF                        Liberty
-command inputs, setup / hold                      50.7 / 194.1                   3.9 / 139.0                    Liberty
-m_axis_tready, setup / hold                       346.0 / 77.4                   215.2 / 52.1                   Liberty
-APB inputs, setup / hold                          337.4 / 37.8                   170.2 / 34.1                   Liberty
-trig_out, clock to output                         411.9 to 445.7                 250.4 to 262.3                 Liberty
-m_axis outputs, clock to output                   292.0 to 418.8                 162.5 to 227.4                 Liberty
-APB outputs, clock to output                      314.3 to 348.6                 178.2 to 189.6                 Liberty
+command inputs, setup / hold                      64.6 / 179.7                   9.3 / 133.5                    Liberty
+m_axis_tready, setup / hold                       344.9 / 77.9                   214.7 / 52.4                   Liberty
+APB inputs, setup / hold                          342.2 / 34.5                   172.0 / 33.1                   Liberty
+trig_out, clock to output                         389.9 to 423.6                 241.9 to 253.8                 Liberty
+m_axis outputs, clock to output                   283.0 to 409.8                 158.8 to 223.7                 Liberty
+APB outputs, clock to output                      302.9 to 337.1                 173.7 to 185.0                 Liberty
 setup / hold slack, functional                    +89.1 / +24.8                  +488.6 / +5.9                  sign-off
 setup / hold slack, shift                         +6.16 ns / +25.0               +6.40 ns / +6.1                sign-off
 power at the workload activity (macros)           48.6 mW (31.1 mW)              \-                             sign-off

@@ -2,11 +2,22 @@
 # views.tcl : hand-off timing view, abstract and constraints
 # ----------------------------------------------------------------------------
 # One corner is loaded per session, because with several loaded every
-# timing model takes the slow clock-to-output.
+# timing model takes the slow clock-to-output. A session writes either the
+# constraints (VIEW_PART constraints: the SDC, and in the SS functional
+# session the abstract) or the timing model (VIEW_PART model), because the
+# model must be written without the ports' driving cells, which the SDC
+# keeps.
 set build  $::env(BUILD_DIR)
 set views  $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set mode   $::env(VIEW_MODE)
+set part   $::env(VIEW_PART)
+if {$part ni {constraints model}} {
+  error "views: VIEW_PART is $part, not constraints or model"
+}
+if {$part eq "model" && $mode ne "func"} {
+  error "views: the timing model is written in functional mode only"
+}
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tag [dict get {ss SS ff FF} $corner]
 
@@ -21,7 +32,28 @@ suppress_message STA 1212
 
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+
+# The parent drives the ports itself. OpenSTA counts a port's driving cell
+# into every arc of write_timing_model, and set_input_transition does not
+# take it away: on run 11 at SS the BUFx4 of the constraints added 22.1 ps
+# to every mc_clk arc (18.8 ps in the driver and 3.3 ps at the first trunk
+# buffer, which it gave a slower edge) and 11.5 ps to every apb_clk arc.
+# The model session therefore reads the constraints with set_driving_cell
+# left out, and says how many commands it left out. The port budgets take a register's clock pin as
+# their reference, so leaving out the drivers does not move them.
+if {$part eq "model"} {
+  set ::views_drivers_skipped 0
+  rename set_driving_cell views_set_driving_cell
+  proc set_driving_cell {args} {
+    incr ::views_drivers_skipped
+  }
+}
 read_sdc constraints/$mode/ammolite_dte.sdc
+if {$part eq "model"} {
+  rename set_driving_cell {}
+  rename views_set_driving_cell set_driving_cell
+  puts "views: $::views_drivers_skipped set_driving_cell commands of the constraints left out of the model session"
+}
 read_spef $build/6_final.spef
 
 # ============================================================================
@@ -29,14 +61,14 @@ read_spef $build/6_final.spef
 # ============================================================================
 # The SDC is written before the model's input edge is set below, so that it
 # holds the committed constraints as this layout resolves them.
-if {$corner eq "ss"} {
+if {$part eq "constraints"} {
   set sdc_file $views/ammolite_dte_$mode.sdc
   write_sdc -no_timestamp $sdc_file
 }
 
 # The offsets are set as latency only before the tree is built, so the
 # written SDC lacks them. The table follows it as comments for reference.
-if {$corner eq "ss" && $mode eq "func"} {
+if {$part eq "constraints" && $mode eq "func"} {
   set sdc [open $sdc_file a]
   puts $sdc [string repeat "#" 79]
   puts $sdc "# Scheduled mc_clk offsets in ps against the mean register arrival,"
@@ -52,19 +84,17 @@ if {$corner eq "ss" && $mode eq "func"} {
 # ============================================================================
 # Timing model
 # ============================================================================
-# The parent drives the ports itself. The driving cell of the block's own
-# constraints would be counted into every arc of the model, so the inputs
-# get an ideal edge here.
-set_input_transition 0 [all_inputs]
-
-if {$mode eq "func"} {
+# The inputs get an ideal edge, and the model's tables give the arcs for
+# the parent's own transition.
+if {$part eq "model"} {
+  set_input_transition 0 [all_inputs]
   write_timing_model -library_name ammolite_dte_$corner -cell_name ammolite_dte $views/ammolite_dte_$corner.lib
 }
 
 # ============================================================================
 # Abstract
 # ============================================================================
-if {$corner eq "ss" && $mode eq "func"} {
+if {$part eq "constraints" && $corner eq "ss" && $mode eq "func"} {
   # The four M7 bands are routing obstructions of the block's own floorplan,
   # kept free for the parent's buses. The abstract would copy them as
   # obstructions, so they are taken out of this session's database first,

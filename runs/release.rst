@@ -87,6 +87,19 @@ the netlist, SPEF for each corner and the SDC of both modes with the offset
 table. The views are generated, not committed. The Ammolite-DTE Integration
 Notes give their figures.
 
+Those first timing models still held the BUFx4 that the constraints put on
+every input, because OpenSTA counts a port's driving cell into every arc
+of ``write_timing_model`` and the ideal input edge that the model sessions
+set does not take it away. Their clock-to-output times were up to 22.1 ps
+too long at SS (8.5 ps at FF), which hides hold misses in a parent, and
+their input setup times up to 14 ps too short. The model sessions now read
+the constraints without ``set_driving_cell``, and run 11's views were
+written again from the same final database, in 439 s at four threads: the
+SDC files and the abstract came out the same, byte for byte, and the
+figures of both timing models are those of the Integration Notes, section
+11, with the old and new figures in section 8. Release 1.1's views are the
+ones written this second time.
+
 1.7 Stage times
 ~~~~~~~~~~~~~~~
 
@@ -100,8 +113,8 @@ sign-off run. The time of each stage is listed in ``run11.rst``, section 1.
 
 - Hold at FF is met by +5.9 ps (func) and +6.1 ps (shift), and the shift
   output hold of the apb_clk outputs by +8.6 ps (``run11.rst``, section 5).
-- The boundary trace of the Liberty views (Ammolite-DTE Integration Notes,
-  section 9) dates from run 8.
+- Flat timing of the block inside a parent may read hold a few ps worse
+  than the block alone, and the FF hold margins above are of that size.
 
 2 Release 1.0
 -------------

@@ -183,6 +183,14 @@ at SS and at FF each from a session of its own, the netlist, SPEF for each
 corner and the SDC of both modes. Every view was written and none was
 empty. The views are generated, not committed.
 
+The timing models of that first writing held the constraints' BUFx4 on
+every input in every arc. The views were written again from the same build
+folder with the model sessions reading the constraints without
+``set_driving_cell`` (four sessions, 439 s at four threads, beside a CI dry
+run). The SDC files and the abstract were the same byte for byte; the
+models' clock-to-output times fell by up to 22.1 ps at SS and 8.5 ps at FF
+(Ammolite-DTE Integration Notes, section 8).
+
 7 Open and unchecked
 --------------------
 

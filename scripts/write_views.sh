@@ -28,11 +28,15 @@ cp "$build/6_final.v" "$views/ammolite_dte.v"
 cp "$build/6_final.spef" "$views/ammolite_dte_ss.spef"
 cp "$build/6_final.spef" "$views/ammolite_dte_ff.spef"
 
-for run in "ss func" "ff func" "ss shift"; do
+# The constraints and the abstract come from sessions that read the SDC
+# whole; the timing models from sessions of one corner each that leave the
+# ports' driving cells out (flow/views.tcl).
+for run in "ss func constraints" "ss shift constraints" "ss func model" "ff func model"; do
   set -- $run
-  BUILD_DIR=$build VIEWS_DIR=$views VIEW_CORNER=$1 VIEW_MODE=$2 \
-    openroad -no_init -exit -threads "$threads" flow/views.tcl > "$views/views_$1_$2.log" 2>&1 || {
-    tail -20 "$views/views_$1_$2.log"; echo "write_views: $1 $2 failed"; exit 1; }
+  log="$views/views_$1_$2_$3.log"
+  BUILD_DIR=$build VIEWS_DIR=$views VIEW_CORNER=$1 VIEW_MODE=$2 VIEW_PART=$3 \
+    openroad -no_init -exit -threads "$threads" flow/views.tcl > "$log" 2>&1 || {
+    tail -20 "$log"; echo "write_views: $1 $2 $3 failed"; exit 1; }
 done
 
 missing=0

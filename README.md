@@ -179,7 +179,10 @@ machine that CI has to itself, and not under that load. A dry run of
 commit ca409a8 on the otherwise idle machine took 862 s (flow to placement
 821 s, signoff function 280 s), and all seven steps passed. A dry run of
 commit ab232de, the release 1.1 record, in the same way on the idle machine
-took 773 s, and all seven steps passed.
+took 773 s, and all seven steps passed. A dry run of commit 79a8f73, which
+adds the mutant check's repeat and its rule, took 837 s beside a
+four-thread writing of views; all eight steps passed, and the mutant check
+passed at its first run, so the repeat did not start.
 
 ## Layout
 
@@ -213,7 +216,7 @@ GDS took 2 h 11 min at `THREADS=12` (67 minutes of detailed route and 28 of
 ECO) on a machine shared with other runs, and the sign-off run and own
 checks 45 minutes more. `make views`
 writes the hand-off views (GDS, LEF abstract with the M7 bands open, Liberty
-at SS and FF each from a session of its own, netlist, SPEF for each corner,
-SDC of both modes with the offset table), and fails when one of them is not
-written. The Ammolite-DTE Integration Notes give the pins, budgets, clocks,
+at SS and FF each from a session of its own that leaves the ports' driving
+cells out of the model, netlist, SPEF for each corner, SDC of both modes
+with the offset table), and fails when one of them is not written. The Ammolite-DTE Integration Notes give the pins, budgets, clocks,
 resets, scan, power and reserved M7 bands that the parent needs.
