@@ -371,7 +371,7 @@ not change from run to run.
 ``make views`` writes the hand-off views of the routed block into
 ``BUILD_DIR/views``. It first rebuilds every stage of the flow whose inputs
 have changed, up to the GDS, and then runs ``scripts/write_views.sh``. That
-script copies the layout files and opens three OpenROAD sessions of
+script copies the layout files and opens four OpenROAD sessions of
 ``flow/views.tcl``: two that write the constraints, SS in functional mode
 (with the abstract) and SS in shift mode, and two that write the timing
 models, SS and FF in functional mode. The views are listed below.
