@@ -510,7 +510,12 @@ pin has a tap buffer beside the pin and one beside its driver (run record
 Clock Tree Structure, section 7). No pin is over the slew limit (worst
 0.278 ns at FF), and the 68,134 placed cells lie within the plan's corrected
 estimate of about 72,000. The hold slack at FF is met, with a thin margin
-(section 11).
+(section 11): +5.9 ps in functional mode and +6.1 ps in shift. The sign-off
+command's help on closing (section "asap7, at 20,000 cells and more") gives
+flat timing of a block inside a parent as reading hold 4 to 6 ps worse than
+the block alone, so a parent that times the block flat should expect its
+worst hold paths at FF near zero, and the parent's own hold repair, not
+the block's, would mend them.
 
 Some checks cannot judge everything. The kit has no antenna rules, so the
 antenna check does not apply. The macros are black boxes in DRC and LVS,
