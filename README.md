@@ -182,7 +182,9 @@ commit ab232de, the release 1.1 record, in the same way on the idle machine
 took 773 s, and all seven steps passed. A dry run of commit 79a8f73, which
 adds the mutant check's repeat and its rule, took 837 s beside a
 four-thread writing of views; all eight steps passed, and the mutant check
-passed at its first run, so the repeat did not start.
+passed at its first run, so the repeat did not start. A dry run of
+commit b5392bd, the views correction, on the otherwise idle machine took
+908 s (flow to placement 879 s), and all eight steps passed.
 
 ## Layout
 
