@@ -192,10 +192,10 @@ and it can still fire a trigger.
 Every command is checked against the timing parameters, which are given in
 mc_clk cycles. The distance d of two commands is the difference of their
 timestamps. A rule is broken when d is less than its parameter, except for
-tREFI, which is broken when d is greater than its parameter. A command breaks
-a rule only against a command of the same subchannel taken since mc_rst_n,
-and never against one taken 2^14 or more cycles earlier. A violating command
-still changes the state as if it were legal.
+tREFI, which section 3.2 defines on its own. A command breaks a rule only
+against a command of the same subchannel taken since mc_rst_n, and except for
+tREFI never against one taken 2^14 or more cycles earlier. A violating
+command still changes the state as if it were legal.
 
 The rules are listed below, with the bit that each sets in the violation
 bitmap. "Bank" is the addressed bank, "index" its bank index, "group" its bank
@@ -227,7 +227,8 @@ Bit  Rule    Command checked   Earlier command
 11   tRFC    ACT               last REFab of the rank (tRFC), last REFsb of the index (tRFCsb)
 11   tRFC    REFab             last REFab of the rank (tRFC), last REFsb of any index of the rank (tRFCsb)
 11   tRFC    REFsb             last REFab of the rank (tRFC), last REFsb of the same index (tRFCsb)
-12   tREFI   REFab             last REFab of the rank, checked as d greater than tREFI_MAX
+12   tREFI   REFab             latest refresh of each bank index of the rank (section 3.2)
+12   tREFI   REFsb             latest refresh of the same index (section 3.2)
 ===  ======  ================  ===================================================================
 
 The state rules and the rules that name "the bank" (the per-bank history)
@@ -235,7 +236,42 @@ apply only to a known bank. The rules that name a rank, group or index apply
 to every command. An auto-precharge (RDA, WRA) is not timed, so an ACT after
 RDA or WRA is held to tRC only. Bits 13 to 15 are always 0.
 
-3.2 Error records and triggers
+3.2 Refresh interval
+~~~~~~~~~~~~~~~~~~~
+
+Rule 12 follows the refresh of each bank index i (0 to 3) of a rank. Two
+earlier commands refresh index i: the last REFab of the rank (stamp A) and
+the last REFsb of index i in the rank (stamp B_i). The rule uses each stamp
+only while it is valid, and then with its exact distance d.
+
+A stamp is valid when it was taken since mc_rst_n and fewer than three
+multiples of 2^14 lie among the cycle counts t_s + 2 to t + 1, where t_s is
+its timestamp, t is the timestamp of the command checked, and the cycle count
+is the mc_clk cycle number that timestamps are taken from. The two cycles of
+offset are the pipeline's, from command capture to the checks. It follows
+that a stamp is valid for every d up to 2^15 (32,768) and invalid for every d
+of 3 x 2^14 (49,152) or more. In between it depends on the phase. A stamp at
+d = 32,769, for example, is invalid exactly when t_s + 2 is a multiple of
+2^14, and a stamp at d = 49,151 is valid exactly when t_s + 2 is one more
+than a multiple of 2^14. An invalid stamp counts as no refresh.
+
+A valid stamp is near when d is at most T_REFI_MAX and late when d is greater.
+Index i is overdue when neither A nor B_i is near and at least one of them is
+late. The index is therefore judged by its later refresh, and an index that
+has not been refreshed since mc_rst_n, or only longer ago than the validity
+bound, is never overdue. A REFsb sets bit 12 when its own index is overdue,
+and a REFab when any index of its rank is overdue. The command then forms an
+error record as section 3.3 gives, is neither predicted nor counted, still
+advances the rank's expected refresh index and still updates its own stamp.
+The check uses the stamps as they stand before the command, and the stamps
+of one subchannel are not changed by the other.
+
+Revision 1 of the block (ID 0x44544501) checks rule 12 on REFab alone: a REFab
+sets bit 12 when the last REFab of its rank was taken since mc_rst_n, less
+than 2^14 cycles earlier and at d greater than T_REFI_MAX. It ignores REFsb
+for this rule. Revision 2 (ID 0x44544502) is the rule above.
+
+3.3 Error records and triggers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A command that breaks any rule forms an error record, which carries the
@@ -455,7 +491,7 @@ their reset values fit DDR5-6400.
 ===========  ====================  ======  ============  =================================================
 Address      Register              Access  Reset         Fields
 ===========  ====================  ======  ============  =================================================
-0x000        ID                    RO      0x44544501    identification
+0x000        ID                    RO      0x44544502    identification, revision 2 (section 3.2)
 0x004        POLICY                RW      0x000000F6    policy word (section 5.3)
 0x008        IDLE_CLOSE            RW      0x00000040    [15:0] cycles before an idle packet is closed, 0 never
 0x010        T_RCD                 RW      13            [13:0]
