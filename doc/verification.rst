@@ -525,3 +525,227 @@ reason of the failure (``if other:`` made always false), the check failed::
 
 The repeat runs the mutant check in full; a second start failure fails the
 CI step. ``make signoff`` never repeats it.
+
+9 ECO 1 Testbench
+-----------------
+
+ECO 1 makes rule 12 follow the refresh of each bank index (Ammolite-DTE
+Interface Specification, section 3.2) and raises the ID register to
+0x44544502. The testbench and reference model of revision 2 are part of the
+ECO patch (``eco/eco1.patch``) beside the RTL change, and they are applied to
+the same copy of ``rtl/``, ``tb/`` and ``design.json``. The testbench of
+release 1.1 stays as it is on the main branch.
+
+9.1 Changes to the Model and the Runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model keeps, for each subchannel and rank, the last REFab
+(stamp A) and the last REFsb of each index (stamp B_i) as full timestamps.
+A stamp is valid when it was taken since mc_rst_n and fewer than three
+multiples of 2^14 lie among the cycle counts t_s + 2 to t + 1. Index i is
+overdue when neither valid stamp is within T_REFI_MAX and one of them is
+beyond it. A REFsb sets bit 12 when its own index is overdue and a REFab when
+any index of its rank is, with no bound at 2^14. The record former is
+unchanged, so a command with bit 12 forms an error record, is not predicted
+and still moves the expected refresh index, and its stamp is updated by the
+update step as for any refresh.
+
+Every ID read of the testbench expects 0x44544502 (the reset values of the
+registers run, the first access after an apb_clk reset in the resets run, the
+scan_clk run and the end of the refresh cases). No other expectation of the
+twelve runs changes, and the nine runs that read no ID pass on the revision 1
+RTL as well (section 9.4).
+
+Sign-off allows a testbench twelve runs, and the bench already has twelve.
+The refresh cases therefore form the second part of the multibank run, which
+covers the all-bank and same-bank commands. After its own sequences the run
+settles the stream, checks the counters and resets mc_clk, so that the
+refresh cases start from stamps that are all invalid and timestamps from 0.
+The run then spans 84,157 mc_clk cycles instead of 7,925, and its watchdog is
+160 us.
+
+9.2 Checks of Each Case
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each refresh case is one command, given with the verdict of rule 12 and the
+outcome that the policy in force gives it (error record, command record,
+predicted or filtered). After each group of cases the stream is settled and
+every case is checked as below, in addition to the record-by-record and
+cycle-by-cycle comparison that the bench makes throughout.
+
+===================  ==============================================================
+Check                Expectation
+===================  ==============================================================
+reference model      violation bitmap 0x1000 for a flagged case and 0 otherwise,
+                     and the written outcome
+decoded record       ERR with bitmap 0x1000, or CMD, with the command's code, rank
+                     and index; no record for a predicted or filtered case
+trig_out[0]          1 four edges after the command exactly when a case of that
+                     cycle, on either subchannel, is flagged
+counters             COUNT_COMMAND0 and 1, COUNT_PREDICTED0 and 1 and COUNT_ERROR
+                     against the tally of the cases of the reset epoch, which are
+                     its only commands, then COUNT_RECORD, COUNT_LOSS,
+                     COUNT_PACKET and STATUS against the reference
+===================  ==============================================================
+
+Trigger definition 0 keeps its reset value in every case, so it fires on any
+violation, and the other three are disabled.
+
+9.3 Directed Cases
+~~~~~~~~~~~~~~~~~~
+
+The cases run in three mc_clk reset epochs. The first keeps the reset
+timing, with T_REFI_MAX at 12,480, T_RFC at 236 and T_RFCSB at 104, and
+places each command at a fixed timestamp from the reset. The cases of the
+first epoch are listed below, by subchannel and rank. The distance d is
+given against the stamp that decides the case, and the last column shows
+whether the same bench run on the revision 1 RTL reports the case.
+
+=================  =========  ========================================================  ======  ==========
+Subchannel, rank   Time       Case                                                      Bit 12  Revision 1
+=================  =========  ========================================================  ======  ==========
+0, 0               12,700     REFsb of index 1, last at 100, no REFab, no command at    set     fails
+                              12,699 or 12,701 (d = 12,600)
+0, 0               14,000     REFab, no REFab before, index 2 last at 1,000 and         set     fails
+                              indices 0 and 1 near
+0, 0               26,480     REFsb of index 2, d = 12,480 against A, B late            clear   passes
+0, 0               26,481     REFsb of index 0, d = 12,481 against A, B late            set     fails
+0, 0               30,383     REFab, d = 2^14 - 1 against A                             set     passes
+0, 0               46,767     REFab, d = 2^14 against A                                 set     fails
+0, 0               65,541     REFsb of index 3, never refreshed by REFsb, d = 18,774    set     fails
+                              against A
+0, 1               48,769     REFsb, d = 32,769, t_s + 2 = 16,002 (valid)               set     fails
+0, 1               49,151     REFsb, d = 32,769, t_s + 2 = 2^14 (invalid)               clear   passes
+0, 1               65,532     REFsb, d = 49,151, t_s + 2 = 16,383 (invalid)             clear   passes
+0, 1               65,536     REFsb, d = 49,152 (invalid)                               clear   passes
+1, 0               13,200     REFab at 200, REFsb of every index every 3,120 cycles,    clear   fails
+                              REFab at 13,200 (d = 13,000 against A, 520 against B)
+1, 0               33,200     REFab, d = 20,000 against A                               set     fails
+1, 0               50,000     REFsb, A late, B invalid at d = 37,319                    set     fails
+1, 1               15,480     REFsb, d = 12,480 against B                               clear   passes
+1, 1               16,383     REFsb, d = 14,383 against B                               set     fails
+1, 1               25,000     REFsb of index 3, last at 5,000, no REFab (d = 20,000)    set     fails
+1, 1               27,961     REFsb, d = 12,481 against B                               set     fails
+1, 1               40,440     REFsb, d = 12,479 against B                               clear   passes
+1, 1               41,383     REFsb, d = 2^14 - 1 against B                             set     fails
+1, 1               49,150     REFsb, d = 32,768, t_s + 2 = 2^14 (valid)                 set     fails
+1, 1               56,824     REFsb, d = 2^14 against B                                 set     fails
+1, 1               65,534     REFsb, d = 49,151, t_s + 2 = 2^14 + 1 (valid)             set     fails
+1, 1               65,540     REFsb, d = 24,157 against B, 2^16 cycles after mc_rst_n   set     fails
+=================  =========  ========================================================  ======  ==========
+
+The first REFsb of each index and the REFsb of the 3,120-cycle sequence are
+cases as well (clear, command records). At 16,382 both subchannels take a
+REFsb in the same cycle. The REFsb at 65,540 and 65,541 also meet a stamp
+that was never loaded since mc_rst_n (A and B_3) and whose distance modulo
+2^16 is a few cycles, which must count as no refresh.
+
+The second epoch sets T_REFI_MAX to 200, T_RFC to 20 and T_RFCSB to 10, and
+runs the sequence below on each of the four subchannel and rank pairs at once,
+from a time x (x + 5 for subchannel 0 rank 1 and subchannel 1 rank 0).
+
+=========  ============================================================  ======  ==========
+Time       Case                                                          Bit 12  Revision 1
+=========  ============================================================  ======  ==========
+x          REFab, first since the reset (predicted)                      clear   passes
+x + 50     REFsb of indices 0 to 3 at x + 50, 60, 100 and 110, A near    clear   passes
+x + 250    REFsb of index 0, d = 200 against B, A late                   clear   passes
+x + 261    REFsb of index 1, d = 201 against B, A late                   set     fails
+x + 275    REFab, A late, every index near by REFsb (predicted)          clear   fails
+x + 300    REFsb of index 2, A near                                      clear   passes
+x + 475    REFsb of index 0, d = 200 against A, B late                   clear   passes
+x + 476    REFsb of index 1, d = 201 against A, B late                   set     fails
+x + 490    REFsb of index 3, A and B late                                set     fails
+x + 520    REFab, A late, index 2 alone overdue                          set     passes
+x + 720    REFab, d = 200 against A (predicted)                          clear   passes
+x + 921    REFab, d = 201 against A                                      set     passes
+=========  ============================================================  ======  ==========
+
+The same epoch then pairs the subchannels on rank 0 in the same cycle, with
+stamps of one subchannel late where those of the other are near. It has
+eight cases: an overdue REFsb beside a legal REFsb, an overdue REFab beside
+a legal REFsb, a legal REFsb beside an overdue REFab, an overdue REFsb beside
+a predicted REFab, and after each pair a REFsb of the subchannel whose stamps
+the other one would have refreshed, which must still be overdue. On revision
+1 the five overdue REFsb are missed, and with them trig_out[0] in their
+cycles.
+
+With POLICY at 0x000000D6 (trace disabled for subchannel 0 rank 1), an
+overdue REFsb and an overdue REFab of that rank form no record, add nothing
+to COUNT_ERROR and still pulse trig_out[0], and a legal REFsb forms none
+either. An overdue REFsb of subchannel 1 rank 1 in the same cycle as the
+legal one is recorded. Revision 1 misses both REFsb.
+
+With POLICY at 0x000000FA (REFsb predicted in index order), an overdue REFsb
+of the expected index 0 forms an error record and is not predicted, and the
+REFsb of indices 1 and 2 that follow a REFab are predicted, which shows that
+the expected index moved on at the error. Revision 1 predicts the first
+REFsb.
+
+The third epoch starts from an mc_clk reset with T_REFI_MAX at 200. On each
+subchannel and rank, REFsb of indices 0 to 2 and a REFab are the first
+refreshes since the reset and are clear, although the stamps of the second
+epoch would be late by then. A REFsb of index 3 at d = 201 after that REFab is
+set (revision 1 fails). The ID register is read last.
+
+9.4 Runs
+~~~~~~~~
+
+Each run below was built by Verilator 5.046 with the options of the
+Makefile's bench build, at ``-j 4``, from a copy of the sources, and every run of the
+``design.json`` list was started with ``+period_ns=1.25``. The revision 1 RTL
+is ``rtl/`` of release 1.1, and the revision 2 RTL and testbench are that copy
+after ``patch -p1 < eco/eco1.patch``.
+
+=========================  ================  =============================================================
+Testbench                  RTL               Result
+=========================  ================  =============================================================
+release 1.1                revision 1        12 of 12 runs pass
+revision 2                 revision 1        9 runs pass; resets and registers fail on the ID read
+                                             (0x44544501), multibank fails 47 of its 152 refresh cases
+                                             and the ID read (201 failures with ``+print_limit=100000``)
+revision 2                 revision 2        12 of 12 runs pass
+=========================  ================  =============================================================
+
+On revision 1 the multibank run fails on every case that the tables above
+mark, on its decoded record (or the missing record of a predicted one) and on
+trig_out[0], and on the counters after each group. Its DR-4 sequences pass,
+as do all cases that revision 1 judges the same way. No case fails on the
+revision 2 RTL.
+
+The run times of the revision 2 testbench on the revision 2 RTL are given
+below, with one run at a time and a load average of about 9. The multibank
+run adds about 4.5 s to the list, against the 40 s that sign-off allows.
+
+=============  ===========  ============
+Run            mc_clk       Run time
+               cycles
+=============  ===========  ============
+multibank      84,157       5.1 s
+all twelve     439,452      24.1 s
+=============  ===========  ============
+
+9.5 Mutants of the New Term
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the sign-off draw, twelve single changes were made by hand in the
+rule 12 term of ``dte_rank_timing``, each built into its own copy of the
+patched RTL, and the multibank run failed on every one. They are listed
+below.
+
+======  ================================================================  ===========================================
+Number  Change                                                            First case that fails
+======  ================================================================  ===========================================
+1       ``beyond`` takes d >= T_REFI_MAX as late                          REFsb at d = 12,480 against B
+2       A counts as near without its age check                            REFsb at 65,540, 2^16 after mc_rst_n
+3       B counts as late without its age check                            first REFsb of an index after the reset
+4       an index is overdue only through a late B                         REFsb, A late, B invalid
+5       REFab takes the index of its own address field                    REFab at 14,000
+6       an index is overdue even when A is near                           REFsb at d = 12,480 against A
+7       B is taken from rank 0 for both ranks                             REFsb at d = 14,383 on rank 1
+8       B counts as near without its age check                            REFsb of index 3 at 65,541, never REFsb
+9       A counts as late without its age check                            first REFsb of an index after the reset
+10      REFsb takes index 0 in place of its own                           REFsb at 12,700
+11      A is taken from rank 0 for both ranks                             REFsb at d = 14,383 on rank 1
+12      REFsb sets no bit 12 (the revision 1 rule for REFsb)              REFsb at 12,700
+======  ================================================================  ===========================================

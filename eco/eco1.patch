@@ -124,7 +124,7 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
        finish_test();
      endtask
  
-@@ -2505,6 +2508,260 @@
+@@ -2505,6 +2508,261 @@
      endtask
  
      // ==========================================================================
@@ -172,29 +172,31 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
 +        command_entry_t e;
 +        bit             found;
 +        bit             trigger;
++        string          what;
 +        k = refresh_cases[n];
 +        if (k.flagged && k.outcome == OUTCOME_RECORDED) errors++;
 +        if (k.outcome == OUTCOME_PREDICTED) predicted[k.sub]++;
 +        commands[k.sub]++;
 +        if (n < refresh_checked) continue;
++        what = $sformatf("refresh case '%s' at %0d on subchannel %0d", k.name, k.ts, k.sub);
 +
 +        e = entry_at(k.sub, k.ts);
 +        if (e.violations != (k.flagged ? bit_of(V_TREFI) : 16'h0))
-+          fail($sformatf("refresh case '%s': reference gives violations 0x%04h (%s)", k.name, e.violations, command_text(e)));
++          fail($sformatf("%s: reference gives violations 0x%04h (%s)", what, e.violations, command_text(e)));
 +        if (epoch.outcome[epoch.slot[k.ts * 2 + k.sub]] != k.outcome)
-+          fail($sformatf("refresh case '%s': reference outcome %0d, expected %0d", k.name,
++          fail($sformatf("%s: reference outcome %0d, expected %0d", what,
 +                         epoch.outcome[epoch.slot[k.ts * 2 + k.sub]], k.outcome));
 +
 +        found = find_seen(k.ts, k.sub, r);
 +        if (k.outcome == OUTCOME_RECORDED) begin
 +          if (!found)
-+            fail($sformatf("refresh case '%s': no record at %0d on subchannel %0d", k.name, k.ts, k.sub));
++            fail($sformatf("%s: no record", what));
 +          else if (r.kind != (k.flagged ? REC_ERR : REC_CMD) || r.op != k.c.op || r.bank[5] != k.c.rank ||
 +                   (k.c.op == OP_REFSB && r.bank[1:0] != k.c.bank) ||
 +                   (r.kind == REC_ERR && r.violations != bit_of(V_TREFI)))
-+            fail($sformatf("refresh case '%s': decoded %s", k.name, record_text(r)));
++            fail($sformatf("%s: decoded %s", what, record_text(r)));
 +        end else if (found) begin
-+          fail($sformatf("refresh case '%s': %s command decoded as %s", k.name,
++          fail($sformatf("%s: %s command decoded as %s", what,
 +                         k.outcome == OUTCOME_PREDICTED ? "predicted" : "filtered", record_text(r)));
 +        end
 +
@@ -202,7 +204,7 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
 +        foreach (refresh_cases[m])
 +          if (refresh_cases[m].ts == k.ts && refresh_cases[m].flagged) trigger = 1;
 +        if (trig0_high.exists(first_take + k.ts + 4) != trigger)
-+          fail($sformatf("refresh case '%s': trig_out[0] %0d four edges after the command, expected %0d", k.name,
++          fail($sformatf("%s: trig_out[0] %0d four edges after the command, expected %0d", what,
 +                         trig0_high.exists(first_take + k.ts + 4), trigger));
 +      end
 +      refresh_checked = refresh_cases.size();
@@ -261,12 +263,12 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
 +      refresh_case("REFsb, first of index 2", 0, 1000, refsb(0, 2), 0, OUTCOME_RECORDED);
 +      refresh_case("REFsb, first of index 0", 0, 11000, refsb(0, 0), 0, OUTCOME_RECORDED);
 +      refresh_case("REFsb at d = 12,600 against B with empty cycles beside it", 0, 12700, refsb(0, 1), 1, OUTCOME_RECORDED);
-+      refresh_case("REFsb, first of index 3", 0, 13000, refsb(0, 3), 0, OUTCOME_RECORDED);
 +      refresh_case("REFab, no REFab before, index 2 refreshed 13,000 cycles earlier", 0, 14000, refab(0), 1, OUTCOME_RECORDED);
 +      refresh_case("REFsb at d = 12,480 against A, B late", 0, 26480, refsb(0, 2), 0, OUTCOME_RECORDED);
 +      refresh_case("REFsb at d = 12,481 against A, B late", 0, 26481, refsb(0, 0), 1, OUTCOME_RECORDED);
 +      refresh_case("REFab at d = 2^14 - 1 against A", 0, 30383, refab(0), 1, OUTCOME_RECORDED);
 +      refresh_case("REFab at d = 2^14 against A", 0, 46767, refab(0), 1, OUTCOME_RECORDED);
++      refresh_case("REFsb at d = 18,774 against A, index never refreshed by REFsb", 0, 65541, refsb(0, 3), 1, OUTCOME_RECORDED);
 +
 +      // Subchannel 0 rank 1: validity bound, no REFab
 +      refresh_case("REFsb, first of index 1", 0, 16000, refsb(1, 1), 0, OUTCOME_RECORDED);
@@ -286,7 +288,6 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
 +      refresh_case("REFab at d = 13,000 against A, every index refreshed 520 cycles earlier", 1, 13200, refab(0), 0, OUTCOME_PREDICTED);
 +      refresh_case("REFab at d = 20,000 against A", 1, 33200, refab(0), 1, OUTCOME_RECORDED);
 +      refresh_case("REFsb, A late, B invalid at d = 37,319", 1, 50000, refsb(0, 1), 1, OUTCOME_RECORDED);
-+      refresh_case("REFsb, A late, B invalid at d = 65,620", 1, 78300, refsb(0, 0), 1, OUTCOME_RECORDED);
 +
 +      // Subchannel 1 rank 1: distances against B, no REFab
 +      refresh_case("REFsb, first of index 0", 1, 2000, refsb(1, 0), 0, OUTCOME_RECORDED);
@@ -385,7 +386,7 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
      // Test: registers, counters and triggers
      // ==========================================================================
      task trigger_probe();
-@@ -2582,7 +2839,7 @@
+@@ -2582,7 +2840,7 @@
        idle(4);
        wait_reset_sync("scan_clk reset");
        wait_apb_served();
@@ -394,7 +395,7 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
        run_traffic(300);
        settle("scan_clk traffic");
        check_counters("scan_clk traffic");
-@@ -2622,7 +2879,7 @@
+@@ -2622,7 +2880,7 @@
        reg_write(A_ID, 32'h0);
        reg_write(A_COUNT_COMMAND0, 32'h1234);
        reg_write(A_STATUS, 32'h0);
@@ -403,7 +404,7 @@ diff -ruN a/tb/ammolite_dte_tb.sv b/tb/ammolite_dte_tb.sv
        reg_expect(A_COUNT_COMMAND0, 32'(epoch.commands[0]));
        reg_expect(A_STATUS, 32'h1);
        check_mirror("after read-only writes");
-@@ -2707,9 +2964,10 @@
+@@ -2707,9 +2965,10 @@
        if ($test$plusargs("late_commands")) late_commands = 1;
        void'($value$plusargs("print_limit=%d", print_limit));
        case (test_name)
