@@ -461,10 +461,11 @@ check_clocks.tcl           mc_clk insertion over 350 ps, skew outside the      l
                            a run record without the marker lines of its
                            offset section
 check_cells.tcl            SLVT over 28% of cells, hold buffers (the           slvt_swap, hold_buffers,
-                           resizer's and the ECO's own) over 8% of cell        eco_hold_buffers,
-                           area, the outline off 1.6:1, or the utilization     square_die,
-                           of the floorplan database outside the window of     floorplan_step_up,
-                           the Design Plan, section 9                          floorplan_step_down
+                           resizer's and the ECO's own) at 8% of cell area     eco_hold_buffers,
+                           or more, the outline off 1.6:1, or the              hold_buffers_at_limit,
+                           utilization of the floorplan database outside the   square_die,
+                           window of the Design Plan, section 9                floorplan_step_up,
+                                                                               floorplan_step_down
 netlist_sim.sh scan        a pattern flushed through any of the 16 chains      broken_chain
                            does not arrive, inverted as SDFH chains invert,
                            at its scan_out
@@ -495,6 +496,15 @@ limit. On run 9 it reads::
 The bad cases ``floorplan_step_up`` and ``floorplan_step_down`` redraw the
 floorplan one step of the outline rule larger and smaller, and the check
 fails on them at 47.74% and 51.06%.
+
+The hold-buffer share must be under 8%, so a share of exactly 8% fails. The
+check sums cell and hold-buffer area as integers in square database units,
+because a floating-point sum puts a share at the limit on either side of it
+by rounding. The bad case ``hold_buffers_at_limit`` adds BUFx2 hold buffers
+and INVx1 cells in the numbers that give exactly 8%, and on run 11 the check
+reads::
+
+  FAIL  hold_buffers   12492 buffers, 910.7 of 11383.3 um2, 8.00 %, must be under 8 %
 
 The hold report ``scripts/macro_hold.tcl`` (``make macro-hold``, part of the
 own checks) gives the worst FF hold at the input pins of each offset

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Limits and their sources
 set slvt_limit          28.0         ;# specification
-set hold_limit           8.0         ;# specification
+set hold_limit           8           ;# specification, share must be under it
 set aspect_target        1.6         ;# specification
 set aspect_tolerance     0.01        ;# flow guard
 set utilization_target  50.0         ;# specification, at the floorplan
@@ -45,10 +45,12 @@ proc area_of {master dbu} {
 # Fill and taps are physical only and count neither as cells nor as area.
 # Hold buffers are the resizer's hold* instances and the ECO's own eco_hold*,
 # either of them with the suffix that names.tcl gives an instance named like a net.
+# Cell and hold areas are summed as integers in square database units, so a
+# share exactly at the limit compares equal and fails.
 set cells 0
 set slvt 0
-set cell_area 0.0
-set hold_area 0.0
+set cell_area 0
+set hold_area 0
 set hold_count 0
 set macro_area 0.0
 set tap_area 0.0
@@ -67,13 +69,14 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
-  set cell_area [expr {$cell_area + [area_of $master $dbu]}]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  incr cell_area $area
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
   }
   if {[regexp {^(eco_)?hold[0-9]+(_buffer)?$} [$inst getName]]} {
     incr hold_count
-    set hold_area [expr {$hold_area + [area_of $master $dbu]}]
+    incr hold_area $area
   }
 }
 if {$cells == 0} {
@@ -83,8 +86,9 @@ if {$cells == 0} {
   verdict slvt [expr {$slvt_share <= $slvt_limit}] \
     [format "%d of %d cells, %.1f %%, limit %.0f %%" $slvt $cells $slvt_share $slvt_limit]
   set hold_share [expr {100.0 * $hold_area / $cell_area}]
-  verdict hold_buffers [expr {$hold_share <= $hold_limit}] \
-    [format "%d buffers, %.1f of %.1f um2, %.2f %%, limit %.0f %%" $hold_count $hold_area $cell_area $hold_share $hold_limit]
+  verdict hold_buffers [expr {100 * $hold_area < $hold_limit * $cell_area}] \
+    [format "%d buffers, %.1f of %.1f um2, %.2f %%, must be under %d %%" $hold_count \
+      [expr {double($hold_area) / ($dbu * $dbu)}] [expr {double($cell_area) / ($dbu * $dbu)}] $hold_share $hold_limit]
 
   # Figure for the run records
   puts [format "FIGURE hold_buffer_share_percent %.2f" $hold_share]
@@ -134,7 +138,8 @@ if {$floorplan_block eq "NULL"} {
 # No limit is written down for the routed design, so its figure is reported
 # only. It counts taps, as the run records do.
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-puts [format "FIGURE routed_utilization_percent %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+set cell_area_um2 [expr {double($cell_area) / ($dbu * $dbu)}]
+puts [format "FIGURE routed_utilization_percent %.1f" [expr {100.0 * ($cell_area_um2 + $tap_area + $macro_area) / $core_area}]]
 
 if {$failures} {
   puts "CHECK-CELLS FAIL: $failures checks failed"
