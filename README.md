@@ -118,73 +118,16 @@ does not reach it.
 
 ### Known faults of the sign-off command
 
-signoff 1.6d prepares its mutant check by running every bench run side by
-side in threads, and each thread writes a small wrapper script for its run
-and then executes it. When another thread starts a process while a wrapper
-is still open for writing, that process holds the file until it executes
-its own program, and the wrapper fails to start with "Text file busy"
-(ETXTBSY). The mutant check then ends in an error before any mutant is run.
-A CI run of commit b7a763e failed this way after 721 s, with every other
-step passing: `ERROR mutants 0 of 1 items passed`, "the bench did not
-start: prlimit: failed to execute .../mutants/bench0/test=policy.sh: Text
-file busy". The odds rise when the machine is loaded, as it is in CI by the
-flow lane.
-
-The sign-off command is not changed here. CI runs the mutant check once
-more, into a folder of its own (build/signoff_mutants_again), only when
-scripts/ci_retry.py finds in the first run's report.json that the verdict
-is FAIL, the mutant check is the only check that failed, and each of its
-failing items names "Text file busy". The second run's verdict is then the
-step's, and both runs are in the step's log. A mutant check that fails for
-any other reason, or beside another failed check, fails the step at once.
-`make check-ci-retry` holds the rule to four cases (tests/cases/ci_retry):
-the start failure alone is run again, and a survivor count under the bar,
-the start failure beside a failed bench check, and a run that failed
-nothing are not. With the rule changed to ignore the reason of the
-failure, the survivor case is decided wrongly and the check fails. A
-second start failure in the repeated run fails the step. `make signoff`
-does not repeat the check: a start failure there fails the sign-off run.
+signoff 1.6d can fail to start its mutant check with "Text file busy",
+because its threads write and execute the wrappers of the bench runs side by
+side, and CI runs the mutant check once more only when that start failure is
+all that failed (Ammolite-DTE Verification, section 8).
 
 ### CI time
 
-The times below come from a dry run of commit 9fd15c9 from a clean clone,
-with an empty HOME and an empty build folder, on this machine of 15 cores and
-47 GB while other flow runs kept its load average between 10 and 13. The run
-was held to 6 of the cores (taskset) at nice 15. The column before the lanes
-is a run of commit e30942c, which ran the same steps one after another, held
-to the same cores at the same priority.
-
-| Step | Lane | One after another | In lanes |
-|---|---|---|---|
-| signoff function | function | 556 s | 587 s |
-| scan flop function | scan | 1 s | 1 s |
-| scan flop function on a bad case | scan | 0 s | 1 s |
-| flow to placement | flow | 1,049 s | 918 s |
-| floorplan and scan targets | flow, after placement | 8 s | 11 s |
-| floorplan check on a bad case | flow, after placement | 61 s | 87 s |
-| signoff early | flow, after placement | 172 s | 195 s |
-| Total | | 1,847 s | 967 s |
-
-In lanes the total is that of the flow lane. Synthesis, floorplan, power grid
-and global placement took 771 s, mostly on one core (global placement 493 s),
-and the early sign-off then took 195 s, the longest of the steps that follow
-placement. Flow to placement includes the three placement sessions, which
-ended 147 s after global placement. Two earlier runs of the lanes, of commits
-4a5c711 and 48737c3, took 922 s and 1,031 s, as the load of the machine
-varied. A dry run of commit 2719a2c in the same way, but with all cores at
-nice 10 and beside a 12-thread flow run and an 8-thread detailed route (load
-average about 20), took 1,436 s: flow to placement 1,399 s, signoff function
-886 s, and all seven steps passed. The 20-minute aim therefore holds on a
-machine that CI has to itself, and not under that load. A dry run of
-commit ca409a8 on the otherwise idle machine took 862 s (flow to placement
-821 s, signoff function 280 s), and all seven steps passed. A dry run of
-commit ab232de, the release 1.1 record, in the same way on the idle machine
-took 773 s, and all seven steps passed. A dry run of commit 79a8f73, which
-adds the mutant check's repeat and its rule, took 837 s beside a
-four-thread writing of views; all eight steps passed, and the mutant check
-passed at its first run, so the repeat did not start. A dry run of
-commit b5392bd, the views correction, on the otherwise idle machine took
-908 s (flow to placement 879 s), and all eight steps passed.
+The latest dry run of CI from a clean clone, of commit b5392bd on an
+otherwise idle machine, took 908 s, and the times of each step and of earlier
+runs are given in Ammolite-DTE Verification, section 9.
 
 ## Layout
 
