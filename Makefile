@@ -10,7 +10,10 @@ FLOW_DIR     := flow
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# DESIGN_JSON names the sources. The ECO's sub-make points it at the patched
+# copy, whose file names lie under its build folder.
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FUNC  := constraints/func/$(DESIGN).sdc
 SDC_SHIFT := constraints/shift/$(DESIGN).sdc
 SDC_FILES := $(wildcard constraints/*/*.sdc)
@@ -52,7 +55,7 @@ STAMP := $(BUILD_DIR)/stamps
 # stage depends on a stamp that holds the hash of its inputs and changes
 # only when their content does. INPUTS_<stage> lists the files, and the make
 # variables that reach the stage are hashed with them.
-INPUTS_1_synth          := design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
+INPUTS_1_synth          := $(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
 INPUTS_2_floorplan      := $(SETUP) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
 INPUTS_3_pdn            := $(SETUP) $(FLOW_DIR)/pdn.tcl
 INPUTS_4_1_global_place := $(SETUP) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
@@ -191,6 +194,122 @@ times:
 	@cat $(BUILD_DIR)/reports/times/*.txt
 
 # ============================================================================
+# ECO 1
+# ============================================================================
+# ECO 1 changes the routed layout of release 1.1 before fill and leaves every
+# frozen stage as it is. Its sources are a patched copy of rtl/, tb/ and
+# design.json, whose resynthesis gives the new logic and is the equivalence
+# reference. The stages are hashed like the frozen ones.
+.PHONY: eco1-source eco1-synth eco1
+
+ECO1_DIR    ?= $(BUILD_DIR)_eco1
+ECO1_SOURCE := $(ECO1_DIR)/source
+ECO1_JSON   := $(ECO1_SOURCE)/design.json
+ECO1_PATCH  := eco/eco1.patch
+ECO1_STAMP  := $(ECO1_DIR)/stamps
+ECO1_ENV    := env BUILD_DIR=$(ECO1_DIR)
+
+ECO1_SYNTH  := $(ECO1_DIR)/1_synth.v
+ECO1_CONES  := $(ECO1_DIR)/eco1_cones.json
+ECO1_SPEF   := $(ECO1_DIR)/eco1_0_start_before.spef
+ECO1_NETLIST_DB := $(ECO1_DIR)/eco1_1_netlist.odb
+ECO1_PLACE_DB   := $(ECO1_DIR)/eco1_2_place.odb
+ECO1_ROUTE_DB   := $(ECO1_DIR)/eco1_3_route.odb
+ECO1_ECO_DB     := $(ECO1_DIR)/6_2_eco.odb
+ECO1_FILL_DB    := $(ECO1_DIR)/6_3_fill.odb
+ECO1_FINAL_DB   := $(ECO1_DIR)/6_final.odb
+ECO1_GDS        := $(ECO1_DIR)/6_final.gds
+
+ECO1_INPUTS_cones   := eco/eco1_cones.py eco/eco1_registers.txt
+ECO1_INPUTS_start   := $(SETUP) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/names.tcl
+ECO1_INPUTS_netlist := eco/eco1_netlist.py
+ECO1_INPUTS_place   := $(SETUP) eco/eco1_place.tcl eco/eco1_timing.tcl eco/eco1_registers.txt $(FLOW_DIR)/bisect.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
+ECO1_INPUTS_route   := $(SETUP) eco/eco1_route.tcl
+ECO1_INPUTS_repair  := $(INPUTS_6_2_eco)
+ECO1_INPUTS_fill    := $(INPUTS_6_3_fill)
+ECO1_INPUTS_final   := $(INPUTS_6_final)
+ECO1_INPUTS_gds     := $(INPUTS_6_gds)
+
+$(ECO1_STAMP)/%.hash: FORCE
+	@mkdir -p $(ECO1_STAMP)
+	@{ echo "PLATFORM_DIR=$(PLATFORM_DIR)"; md5sum $(ECO1_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# $(call stage_in,DIR,NAME,COMMAND) is the stage runner for another build
+# folder.
+define stage_in
+	@mkdir -p $(1)/logs $(1)/reports/times
+	@echo "=== $(2)"
+	@start=$$(date +%s); \
+	if $(3) > $(1)/logs/$(2).log 2>&1; then \
+	  printf "%-18s %6d s\n" $(2) $$(( $$(date +%s) - start )) | tee $(1)/reports/times/$(2).txt; \
+	else \
+	  tail -30 $(1)/logs/$(2).log; \
+	  echo "=== $(2) FAILED, see $(1)/logs/$(2).log"; \
+	  exit 1; \
+	fi
+endef
+
+eco1-source: $(ECO1_JSON)
+eco1-synth: $(ECO1_SYNTH)
+eco1: $(ECO1_GDS)
+
+# The copy's design.json names its own files.
+$(ECO1_JSON): $(ECO1_PATCH) design.json $(RTL_FILES) $(BENCH_FILES)
+	@rm -rf $(ECO1_SOURCE)
+	@mkdir -p $(ECO1_SOURCE)
+	@cp -r rtl tb design.json $(ECO1_SOURCE)/
+	patch -d $(ECO1_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO1_PATCH)
+	@sed -i 's#"\(rtl\|tb\)/#"$(ECO1_SOURCE)/\1/#' $@
+
+# The frozen synthesis rule builds it in the ECO folder.
+$(ECO1_SYNTH): $(ECO1_JSON)
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON)
+
+$(ECO1_CONES): $(ECO1_SYNTH) $(ECO1_STAMP)/cones.hash
+	$(call stage_in,$(ECO1_DIR),eco1_cones,python3 eco/eco1_cones.py $(ECO1_SYNTH) $(PLATFORM_DIR)/lib/NLDM eco/eco1_registers.txt $@)
+	@cat $(ECO1_DIR)/logs/eco1_cones.log
+
+# Extracted parasitics of the start, for the estimated timing of the change
+$(ECO1_SPEF): $(ECO_DB) $(ECO1_STAMP)/start.hash
+	@mkdir -p $(ECO1_DIR)
+	cp $(ECO_DB) $(ECO1_DIR)/eco1_0_start.odb
+	$(call stage_in,$(ECO1_DIR),eco1_0_start,$(ECO1_ENV) ECO_INPUT=eco1_0_start ECO_OUTPUT=eco1_0_start $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+
+$(ECO1_NETLIST_DB): $(ECO_DB) $(ECO1_CONES) $(ECO1_STAMP)/netlist.hash
+	$(call stage_in,$(ECO1_DIR),eco1_1_netlist,openroad -python -exit eco/eco1_netlist.py $(ECO_DB) $(ECO1_CONES) $@ $(ECO1_DIR)/reports/eco1_netlist.txt)
+	@cat $(ECO1_DIR)/reports/eco1_netlist.txt
+
+$(ECO1_PLACE_DB): $(ECO1_NETLIST_DB) $(ECO1_SPEF) $(ECO1_STAMP)/place.hash
+	$(call stage_in,$(ECO1_DIR),eco1_2_place,$(ECO1_ENV) $(OPENROAD) eco/eco1_place.tcl)
+	$(call stage_in,$(ECO1_DIR),eco1_2_timing,$(ECO1_ENV) ECO1_START_SPEF=$(ECO1_SPEF) ECO1_REGISTERS=eco/eco1_registers.txt \
+	  $(OPENROAD) eco/eco1_timing.tcl)
+	@cat $(ECO1_DIR)/reports/eco1_place.txt $(ECO1_DIR)/reports/eco1_timing.txt
+
+$(ECO1_ROUTE_DB): $(ECO1_PLACE_DB) $(ECO1_STAMP)/route.hash
+	$(call stage_in,$(ECO1_DIR),eco1_3_route,$(ECO1_ENV) $(OPENROAD) eco/eco1_route.tcl)
+	@cat $(ECO1_DIR)/reports/eco1_route.txt
+
+# Hold and slew are repaired by the frozen ECO stage's two rounds.
+$(ECO1_ECO_DB): $(ECO1_ROUTE_DB) $(ECO1_STAMP)/repair.hash
+	$(call stage_in,$(ECO1_DIR),eco1_4_repair_timing,$(ECO1_ENV) ECO_INPUT=eco1_3_route ECO_OUTPUT=eco1_4_repair $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+	$(call stage_in,$(ECO1_DIR),eco1_4_repair,$(ECO1_ENV) ECO_INPUT=eco1_3_route ECO_OUTPUT=eco1_4_repair $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	@cat $(ECO1_DIR)/reports/eco1_4_repair.txt
+	$(call stage_in,$(ECO1_DIR),6_2_eco_timing,$(ECO1_ENV) ECO_INPUT=eco1_4_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+	$(call stage_in,$(ECO1_DIR),6_2_eco,$(ECO1_ENV) ECO_INPUT=eco1_4_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	@cat $(ECO1_DIR)/reports/6_2_eco.txt
+
+$(ECO1_FILL_DB): $(ECO1_ECO_DB) $(ECO1_STAMP)/fill.hash
+	$(call stage_in,$(ECO1_DIR),6_3_fill,$(ECO1_ENV) $(OPENROAD) $(FLOW_DIR)/fill.tcl)
+
+$(ECO1_FINAL_DB): $(ECO1_FILL_DB) $(ECO1_STAMP)/final.hash
+	$(call stage_in,$(ECO1_DIR),6_final,$(ECO1_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl)
+	@cat $(ECO1_DIR)/reports/6_final_wns.txt
+
+$(ECO1_GDS): $(ECO1_FINAL_DB) $(ECO1_STAMP)/gds.hash
+	$(call stage_in,$(ECO1_DIR),6_gds,klayout -zz -rd def_file=$(ECO1_DIR)/6_final.def -rd out_file=$@ -rd platform=$(PLATFORM_DIR) -r $(FLOW_DIR)/gds.py)
+
+# ============================================================================
 # Checks
 # ============================================================================
 .PHONY: ci-place ci-func ci-shift ci-physical check-floorplan check-floorplan-bad
@@ -245,7 +364,7 @@ check-floorplan-bad: $(GLOBAL_DB)
 .PHONY: bench-bad
 
 BENCH_DIR   := $(BUILD_DIR)/bench
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 BENCH_CASES := $(wildcard tests/cases/bench/*.args)
 BENCH_BIN   := $(BENCH_DIR)/obj/Vammolite_dte_tb
 
@@ -258,7 +377,7 @@ $(BENCH_DIR)/cells.v:
 	  write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-$(BENCH_BIN): $(BENCH_DIR)/cells.v design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/models/*)
+$(BENCH_BIN): $(BENCH_DIR)/cells.v $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/models/*)
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "=== bench_build"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -291,6 +410,10 @@ bench-bad: $(BENCH_BIN)
 # has a bad case under tests/cases/ that must fail.
 .PHONY: check-clocks check-cells check-scan check-xstate check-scan-function check-scan-function-bad check-ci-retry macro-hold own-checks own-checks-bad
 
+# The checks rebuild the layout that they read, unless OWN_CHECK_DEPS is set
+# empty, as it is for the ECO layout, which the frozen rules do not build.
+OWN_CHECK_DEPS ?= $(FLOORPLAN_DB) $(FINAL_DB)
+
 CHECK_ENV := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_SDC=$(SDC_FUNC)
 CELLS_ENV := CHECK_DB=$(FINAL_DB) CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB)
 
@@ -299,20 +422,20 @@ CELLS_ENV := CHECK_DB=$(FINAL_DB) CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB)
 RUN_NAME ?= $(notdir $(BUILD_DIR))
 OFFSET_RECORD := runs/clock_offsets.rst
 
-check-clocks: $(FINAL_DB)
+check-clocks: $(OWN_CHECK_DEPS)
 	$(call check,check_clocks,env $(CHECK_ENV) CHECK_REPORT=$(BUILD_DIR)/reports/clock_offsets.txt \
 	  CHECK_RECORD=$(OFFSET_RECORD) CHECK_RUN="$(RUN_NAME)" $(OPENROAD) scripts/check_clocks.tcl)
 	@cat $(BUILD_DIR)/reports/clock_offsets.txt
 
 # The utilization target is read at the floorplan, and the routed figure is
 # reported beside it.
-check-cells: $(FLOORPLAN_DB) $(FINAL_DB)
+check-cells: $(OWN_CHECK_DEPS)
 	$(call check,check_cells,env $(CELLS_ENV) $(OPENROAD) scripts/check_cells.tcl)
 
-check-scan: $(FINAL_DB)
+check-scan: $(OWN_CHECK_DEPS)
 	$(call check,check_scan,scripts/netlist_sim.sh scan $(BUILD_DIR)/6_final.v $(BUILD_DIR))
 
-check-xstate: $(FINAL_DB)
+check-xstate: $(OWN_CHECK_DEPS)
 	$(call check,check_xstate,scripts/netlist_sim.sh xcheck $(BUILD_DIR)/6_final.v $(BUILD_DIR))
 
 # The shift SDC's false path on D of the scan flops holds only if SE = 1
@@ -343,7 +466,7 @@ check-scan-function-bad:
 # The hold margin at the macro inputs of each offset group goes into the run
 # record. It is a report with no limit of its own, and fails only when it
 # finds no hold path to a group.
-macro-hold: $(FINAL_DB)
+macro-hold: $(OWN_CHECK_DEPS)
 	$(call check,macro_hold,env $(CHECK_ENV) CHECK_REPORT=$(BUILD_DIR)/reports/macro_hold.txt $(OPENROAD) scripts/macro_hold.tcl)
 	@grep '^FIGURE' $(BUILD_DIR)/logs/macro_hold.log
 	@cat $(BUILD_DIR)/reports/macro_hold.txt
@@ -367,7 +490,7 @@ own-checks: check-clocks check-cells check-scan check-xstate check-scan-function
 
 # Each bad case must make its own check fail on the line that it names. The
 # clock cases write their offset section into a copy of the run record.
-own-checks-bad: $(FLOORPLAN_DB) $(FINAL_DB)
+own-checks-bad: $(OWN_CHECK_DEPS)
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@missed=0; \
 	for case in tests/cases/clocks/*.tcl tests/cases/cells/*.tcl tests/cases/scan/*.sed tests/cases/xstate/*.sed; do \
