@@ -525,15 +525,26 @@ own-checks-bad: $(OWN_CHECK_DEPS)
 # sign-off configuration and the project's own checks. It takes hours and
 # stays out of CI. SIGNOFF_ARGS reaches the signoff command, for example
 # --record to write the run's figures to runs/signoff.csv.
+#
+# Release 1.1's layout and the ECO 1 layout are signed off one after the
+# other, each by its own configuration, and the own checks then run on both.
+# The ECO's checks read its layout as it stands (OWN_CHECK_DEPS empty), with
+# the frozen floorplan for the utilization that the outline was sized at.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS)
+ECO1_CHECKS := BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON) FLOORPLAN_DB=$(FLOORPLAN_DB) OWN_CHECK_DEPS= \
+  RUN_NAME="$(RUN_NAME) ECO 1"
+signoff: $(FINAL_GDS) $(ECO1_GDS)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1_DIR) -D start=$(ECO_DB) --out $(ECO1_DIR)/signoff \
+	  $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks own-checks-bad || status=1; \
+	$(MAKE) -k own-checks own-checks-bad $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
-views: $(FINAL_GDS)
-	$(call stage,views,sh scripts/write_views.sh $(BUILD_DIR) $(VIEWS_DIR))
+# The hand-off views are those of the ECO 1 layout, which is the release.
+views: $(ECO1_GDS)
+	$(call stage_in,$(ECO1_DIR),views,sh scripts/write_views.sh $(ECO1_DIR) $(ECO1_DIR)/views)
 
 model:
 	$(MAKE) -C model model

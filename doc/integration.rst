@@ -39,6 +39,29 @@ Neither macro type has a layout in the ASAP7 kit. The GDS therefore holds
 them as empty cells under their own names, and the block's DRC and LVS treat
 them as black boxes. The parent's merge must supply their layouts.
 
+Two revisions of the block exist. They have the same outline, pins, clock
+tree and placement of every cell that both contain, and differ only in rule
+12 (tREFI) and the ID register, as listed below. Software tells them apart by
+the ID register.
+
+========  =======  ============  ====================================================================
+Release   Layout   ID            Rule 12
+========  =======  ============  ====================================================================
+1.1       run 11   0x44544501    REFab only, against the last REFab of the rank, within 2^14 cycles
+1.2       ECO 1    0x44544502    every bank index, REFab and REFsb, up to the stamp validity bound
+========  =======  ============  ====================================================================
+
+With revision 2 a parent or its software sees the following differences
+(Ammolite-DTE Interface Specification, section 3.2). A REFsb can now set bit
+12 of an error record and fire trigger definition 0, where revision 1 never
+flagged a REFsb. A REFab after a run of REFsb that kept every index within
+T_REFI_MAX is no longer flagged, and a gap of 2^14 cycles or more up to the
+validity bound is now flagged. The error, record and command counts follow
+from these records as before. Pins and register addresses are unchanged, so
+a parent built for release 1.1 takes release 1.2 without a change to its
+netlist or constraints. The views are written again from the ECO layout
+(section 8).
+
 2 Pins
 ------
 

@@ -237,7 +237,7 @@ to every command. An auto-precharge (RDA, WRA) is not timed, so an ACT after
 RDA or WRA is held to tRC only. Bits 13 to 15 are always 0.
 
 3.2 Refresh interval
-~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~
 
 Rule 12 follows the refresh of each bank index i (0 to 3) of a rank. Two
 earlier commands refresh index i: the last REFab of the rank (stamp A) and

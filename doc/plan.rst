@@ -600,16 +600,16 @@ subchannel 1, with arrivals midway between early and late. The wire row
 gives the growth of the latest register's arrival (midway between early and
 late) from the tree stage to global route.
 
-===============================  ======  ========  =====================  ===========
-Part of the clock path           Budget  Run 8     Gates driving clusters  Release 1.1
-===============================  ======  ========  =====================  ===========
-input pin, trunk and root mux    90 ps   143.0 ps  118.9 ps               96.4 ps
-delay buffers                    none    85.5 ps   none                   none
-tree to the gate or leaf         170 ps  226.4 ps  193.8 ps               179.9 ps
-clock gate and its cluster wire  50 ps   none      56.5 ps                51.5 ps
-total at the tree stage          310 ps  454.9 ps  369.2 ps               327.8 ps
-wire and margin                  40 ps   31.7 ps   40.1 ps                20.3 ps
-===============================  ======  ========  =====================  ===========
+===============================  ======  ========  ======================  ===========
+Part of the clock path           Budget  Run 8     Gates driving clusters   Release 1.1
+===============================  ======  ========  ======================  ===========
+input pin, trunk and root mux    90 ps   143.0 ps  118.9 ps                96.4 ps
+delay buffers                    none    85.5 ps   none                    none
+tree to the gate or leaf         170 ps  226.4 ps  193.8 ps                179.9 ps
+clock gate and its cluster wire  50 ps   none      56.5 ps                 51.5 ps
+total at the tree stage          310 ps  454.9 ps  369.2 ps                327.8 ps
+wire and margin                  40 ps   31.7 ps   40.1 ps                 20.3 ps
+===============================  ======  ========  ======================  ===========
 
 In release 1.1 the root is reached 6.4 ps over its budget and the tree
 9.9 ps over, while the total at the tree stage leaves 22 ps of the 350 ps
@@ -839,3 +839,100 @@ pending flags kept through a policy resynchronization, or the full flags set
 at a resynchronization, the decoder loses a bank. Without the C3 copy, a
 check at distance 2 reads an unwritten word. With C3 ahead of C2, a check
 sees an older ACT, and without the rewrite of old fields an old ACT aliases.
+
+13 ECO 1
+--------
+
+13.1 Change
+~~~~~~~~~~~
+
+ECO 1 makes rule 12 (tREFI) follow the refresh of each bank index, for REFsb
+and REFab, and raises the ID register to 0x44544502 (Ammolite-DTE Interface
+Specification, section 3.2). It is made on the routed layout of release 1.1
+before fill, which the frozen flow rebuilds, so that every frozen stage and
+its database stay as they are. The RTL, reference model and testbench
+changes are the patch ``eco/eco1.patch``, which make applies to a copy of the
+sources.
+
+No register is added or removed. Four registers take a new D input: violation
+bit 12 of the check stage in each subchannel, and bits 0 and 1 of the read
+data, which carry the changed ID bits. The new term of bit 12 is built from
+the registers that feed the frozen term (shadow_valid, the op, rank and bank
+of the shadow command, shadow_time, stamps A and B_0 to B_3 of both ranks and
+T_REFI_MAX), gated by shadow_valid as the check-stage register loads.
+
+13.2 Netlist change
+~~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the frozen synthesis script and
+settings. That netlist is the equivalence reference, and it also gives the
+new logic: for each of the four registers, the combinational cone of its D
+input back to register outputs, macro outputs and input ports. These cut
+points exist in the frozen layout under the same instance and port names,
+because registers keep the names of the bits they hold. The cones are copied
+into the layout as new cells, and each register's D pin is moved from its
+frozen net to its cone. The frozen cells that then drive nothing are removed,
+and are listed with the reason in the ECO's frozen table.
+
+13.3 Size
+~~~~~~~~~
+
+The size below was derived from the resynthesis and a trial of the change on
+run 11's database, before the ECO's run. The two bit-12 cones are the
+largest, because the distance of each of the five stamps of both ranks is
+formed and compared in full. The ID cones take the read multiplexer of bits 0
+and 1, since the constant sits inside it.
+
+=================================================  ======  ===============================
+Item                                               Cells   Source
+=================================================  ======  ===============================
+Cone of check_violations[12] (subchannel 0)        942     resynthesis
+Cone of check_violations[28] (subchannel 1)        921     resynthesis
+Cones of bus_read_data[0] and [1]                  154     each, resynthesis
+All cones, shared cells once                       2,018   resynthesis
+Tap buffers on frozen nets                         97      trial on run 11, 41 nets
+Frozen cells removed                               160     trial on run 11
+Added, expected                                    2,115   cones and taps
+Added, goal                                        2,350   expected plus 10% and hold buffers
+=================================================  ======  ===============================
+
+The added cells take 227 um2, 2.1% of the block's cell area, and utilization
+rises from 53.2% to about 54%. A frozen net that feeds four or more new pins
+passes them to tap buffers, one for each cluster of up to 12 pins within
+20 um, so that its frozen driver sees only a few more inputs. Without them
+the rank register of each subchannel drove 94 pins at a 564 ps slew, and
+frozen rank-timing checks lost up to 230 ps.
+
+13.4 Timing budget
+~~~~~~~~~~~~~~~~~~
+
+The longest new path runs from the shadow's rank register through the stamp
+selection, a 16-bit subtraction and the comparison with T_REFI_MAX to bit 12,
+21 cells at SS. The placed change was judged on the frozen nets' extracted
+parasitics and the new nets' placement estimate before it was routed. The
+table gives the trial on run 11.
+
+======================================  ============  ===========
+Endpoint                                Setup, SS     Hold, FF
+======================================  ============  ===========
+check_violations[12]                    +372.4 ps     +46.2 ps
+check_violations[28]                    +321.8 ps     +37.0 ps
+bus_read_data[0]                        +777.1 ps     +24.6 ps
+bus_read_data[1]                        +778.3 ps     +27.9 ps
+Whole block                             +89.1 ps      +5.9 ps
+======================================  ============  ===========
+
+The new paths therefore have more than 230 ps over the block's worst path,
+which stays in the window lanes as in release 1.1. The whole-block figures
+equal release 1.1's, so the taps keep the frozen paths as they were. Hold
+and slew are repaired afterwards by the frozen ECO stage's two rounds, which
+act only when hold falls under 2 ps or a limit is broken.
+
+13.5 Placement and route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell starts at the mean place of the pins it connects to and is
+legalized into free sites with every frozen cell locked. In the trial the
+cells moved 0.98 um on average and 4.72 um at most. Only the nets of the new
+cells and the frozen nets that gained or lost a pin are routed again, with
+every other net held as fixed shapes, as the frozen ECO stage does.

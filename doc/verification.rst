@@ -532,7 +532,7 @@ file busy". The odds rise when the machine is loaded, as it is in CI by the
 flow lane.
 
 The sign-off command is not changed here. CI runs the mutant check once
-more, into a folder of its own (``build/signoff_mutants_again``), only when
+more, into a folder of its own (``build/signoff_function_mutants_again``, and ``build/signoff_eco1_function_mutants_again`` for ECO 1), only when
 ``scripts/ci_retry.py`` finds in the first run's ``report.json`` that the
 verdict is FAIL, the mutant check is the only check that failed, and each of
 its failing items names "Text file busy". The second run's verdict is then
