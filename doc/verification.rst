@@ -461,10 +461,11 @@ check_clocks.tcl           mc_clk insertion over 350 ps, skew outside the      l
                            a run record without the marker lines of its
                            offset section
 check_cells.tcl            SLVT over 28% of cells, hold buffers (the           slvt_swap, hold_buffers,
-                           resizer's and the ECO's own) over 8% of cell        eco_hold_buffers,
-                           area, the outline off 1.6:1, or the utilization     square_die,
-                           of the floorplan database outside the window of     floorplan_step_up,
-                           the Design Plan, section 9                          floorplan_step_down
+                           resizer's and the ECO's own) at 8% of cell area     eco_hold_buffers,
+                           or more, the outline off 1.6:1, or the              hold_buffers_at_limit,
+                           utilization of the floorplan database outside the   square_die,
+                           window of the Design Plan, section 9                floorplan_step_up,
+                                                                               floorplan_step_down
 netlist_sim.sh scan        a pattern flushed through any of the 16 chains      broken_chain
                            does not arrive, inverted as SDFH chains invert,
                            at its scan_out
@@ -496,6 +497,15 @@ The bad cases ``floorplan_step_up`` and ``floorplan_step_down`` redraw the
 floorplan one step of the outline rule larger and smaller, and the check
 fails on them at 47.74% and 51.06%.
 
+The hold-buffer share must be under 8%, so a share of exactly 8% fails. The
+check sums cell and hold-buffer area as integers in square database units,
+because a floating-point sum puts a share at the limit on either side of it
+by rounding. The bad case ``hold_buffers_at_limit`` adds BUFx2 hold buffers
+and INVx1 cells in the numbers that give exactly 8%, and on run 11 the check
+reads::
+
+  FAIL  hold_buffers   12492 buffers, 910.7 of 11383.3 um2, 8.00 %, must be under 8 %
+
 The hold report ``scripts/macro_hold.tcl`` (``make macro-hold``, part of the
 own checks) gives the worst FF hold at the input pins of each offset
 group's macros, because time lent to the macros leaves FF hold tight beside
@@ -509,12 +519,28 @@ of flops (section 3 of the Ammolite-DTE Design Plan).
 8 Repeating the Mutant Check in CI
 ----------------------------------
 
-signoff 1.6d can fail to start one of the bench runs of its mutant check
-with "Text file busy", because its threads write and execute run wrappers
-side by side (README, section "Known faults of the sign-off command"). CI
-runs the mutant check once more only when ``scripts/ci_retry.py`` finds that
-start failure to be the whole of what failed in the first run's report. The
-rule is held to four cases under ``tests/cases/ci_retry/`` by ``make
+signoff 1.6d prepares its mutant check by running every bench run side by
+side in threads, and each thread writes a small wrapper script for its run
+and then executes it. When another thread starts a process while a wrapper
+is still open for writing, that process holds the file until it executes
+its own program, and the wrapper fails to start with "Text file busy"
+(ETXTBSY). The mutant check then ends in an error before any mutant is run.
+A CI run of commit b7a763e failed this way after 721 s, with every other
+step passing: ``ERROR mutants 0 of 1 items passed``, "the bench did not
+start: prlimit: failed to execute .../mutants/bench0/test=policy.sh: Text
+file busy". The odds rise when the machine is loaded, as it is in CI by the
+flow lane.
+
+The sign-off command is not changed here. CI runs the mutant check once
+more, into a folder of its own (``build/signoff_function_mutants_again``, and ``build/signoff_eco1_function_mutants_again`` for ECO 1), only when
+``scripts/ci_retry.py`` finds in the first run's ``report.json`` that the
+verdict is FAIL, the mutant check is the only check that failed, and each of
+its failing items names "Text file busy". The second run's verdict is then
+the step's, and both runs are in the step's log. A mutant check that fails
+for any other reason, or beside another failed check, fails the step at
+once.
+
+The rule is held to four cases under ``tests/cases/ci_retry/`` by ``make
 check-ci-retry``, which CI runs: the start failure alone is run again; a
 mutant score under its bar, the start failure beside a failed bench check,
 and a run that failed nothing are not. With the rule changed to ignore the
@@ -523,11 +549,62 @@ reason of the failure (``if other:`` made always false), the check failed::
     WRONG  survivors.json: expected NO-RETRY, got RETRY  the mutant check failed only to start a bench run (Text file busy), 1 item(s)
     CHECK-CI-RETRY FAIL: 1 cases decided wrongly
 
-The repeat runs the mutant check in full; a second start failure fails the
-CI step. ``make signoff`` never repeats it.
+The repeat runs the mutant check in full, and a second start failure fails
+the CI step. ``make signoff`` never repeats it, so a start failure there
+fails the sign-off run.
 
-9 ECO 1 Testbench
------------------
+9 CI Run Times
+--------------
+
+The landing checks (``bash .ci/run``) run in three lanes at once, the
+sign-off function checks, the scan-flop function check and the flow. The
+times below come from a dry run of
+commit 9fd15c9 from a clean clone, with an empty HOME and an empty build
+folder, on this machine of 15 cores and 47 GB while other flow runs kept its
+load average between 10 and 13. The run was held to 6 of the cores
+(taskset) at nice 15. The column before the lanes is a run of commit
+e30942c, which ran the same steps one after another, held to the same cores
+at the same priority.
+
+=================================  =====================  =================  ========
+Step                               Lane                   One after another  In lanes
+=================================  =====================  =================  ========
+signoff function                   function               556 s              587 s
+scan flop function                 scan                   1 s                1 s
+scan flop function on a bad case   scan                   0 s                1 s
+flow to placement                  flow                   1,049 s            918 s
+floorplan and scan targets         flow, after placement  8 s                11 s
+floorplan check on a bad case      flow, after placement  61 s               87 s
+signoff early                      flow, after placement  172 s              195 s
+Total                                                     1,847 s            967 s
+=================================  =====================  =================  ========
+
+In lanes the total is that of the flow lane. Synthesis, floorplan, power grid
+and global placement took 771 s, mostly on one core (global placement 493 s),
+and the early sign-off then took 195 s, the longest of the steps that follow
+placement. Flow to placement includes the three placement sessions, which
+ended 147 s after global placement. Two earlier runs of the lanes, of commits
+4a5c711 and 48737c3, took 922 s and 1,031 s, as the load of the machine
+varied.
+
+A dry run of commit 2719a2c in the same way, but with all cores at nice 10
+and beside a 12-thread flow run and an 8-thread detailed route (load average
+about 20), took 1,436 s: flow to placement 1,399 s, signoff function 886 s,
+and all seven steps passed. The 20-minute aim therefore holds on a machine
+that CI has to itself, and not under that load.
+
+A dry run of commit ca409a8 on the otherwise idle machine took 862 s (flow
+to placement 821 s, signoff function 280 s), and all seven steps passed. A
+dry run of commit ab232de, the release 1.1 record, in the same way on the
+idle machine took 773 s, and all seven steps passed. A dry run of commit
+79a8f73, which adds the mutant check's repeat and its rule, took 837 s
+beside a four-thread writing of views. All eight steps passed, and the
+mutant check passed at its first run, so the repeat did not start. A dry run
+of commit b5392bd, the views correction, on the otherwise idle machine took
+908 s (flow to placement 879 s), and all eight steps passed.
+
+10 ECO 1 Testbench
+------------------
 
 ECO 1 makes rule 12 follow the refresh of each bank index (Ammolite-DTE
 Interface Specification, section 3.2) and raises the ID register to
@@ -536,8 +613,8 @@ ECO patch (``eco/eco1.patch``) beside the RTL change, and they are applied to
 the same copy of ``rtl/``, ``tb/`` and ``design.json``. The testbench of
 release 1.1 stays as it is on the main branch.
 
-9.1 Changes to the Model and the Runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+10.1 Changes to the Model and the Runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reference model keeps, for each subchannel and rank, the last REFab
 (stamp A) and the last REFsb of each index (stamp B_i) as full timestamps.
@@ -554,7 +631,7 @@ Every ID read of the testbench expects 0x44544502 (the reset values of the
 registers run, the first access after an apb_clk reset in the resets run, the
 scan_clk run and the end of the refresh cases). No other expectation of the
 twelve runs changes, and the nine runs that read no ID pass on the revision 1
-RTL as well (section 9.4).
+RTL as well (section 10.4).
 
 Sign-off allows a testbench twelve runs, and the bench already has twelve.
 The refresh cases therefore form the second part of the multibank run, which
@@ -564,8 +641,8 @@ refresh cases start from stamps that are all invalid and timestamps from 0.
 The run then spans 84,157 mc_clk cycles instead of 7,925, and its watchdog is
 160 us.
 
-9.2 Checks of Each Case
-~~~~~~~~~~~~~~~~~~~~~~~
+10.2 Checks of Each Case
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each refresh case is one command, given with the verdict of rule 12 and the
 outcome that the policy in force gives it (error record, command record,
@@ -591,8 +668,8 @@ counters             COUNT_COMMAND0 and 1, COUNT_PREDICTED0 and 1 and COUNT_ERRO
 Trigger definition 0 keeps its reset value in every case, so it fires on any
 violation, and the other three are disabled.
 
-9.3 Directed Cases
-~~~~~~~~~~~~~~~~~~
+10.3 Directed Cases
+~~~~~~~~~~~~~~~~~~~
 
 The cases run in three mc_clk reset epochs. The first keeps the reset
 timing, with T_REFI_MAX at 12,480, T_RFC at 236 and T_RFCSB at 104, and
@@ -688,8 +765,8 @@ refreshes since the reset and are clear, although the stamps of the second
 epoch would be late by then. A REFsb of index 3 at d = 201 after that REFab is
 set (revision 1 fails). The ID register is read last.
 
-9.4 Runs
-~~~~~~~~
+10.4 Runs
+~~~~~~~~~
 
 Each run below was built by Verilator 5.046 with the options of the
 Makefile's bench build, at ``-j 4``, from a copy of the sources, and every run of the
@@ -725,8 +802,8 @@ multibank      84,157       5.1 s
 all twelve     439,452      24.1 s
 =============  ===========  ============
 
-9.5 Mutants of the New Term
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+10.5 Mutants of the New Term
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before the sign-off draw, twelve single changes were made by hand in the
 rule 12 term of ``dte_rank_timing``, each built into its own copy of the
