@@ -634,8 +634,11 @@ twelve runs changes, and the nine runs that read no ID pass on the revision 1
 RTL as well (section 10.4).
 
 Sign-off allows a testbench twelve runs, and the bench already has twelve.
-The refresh cases therefore form the second part of the multibank run, which
-covers the all-bank and same-bank commands. After its own sequences the run
+With a thirteenth run in the patched ``design.json`` the design check of
+``signoff/ammolite_dte_eco1.toml`` fails with "bench/runs: 13 runs (at most
+12)". The refresh cases (the refresh_interval cases of the ECO 1 review) therefore
+form the second part of the multibank run, which covers the all-bank and
+same-bank commands. After its own sequences the run
 settles the stream, checks the counters and resets mc_clk, so that the
 refresh cases start from stamps that are all invalid and timestamps from 0.
 The run then spans 84,157 mc_clk cycles instead of 7,925, and its watchdog is
@@ -711,8 +714,11 @@ Subchannel, rank   Time       Case                                              
 1, 1               65,540     REFsb, d = 24,157 against B, 2^16 cycles after mc_rst_n   set     fails
 =================  =========  ========================================================  ======  ==========
 
-The first REFsb of each index and the REFsb of the 3,120-cycle sequence are
-cases as well (clear, command records). At 16,382 both subchannels take a
+The rows at 12,700 and 40,440 are the cases of DR-E1 (Ammolite-DTE Design
+Review, section 3), the row at 25,000 is that of DR-E2, and the rows at
+14,000 and 13,200 are sequences (a) and (b) of DR-E3, with REFab of (b) at
+200 in place of 0. The first REFsb of each index and the REFsb of the
+3,120-cycle sequence are cases as well (clear, command records). At 16,382 both subchannels take a
 REFsb in the same cycle. The REFsb at 65,540 and 65,541 also meet a stamp
 that was never loaded since mc_rst_n (A and B_3) and whose distance modulo
 2^16 is a few cycles, which must count as no refresh.
@@ -815,14 +821,44 @@ Number  Change                                                            First 
 ======  ================================================================  ===========================================
 1       ``beyond`` takes d >= T_REFI_MAX as late                          REFsb at d = 12,480 against B
 2       A counts as near without its age check                            REFsb at 65,540, 2^16 after mc_rst_n
-3       B counts as late without its age check                            first REFsb of an index after the reset
+3       B counts as late without its age check                            REFsb at 16,000, first of its rank
 4       an index is overdue only through a late B                         REFsb, A late, B invalid
 5       REFab takes the index of its own address field                    REFab at 14,000
 6       an index is overdue even when A is near                           REFsb at d = 12,480 against A
 7       B is taken from rank 0 for both ranks                             REFsb at d = 14,383 on rank 1
 8       B counts as near without its age check                            REFsb of index 3 at 65,541, never REFsb
-9       A counts as late without its age check                            first REFsb of an index after the reset
+9       A counts as late without its age check                            REFsb at 16,000, first of its rank
 10      REFsb takes index 0 in place of its own                           REFsb at 12,700
 11      A is taken from rank 0 for both ranks                             REFsb at d = 14,383 on rank 1
 12      REFsb sets no bit 12 (the revision 1 rule for REFsb)              REFsb at 12,700
 ======  ================================================================  ===========================================
+
+10.6 Sign-off of the Function Checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function checks of the ECO configuration were run on the patched copy
+that ``make eco1-source`` writes, with ``signoff run
+signoff/ammolite_dte_eco1.toml -j 4 --only lock,design,bench,mutants,coverage``
+(signoff 1.6d, nice 15, load average about 9). The lock check had nothing to
+compare in a worktree. The results are given below.
+
+=========  =======  ===================================================================
+Check      Verdict  Figures
+=========  =======  ===================================================================
+design     PASS     14 of 14 items
+bench      PASS     12 of 12 runs, 37.7 s of RTL simulation for the runs together
+                    (multibank 8.0 s, the other eleven 29.7 s)
+coverage   PASS     lines 99.13% (1,144 of 1,154), branches 98.13% (420 of 428)
+mutants    PASS     28 of 30 over all modules (one more proved equivalent), 19 of 20
+                    in control logic
+=========  =======  ===================================================================
+
+Nothing in ``dte_rank_timing`` or ``dte_regs`` is left uncovered. The draw
+changes with the text of ``dte_rank_timing``, so it differs from that of
+release 1.1. It placed eight mutants in ``dte_rank_timing`` (the stamps, the
+age counts, the clock gates and the decode) and all were caught, but none in
+the rule 12 term itself, which the mutants of section 10.5 cover. The three
+survivors are in frozen logic: number 12 holds ``!buffer_empty`` of the drain
+request at 1 (``dte_drain.sv``, line 30), number 18 is the trace buffer write
+enable of release 1.1 (section 5.2), and number 108 holds the reset term of a
+shadow row clock gate's enable at 1 (``dte_shadow.sv``, line 165).
