@@ -636,11 +636,11 @@ RTL as well (section 10.4).
 Sign-off allows a testbench twelve runs, and the bench already has twelve.
 With a thirteenth run in the patched ``design.json`` the design check of
 ``signoff/ammolite_dte_eco1.toml`` fails with "bench/runs: 13 runs (at most
-12)". The refresh cases (the refresh_interval cases of the ECO 1 review) therefore
-form the second part of the multibank run, which covers the all-bank and
-same-bank commands. After its own sequences the run
-settles the stream, checks the counters and resets mc_clk, so that the
-refresh cases start from stamps that are all invalid and timestamps from 0.
+12)". The refresh cases (the refresh_interval cases of the ECO 1 review)
+therefore form the second part of the multibank run, which covers the
+all-bank and same-bank commands. After its own sequences the run settles the
+stream, checks the counters and resets mc_clk, so that the refresh cases
+start from stamps that are all invalid and timestamps from 0.
 The run then spans 84,157 mc_clk cycles instead of 7,925, and its watchdog is
 160 us.
 
@@ -745,13 +745,13 @@ x + 921    REFab, d = 201 against A                                      set    
 =========  ============================================================  ======  ==========
 
 The same epoch then pairs the subchannels on rank 0 in the same cycle, with
-stamps of one subchannel late where those of the other are near. It has
-eight cases: an overdue REFsb beside a legal REFsb, an overdue REFab beside
-a legal REFsb, a legal REFsb beside an overdue REFab, an overdue REFsb beside
-a predicted REFab, and after each pair a REFsb of the subchannel whose stamps
-the other one would have refreshed, which must still be overdue. On revision
-1 the five overdue REFsb are missed, and with them trig_out[0] in their
-cycles.
+stamps of one subchannel late where those of the other are near. Its twelve
+cases include an overdue REFsb beside a legal REFsb, an overdue REFab beside
+a legal REFsb, a legal REFsb beside an overdue REFab and an overdue REFsb
+beside a predicted REFab. A REFsb of each subchannel after these pairs must
+still be overdue, although the other subchannel refreshed the same rank and
+index just before. On revision 1 the four overdue REFsb are missed, and with
+them trig_out[0] in their cycles.
 
 With POLICY at 0x000000D6 (trace disabled for subchannel 0 rank 1), an
 overdue REFsb and an overdue REFab of that rank form no record, add nothing
@@ -775,8 +775,8 @@ set (revision 1 fails). The ID register is read last.
 ~~~~~~~~~
 
 Each run below was built by Verilator 5.046 with the options of the
-Makefile's bench build, at ``-j 4``, from a copy of the sources, and every run of the
-``design.json`` list was started with ``+period_ns=1.25``. The revision 1 RTL
+Makefile's bench build, at ``-j 4``, from a copy of the sources, and every
+run of the ``design.json`` list was started with ``+period_ns=1.25``. The revision 1 RTL
 is ``rtl/`` of release 1.1, and the revision 2 RTL and testbench are that copy
 after ``patch -p1 < eco/eco1.patch``.
 
