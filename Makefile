@@ -230,6 +230,9 @@ ECO1_INPUTS_fill    := $(INPUTS_6_3_fill)
 ECO1_INPUTS_final   := $(INPUTS_6_final)
 ECO1_INPUTS_gds     := $(INPUTS_6_gds)
 
+# A sub-make that builds in the ECO folder (its synthesis, its own checks)
+# sees the frozen rules alone.
+ifneq ($(abspath $(ECO1_DIR)),$(abspath $(BUILD_DIR)))
 $(ECO1_STAMP)/%.hash: FORCE
 	@mkdir -p $(ECO1_STAMP)
 	@{ echo "PLATFORM_DIR=$(PLATFORM_DIR)"; md5sum $(ECO1_INPUTS_$*); } > $@.new
@@ -308,6 +311,7 @@ $(ECO1_FINAL_DB): $(ECO1_FILL_DB) $(ECO1_STAMP)/final.hash
 
 $(ECO1_GDS): $(ECO1_FINAL_DB) $(ECO1_STAMP)/gds.hash
 	$(call stage_in,$(ECO1_DIR),6_gds,klayout -zz -rd def_file=$(ECO1_DIR)/6_final.def -rd out_file=$@ -rd platform=$(PLATFORM_DIR) -r $(FLOW_DIR)/gds.py)
+endif
 
 # ============================================================================
 # Checks

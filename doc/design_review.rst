@@ -113,19 +113,19 @@ Case   Failing case                                  Severity  Fix              
 =====  ============================================  ========  ============================================  ================================
 DR-E1  Rank 0, T_REFI_MAX 12,480, no REFab. REFsb    high      The term is built from the registers that     equivalence of the ECO layout
        of index 1 at t = 100 and at t = 12,700,                feed the frozen term (shadow_valid, the       against the resynthesized patch,
-       nothing at 12,699 or 12,701. A term built               shadow command's op, rank and bank,           +test=refresh_interval cases at
+       nothing at 12,699 or 12,701. A term built               shadow command's op, rank and bank,           +test=multibank cases at
        from the check-stage valid and op forms bit             shadow_time), gated by shadow_valid as the    d = T_REFI_MAX and
        12 from the empty slot of t = 12,699, and               check-stage register loads.                   T_REFI_MAX + 1
        one edge later stamp B holds 12,700, so the
        error is never recorded. Reading the time
        two cycles ahead flags a legal REFsb at
        d = 12,479.
-DR-E2  T_REFI_MAX 12,480, rank 1, index 3, no        high      A valid stamp with d greater than             +test=refresh_interval cases at
+DR-E2  T_REFI_MAX 12,480, rank 1, index 3, no        high      A valid stamp with d greater than             +test=multibank cases at
        REFab. REFsb at t = 5,000 and the next of               T_REFI_MAX is late, with no 2^14 bound, for   d = 2^14 - 1, 2^14, 20,000 and
        index 3 at t = 25,000 (d = 20,000). The                 REFsb and REFab. The specification gives      at the validity bound and one
        overdue test requires d < 2^14, so nothing              the exact age up to which a stamp stays       cycle past it
        is recorded, and REFab has the same hole.               valid (Interface Specification, 3.2).
-DR-E3  (a) REFsb only, index 2 last refreshed at     medium    Rule 12 is judged per bank index from A and   +test=refresh_interval, both
+DR-E3  (a) REFsb only, index 2 last refreshed at     medium    Rule 12 is judged per bank index from A and   +test=multibank, both
        t = 1,000, a switch to REFab at t = 14,000.             B_i. A REFsb takes its own index and a REFab  sequences with the record and
        The REFab sees no valid REFab stamp and                 the OR of the four indices of its rank.       trig_out[0]
        records nothing. (b) REFab at t = 0, REFsb

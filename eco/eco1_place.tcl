@@ -109,7 +109,7 @@ foreach net [$block getNets] {
     set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
     set load_pins [lmap sink $cluster {get_pins [string map {[ \\[ ] \\]} [lindex $sink 0]]}]
     insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list $cx $cy] -buffer_name eco1_tap -net_name eco1_tap
+      -location [list $cx $cy] -buffer_name eco1_tap -net_name eco1_tap_net
     incr taps
   }
 }

@@ -7,6 +7,13 @@ source $::env(FLOW_DIR)/setup.tcl
 # crashed in its first path search after the legalizer and insert_buffer
 # had changed the database.
 read_db $build/eco1_2_place.odb
+
+# The start database's SPEF names instances as the frozen ECO stage renamed
+# them (names.tcl). OpenSTA crashed in its path search when they were renamed
+# after the constraints were read.
+source $::env(FLOW_DIR)/names.tcl
+rename_net_named_instances eco1_timing
+
 apply_dont_use
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -20,18 +27,13 @@ proc note {text} {
   puts $::report $text
 }
 
-# The start database's SPEF names instances as the frozen ECO stage renamed
-# them (names.tcl).
-source $::env(FLOW_DIR)/names.tcl
-rename_net_named_instances eco1_timing
-
 # ============================================================================
 # Estimated timing
 # ============================================================================
 # The frozen nets are timed on the start database's extracted parasitics,
 # and the new nets on the placement estimate, as the frozen ECO stage does.
 estimate_parasitics -placement
-read_spef -corner ss $::env(ECO1_START_SPEF)
+read_spef $::env(ECO1_START_SPEF)
 read_spef -corner ff $::env(ECO1_START_SPEF)
 
 set targets {}
@@ -50,15 +52,13 @@ foreach name $names {
   }
   lappend targets $pin
 }
-foreach pin $targets {
-  set path [lindex [find_timing_paths -path_delay max -corner ss -to $pin] 0]
-  set hold [lindex [find_timing_paths -path_delay min -corner ff -to $pin] 0]
-  note [format "%-44s setup %7.1f ps  hold %6.1f ps" [get_full_name $pin] \
-    [expr {[$path slack] * 1e12}] [expr {[$hold slack] * 1e12}]]
-}
+report_checks -path_delay max -to $targets -group_path_count 4 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/eco1_timing_ends.txt
+report_checks -path_delay min -to $targets -group_path_count 4 -endpoint_path_count 1 -format end -digits 1 \
+  >> $reports/eco1_timing_ends.txt
 note [format "worst setup %.1f ps, worst hold %.1f ps (whole block)" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-report_checks -path_delay max -corner ss -to $targets -group_path_count 4 -endpoint_path_count 1 \
+report_checks -path_delay max -to $targets -group_path_count 4 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/eco1_timing_paths.txt
-report_checks -path_delay max -corner ss -group_path_count 10 -format end -digits 1 >> $reports/eco1_timing_paths.txt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $reports/eco1_timing_paths.txt
 close $report
