@@ -200,7 +200,7 @@ times:
 # frozen stage as it is. Its sources are a patched copy of rtl/, tb/ and
 # design.json, whose resynthesis gives the new logic and is the equivalence
 # reference. The stages are hashed like the frozen ones.
-.PHONY: eco1-source eco1-synth eco1
+.PHONY: eco1-source eco1-synth eco1 eco1-except
 
 ECO1_DIR    ?= $(BUILD_DIR)_eco1
 ECO1_SOURCE := $(ECO1_DIR)/source
@@ -211,6 +211,7 @@ ECO1_ENV    := env BUILD_DIR=$(ECO1_DIR)
 
 ECO1_SYNTH  := $(ECO1_DIR)/1_synth.v
 ECO1_CONES  := $(ECO1_DIR)/eco1_cones.json
+ECO1_START_DB := $(ECO1_DIR)/eco1_0_start.odb
 ECO1_SPEF   := $(ECO1_DIR)/eco1_0_start_before.spef
 ECO1_NETLIST_DB := $(ECO1_DIR)/eco1_1_netlist.odb
 ECO1_PLACE_DB   := $(ECO1_DIR)/eco1_2_place.odb
@@ -221,7 +222,8 @@ ECO1_FINAL_DB   := $(ECO1_DIR)/6_final.odb
 ECO1_GDS        := $(ECO1_DIR)/6_final.gds
 
 ECO1_INPUTS_cones   := eco/eco1_cones.py eco/eco1_registers.txt
-ECO1_INPUTS_start   := $(SETUP) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/names.tcl
+ECO1_INPUTS_start   := $(SETUP) eco/eco1_start.tcl $(FLOW_DIR)/names.tcl
+ECO1_INPUTS_spef    := $(SETUP) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/names.tcl
 ECO1_INPUTS_netlist := eco/eco1_netlist.py
 ECO1_INPUTS_place   := $(SETUP) eco/eco1_place.tcl eco/eco1_timing.tcl eco/eco1_registers.txt $(FLOW_DIR)/bisect.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
 ECO1_INPUTS_route   := $(SETUP) eco/eco1_route.tcl
@@ -257,6 +259,11 @@ eco1-source: $(ECO1_JSON)
 eco1-synth: $(ECO1_SYNTH)
 eco1: $(ECO1_GDS)
 
+# The frozen table's exceptions are the removed cells. This rewrites them in
+# the ECO's configuration from its netlist stage, to be committed.
+eco1-except: $(ECO1_NETLIST_DB)
+	python3 eco/eco1_except.py $(ECO1_DIR)/eco1_1_netlist_removed.txt signoff/$(DESIGN)_eco1.toml
+
 # The copy's design.json names its own files.
 $(ECO1_JSON): $(ECO1_PATCH) design.json $(RTL_FILES) $(BENCH_FILES)
 	@rm -rf $(ECO1_SOURCE)
@@ -273,14 +280,17 @@ $(ECO1_CONES): $(ECO1_SYNTH) $(ECO1_STAMP)/cones.hash
 	$(call stage_in,$(ECO1_DIR),eco1_cones,python3 eco/eco1_cones.py $(ECO1_SYNTH) $(PLATFORM_DIR)/lib/NLDM eco/eco1_registers.txt $@)
 	@cat $(ECO1_DIR)/logs/eco1_cones.log
 
-# Extracted parasitics of the start, for the estimated timing of the change
-$(ECO1_SPEF): $(ECO_DB) $(ECO1_STAMP)/start.hash
-	@mkdir -p $(ECO1_DIR)
-	cp $(ECO_DB) $(ECO1_DIR)/eco1_0_start.odb
-	$(call stage_in,$(ECO1_DIR),eco1_0_start,$(ECO1_ENV) ECO_INPUT=eco1_0_start ECO_OUTPUT=eco1_0_start $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+# Release 1.1's routed database before fill, with the final stage's renames,
+# is the start of the change and of the frozen comparison.
+$(ECO1_START_DB): $(ECO_DB) $(ECO1_STAMP)/start.hash
+	$(call stage_in,$(ECO1_DIR),eco1_0_start,$(ECO1_ENV) ECO1_START=$(ECO_DB) $(OPENROAD) eco/eco1_start.tcl)
 
-$(ECO1_NETLIST_DB): $(ECO_DB) $(ECO1_CONES) $(ECO1_STAMP)/netlist.hash
-	$(call stage_in,$(ECO1_DIR),eco1_1_netlist,openroad -python -exit eco/eco1_netlist.py $(ECO_DB) $(ECO1_CONES) $@ $(ECO1_DIR)/reports/eco1_netlist.txt)
+# Extracted parasitics of the start, for the estimated timing of the change
+$(ECO1_SPEF): $(ECO1_START_DB) $(ECO1_STAMP)/spef.hash
+	$(call stage_in,$(ECO1_DIR),eco1_0_start_timing,$(ECO1_ENV) ECO_INPUT=eco1_0_start ECO_OUTPUT=eco1_0_start $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+
+$(ECO1_NETLIST_DB): $(ECO1_START_DB) $(ECO1_CONES) $(ECO1_STAMP)/netlist.hash
+	$(call stage_in,$(ECO1_DIR),eco1_1_netlist,openroad -python -exit eco/eco1_netlist.py $(ECO1_START_DB) $(ECO1_CONES) $@ $(ECO1_DIR)/reports/eco1_netlist.txt)
 	@cat $(ECO1_DIR)/reports/eco1_netlist.txt
 
 $(ECO1_PLACE_DB): $(ECO1_NETLIST_DB) $(ECO1_SPEF) $(ECO1_STAMP)/place.hash
@@ -540,7 +550,7 @@ ECO1_CHECKS := BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON) FLOORPLAN_DB=$(FLO
 signoff: $(FINAL_GDS) $(ECO1_GDS)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1_DIR) -D start=$(ECO_DB) --out $(ECO1_DIR)/signoff \
+	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1_DIR) -D start=$(ECO1_START_DB) --out $(ECO1_DIR)/signoff \
 	  $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks own-checks-bad || status=1; \
 	$(MAKE) -k own-checks own-checks-bad $(ECO1_CHECKS) || status=1; \
