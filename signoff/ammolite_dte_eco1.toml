@@ -50,3 +50,21 @@ except = [
   "_106925_", "_106926_", "_106927_", "_106928_", "_106929_", "_106930_", "_106931_", "_106932_"
 ]
 # except: end
+
+# ============================================================================
+# ECO targets
+# ============================================================================
+# The size is the one derived in the Design Plan, section 13.3, and the
+# rerouted nets about 5% of the block's: the trial on run 11 changed 3,267
+# nets in its route and 74 in its first repair round.
+[[goal]]
+figure = "cells_added"
+max    = 2350
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3600
