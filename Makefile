@@ -216,6 +216,7 @@ ECO1_SPEF   := $(ECO1_DIR)/eco1_0_start_before.spef
 ECO1_NETLIST_DB := $(ECO1_DIR)/eco1_1_netlist.odb
 ECO1_PLACE_DB   := $(ECO1_DIR)/eco1_2_place.odb
 ECO1_ROUTE_DB   := $(ECO1_DIR)/eco1_3_route.odb
+ECO1_SETUP_DB   := $(ECO1_DIR)/eco1_4_setup.odb
 ECO1_ECO_DB     := $(ECO1_DIR)/6_2_eco.odb
 ECO1_FILL_DB    := $(ECO1_DIR)/6_3_fill.odb
 ECO1_FINAL_DB   := $(ECO1_DIR)/6_final.odb
@@ -227,6 +228,7 @@ ECO1_INPUTS_spef    := $(SETUP) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/names.tcl
 ECO1_INPUTS_netlist := eco/eco1_netlist.py
 ECO1_INPUTS_place   := $(SETUP) eco/eco1_place.tcl eco/eco1_timing.tcl eco/eco1_registers.txt $(FLOW_DIR)/bisect.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
 ECO1_INPUTS_route   := $(SETUP) eco/eco1_route.tcl
+ECO1_INPUTS_setup   := $(SETUP) eco/eco1_setup.tcl eco/eco1_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
 ECO1_INPUTS_repair  := $(INPUTS_6_2_eco)
 ECO1_INPUTS_fill    := $(INPUTS_6_3_fill)
 ECO1_INPUTS_final   := $(INPUTS_6_final)
@@ -300,16 +302,27 @@ $(ECO1_PLACE_DB): $(ECO1_NETLIST_DB) $(ECO1_SPEF) $(ECO1_STAMP)/place.hash
 	@cat $(ECO1_DIR)/reports/eco1_place.txt $(ECO1_DIR)/reports/eco1_timing.txt
 
 $(ECO1_ROUTE_DB): $(ECO1_PLACE_DB) $(ECO1_STAMP)/route.hash
-	$(call stage_in,$(ECO1_DIR),eco1_3_route,$(ECO1_ENV) $(OPENROAD) eco/eco1_route.tcl)
-	@cat $(ECO1_DIR)/reports/eco1_route.txt
+	$(call stage_in,$(ECO1_DIR),eco1_3_route,$(ECO1_ENV) ECO1_ROUTE_INPUT=eco1_2_place ECO1_ROUTE_OUTPUT=eco1_3_route \
+	  ECO1_ROUTE_NETS=$(ECO1_DIR)/eco1_1_netlist_nets.txt $(OPENROAD) eco/eco1_route.tcl)
+	@cat $(ECO1_DIR)/reports/eco1_3_route.txt
+
+# Setup of the new cells, repaired on the extracted route by resizing, and
+# the nets of the resized cells routed again
+$(ECO1_SETUP_DB): $(ECO1_ROUTE_DB) $(ECO1_STAMP)/setup.hash
+	$(call stage_in,$(ECO1_DIR),eco1_4_setup_timing,$(ECO1_ENV) ECO_INPUT=eco1_3_route ECO_OUTPUT=eco1_4_setup $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+	$(call stage_in,$(ECO1_DIR),eco1_4_setup,$(ECO1_ENV) $(OPENROAD) eco/eco1_setup.tcl)
+	@cat $(ECO1_DIR)/reports/eco1_4_setup_repair.txt
+	$(call stage_in,$(ECO1_DIR),eco1_4_setup_route,$(ECO1_ENV) ECO1_ROUTE_INPUT=eco1_4_setup_placed ECO1_ROUTE_OUTPUT=eco1_4_setup \
+	  ECO1_ROUTE_CELLS=$(ECO1_DIR)/eco1_4_setup_cells.txt $(OPENROAD) eco/eco1_route.tcl)
+	@cat $(ECO1_DIR)/reports/eco1_4_setup.txt
 
 # Hold and slew are repaired by the frozen ECO stage's two rounds.
-$(ECO1_ECO_DB): $(ECO1_ROUTE_DB) $(ECO1_STAMP)/repair.hash
-	$(call stage_in,$(ECO1_DIR),eco1_4_repair_timing,$(ECO1_ENV) ECO_INPUT=eco1_3_route ECO_OUTPUT=eco1_4_repair $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
-	$(call stage_in,$(ECO1_DIR),eco1_4_repair,$(ECO1_ENV) ECO_INPUT=eco1_3_route ECO_OUTPUT=eco1_4_repair $(OPENROAD) $(FLOW_DIR)/eco.tcl)
-	@cat $(ECO1_DIR)/reports/eco1_4_repair.txt
-	$(call stage_in,$(ECO1_DIR),6_2_eco_timing,$(ECO1_ENV) ECO_INPUT=eco1_4_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
-	$(call stage_in,$(ECO1_DIR),6_2_eco,$(ECO1_ENV) ECO_INPUT=eco1_4_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+$(ECO1_ECO_DB): $(ECO1_SETUP_DB) $(ECO1_STAMP)/repair.hash
+	$(call stage_in,$(ECO1_DIR),eco1_5_repair_timing,$(ECO1_ENV) ECO_INPUT=eco1_4_setup ECO_OUTPUT=eco1_5_repair $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+	$(call stage_in,$(ECO1_DIR),eco1_5_repair,$(ECO1_ENV) ECO_INPUT=eco1_4_setup ECO_OUTPUT=eco1_5_repair $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	@cat $(ECO1_DIR)/reports/eco1_5_repair.txt
+	$(call stage_in,$(ECO1_DIR),6_2_eco_timing,$(ECO1_ENV) ECO_INPUT=eco1_5_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
+	$(call stage_in,$(ECO1_DIR),6_2_eco,$(ECO1_ENV) ECO_INPUT=eco1_5_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 	@cat $(ECO1_DIR)/reports/6_2_eco.txt
 
 $(ECO1_FILL_DB): $(ECO1_ECO_DB) $(ECO1_STAMP)/fill.hash

@@ -3,11 +3,15 @@
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build/eco1_2_place.odb
+# ECO1_ROUTE_INPUT and ECO1_ROUTE_OUTPUT name the databases, without .odb,
+# and ECO1_ROUTE_CELLS a file of the changed cells and ECO1_ROUTE_NETS one of
+# further nets to route. The first route takes every new cell.
+set eco_input  $::env(ECO1_ROUTE_INPUT)
+set eco_output $::env(ECO1_ROUTE_OUTPUT)
+read_db $build/$eco_input.odb
 set_thread_count $::env(THREADS)
 set reports $build/reports
-set report $reports/eco1_route.txt
-set eco_output eco1_3_route
+set report $reports/$eco_output.txt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file delete $report
@@ -23,21 +27,39 @@ proc note {text} {
 # Changed cells and nets
 # ============================================================================
 # The new cells carry the prefix eco1_. A net is routed again when it has no
-# wire, when it reaches a new cell, or when eco1_netlist.py lists it because
-# it lost a pin of a removed cell, whose wire could otherwise be left
-# crossing the pins of a new cell in the freed sites.
+# wire, when it reaches a changed cell, or when it is listed, as
+# eco1_netlist.py lists a net that lost a pin of a removed cell, whose wire
+# could otherwise be left crossing the pins of a new cell in the freed sites.
 proc open_net {net} {
   return [expr {![$net isSpecial] && [$net getWire] eq "NULL" &&
                 [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
 }
 
+proc read_names {path} {
+  set handle [open $path]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  return $names
+}
+
 set changed {}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {![string match eco1_* [$inst getName]]} {
-    continue
+if {[info exists ::env(ECO1_ROUTE_CELLS)] && $::env(ECO1_ROUTE_CELLS) ne ""} {
+  foreach name [read_names $::env(ECO1_ROUTE_CELLS)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco1_route: listed cell $name is not in $eco_input.odb"
+    }
+    lappend changed $inst
   }
-  lappend changed $inst
+} else {
+  foreach inst [$block getInsts] {
+    if {[string match eco1_* [$inst getName]]} {
+      lappend changed $inst
+    }
+  }
+}
+set touched [dict create]
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -45,14 +67,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set handle [open $build/eco1_1_netlist_nets.txt]
-foreach name [split [string trim [read $handle]] \n] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
+if {[info exists ::env(ECO1_ROUTE_NETS)] && $::env(ECO1_ROUTE_NETS) ne ""} {
+  foreach name [read_names $::env(ECO1_ROUTE_NETS)] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
 }
-close $handle
 foreach net [$block getNets] {
   if {[open_net $net]} {
     dict set touched [$net getName] $net
@@ -81,13 +103,13 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-note "[llength $changed] new cells, [dict size $touched] nets to route"
+note "[llength $changed] changed cells, [dict size $touched] nets to route"
 # Layer adjustments of the frozen global route
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.15
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_report_file $reports/eco1_route_congestion.rpt
+global_route -congestion_report_file $reports/${eco_output}_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
     $net clearGuides
