@@ -553,21 +553,37 @@ own-checks-bad: $(OWN_CHECK_DEPS)
 # stays out of CI. SIGNOFF_ARGS reaches the signoff command, for example
 # --record to write the run's figures to runs/signoff.csv.
 #
-# Release 1.1's layout and the ECO 1 layout are signed off one after the
-# other, each by its own configuration, and the own checks then run on both.
-# The ECO's checks read its layout as it stands (OWN_CHECK_DEPS empty), with
-# the frozen floorplan for the utilization that the outline was sized at.
+# Release 1.1's layout and the ECO 1 layout are signed off each by its own
+# configuration, and the own checks run on both. The two halves run side by
+# side, so that release 1.1's sign-off overlaps the ECO's stages, and each
+# writes its status. The ECO's half waits for the other's, so that the two
+# never write the run records at once. The ECO's checks read its layout as
+# it stands (OWN_CHECK_DEPS empty), with the frozen floorplan for the
+# utilization that the outline was sized at.
+.PHONY: signoff-frozen signoff-eco1
 SIGNOFF_ARGS ?=
 ECO1_CHECKS := BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON) FLOORPLAN_DB=$(FLOORPLAN_DB) OWN_CHECK_DEPS= \
   RUN_NAME="$(RUN_NAME) ECO 1"
-signoff: $(FINAL_GDS) $(ECO1_GDS)
+signoff:
+	@rm -f $(BUILD_DIR)/signoff_status.txt $(ECO1_DIR)/signoff_status.txt
+	@$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco1 || true
+	@frozen=$$(cat $(BUILD_DIR)/signoff_status.txt 2>/dev/null || echo missing); \
+	eco1=$$(cat $(ECO1_DIR)/signoff_status.txt 2>/dev/null || echo missing); \
+	echo "=== release 1.1 layout: $$frozen, ECO 1 layout: $$eco1 (0 is a pass)"; \
+	[ "$$frozen" = 0 ] && [ "$$eco1" = 0 ]
+
+signoff-frozen: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks own-checks-bad || status=1; \
+	echo $$status > $(BUILD_DIR)/signoff_status.txt
+
+signoff-eco1: $(ECO1_GDS) | signoff-frozen
+	@status=0; \
 	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1_DIR) -D start=$(ECO1_START_DB) --out $(ECO1_DIR)/signoff \
 	  $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-bad || status=1; \
 	$(MAKE) -k own-checks own-checks-bad $(ECO1_CHECKS) || status=1; \
-	exit $$status
+	echo $$status > $(ECO1_DIR)/signoff_status.txt
 
 # The hand-off views are those of the ECO 1 layout, which is the release.
 views: $(ECO1_GDS)

@@ -186,21 +186,33 @@ foreach inst [$block getInsts] {
     dict set peers $class $inst
   }
 }
+# A resized cell can take a master that no unchanged cell of its orientation
+# and offsets has (an INVx6 in the setup step on run 11). The router's own
+# pin access then runs over the whole block, before any net is held, which
+# costs about nine minutes.
+set lonely {}
 foreach inst $changed {
-  set class [access_class $inst]
-  if {![dict exists $peers $class]} {
-    error "eco1_route: no unchanged cell shares the pin access of [$inst getName] ($class)"
-  }
-  set peer [dict get $peers $class]
-  $inst setPinAccessIdx [$peer getPinAccessIdx]
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-    foreach point [[$peer findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
-      $iterm setAccessPoint [$point getMPin] $point
-    }
+  if {![dict exists $peers [access_class $inst]]} {
+    lappend lonely [$inst getName]
   }
 }
-note "[llength $changed] changed cells take the pin access of [dict size $peers] unchanged cells"
+if {[llength $lonely] > 0} {
+  note "[llength $lonely] changed cells share no unchanged cell's pin access ([lrange $lonely 0 4]), so the router's pin access runs"
+  set_routing_layers -signal M2-M7
+  pin_access
+} else {
+  foreach inst $changed {
+    set peer [dict get $peers [access_class $inst]]
+    $inst setPinAccessIdx [$peer getPinAccessIdx]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+      foreach point [[$peer findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+        $iterm setAccessPoint [$point getMPin] $point
+      }
+    }
+  }
+  note "[llength $changed] changed cells take the pin access of [dict size $peers] unchanged cells"
+}
 
 # ============================================================================
 # Untouched nets held as fixed shapes
