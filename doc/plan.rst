@@ -910,23 +910,34 @@ The longest new path runs from the shadow's rank register through the stamp
 selection, a 16-bit subtraction and the comparison with T_REFI_MAX to bit 12,
 21 cells at SS. The placed change was judged on the frozen nets' extracted
 parasitics and the new nets' placement estimate before it was routed. The
-table gives the trial on run 11.
+table gives the trial on run 11, placed and then routed.
 
-======================================  ============  ===========
-Endpoint                                Setup, SS     Hold, FF
-======================================  ============  ===========
-check_violations[12]                    +372.4 ps     +46.2 ps
-check_violations[28]                    +321.8 ps     +37.0 ps
-bus_read_data[0]                        +777.1 ps     +24.6 ps
-bus_read_data[1]                        +778.3 ps     +27.9 ps
-Whole block                             +89.1 ps      +5.9 ps
-======================================  ============  ===========
+======================================  ============  ===========  ============
+Endpoint                                Placed, SS    Routed, SS   Placed, FF
+                                        setup         setup        hold
+======================================  ============  ===========  ============
+check_violations[12]                    +372.4 ps     -121.5 ps    +46.2 ps
+check_violations[28]                    +321.8 ps     -219.7 ps    +37.0 ps
+bus_read_data[0]                        +777.1 ps     met          +24.6 ps
+bus_read_data[1]                        +778.3 ps     met          +27.9 ps
+Whole block                             +89.1 ps      -219.7 ps    +5.9 ps
+======================================  ============  ===========  ============
 
-The new paths therefore have more than 230 ps over the block's worst path,
-which stays in the window lanes as in release 1.1. The whole-block figures
-equal release 1.1's, so the taps keep the frozen paths as they were. Hold
+The estimate proved far too optimistic for the new cones. Their routed nets
+carry 5 to 12 fF against 0.5 to 2.5 fF estimated, because they detour round
+the wires that the route holds fixed, and the single-drive cells of the
+resynthesis then take 60 to 80 ps a stage. A setup step therefore follows
+the route: on the extracted parasitics the resizer may change only the new
+cells, by size and pin swap, to a margin of 30 ps, and the nets of the
+resized cells are routed again. On the trial it resized 52 cells and brought
+the estimated worst path to +25.4 ps. Buffering is left out, because an
+insertion next to a frozen driver stopped the resizer (RSZ-3006). The worst
+frozen endpoint of the routed trial is check_violations[19] at +70.1 ps,
+against the block's +89.1 ps of release 1.1, since its cone shares the rank
+register and its routed neighbours with the new cones. Hold
 and slew are repaired afterwards by the frozen ECO stage's two rounds, which
-act only when hold falls under 2 ps or a limit is broken.
+act only when hold falls under 2 ps or a limit is broken. On the trial the
+first round added 38 hold buffers and raised hold from +1.6 to +5.6 ps.
 
 13.5 Placement and route
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,4 +946,6 @@ Each new cell starts at the mean place of the pins it connects to and is
 legalized into free sites with every frozen cell locked. In the trial the
 cells moved 0.98 um on average and 4.72 um at most. Only the nets of the new
 cells and the frozen nets that gained or lost a pin are routed again, with
-every other net held as fixed shapes, as the frozen ECO stage does.
+every other net held as fixed shapes, as the frozen ECO stage does. On the
+trial that was 2,743 nets, with 2,832 more beside new cells left movable, and
+the route converged to no marker in six passes (1,804 s at 8 threads).
