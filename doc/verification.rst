@@ -603,6 +603,14 @@ mutant check passed at its first run, so the repeat did not start. A dry run
 of commit b5392bd, the views correction, on the otherwise idle machine took
 908 s (flow to placement 879 s), and all eight steps passed.
 
+Since ECO 1, the function lane also runs the ECO configuration's function
+checks on the patched copy (``signoff function of ECO 1``), after the frozen
+ones, so that the two never share the cores. A dry run of commit 13c91de
+beside a 12-thread flow run and a 6-thread ECO route took 837 s, and all
+nine steps passed: signoff function 401 s, signoff function of ECO 1 348 s,
+flow to placement 806 s, signoff early 135 s. The function lane (749 s)
+stays shorter than the flow lane.
+
 10 ECO 1 Testbench
 ------------------
 
