@@ -23,6 +23,7 @@ width = int(sys.argv[4]) if len(sys.argv) > 4 else 1000
 # first match below names its unit. Logic cells and buffers are anonymous
 # after the flat synthesis and take the unit of their neighbours.
 units = [
+    ("ECO 1 cells",              r"^eco1_",                                           (230,  20, 200)),
     ("command capture",          r"u_subchannel\d\.(u_capture\.|capture_)",          (156, 117,  95)),
     ("bank shadow",              r"u_subchannel\d\.(u_shadow\.|shadow_)",            ( 78, 121, 167)),
     ("history",                  r"u_subchannel\d\.u_history\.",                     (118, 183, 178)),
@@ -71,6 +72,7 @@ index = {inst.getId(): number for number, inst in enumerate(cells)}
 # Unit of every cell
 # ============================================================================
 # Cells that drive a clock net form the tree (roots, buffers, gates).
+eco_group = 0
 clock_group = len(units)
 other_group = len(units) + 1
 label = numpy.full(len(cells), -1, dtype=numpy.int32)
@@ -109,7 +111,8 @@ targets = numpy.array(targets, dtype=numpy.int64)
 # already labelled neighbours, until no label changes.
 seeded = label >= 0
 for _ in range(100):
-    valid = (label[targets] >= 0) & (label[targets] != clock_group)
+    # The ECO's cells are drawn on their own and lend no unit to the others.
+    valid = (label[targets] >= 0) & (label[targets] != clock_group) & (label[targets] != eco_group)
     votes = numpy.zeros((len(cells), len(units)), dtype=numpy.int32)
     numpy.add.at(votes, (sources[valid], label[targets[valid]]), 1)
     update = numpy.where(~seeded & (votes.sum(axis=1) > 0), votes.argmax(axis=1), label)
