@@ -284,8 +284,11 @@ $(ECO1_CONES): $(ECO1_SYNTH) $(ECO1_STAMP)/cones.hash
 
 # Release 1.1's routed database before fill, with the final stage's renames,
 # is the start of the change and of the frozen comparison.
+# The ECO keeps the scan chains, so the scan check reads the frozen chain
+# lengths.
 $(ECO1_START_DB): $(ECO_DB) $(ECO1_STAMP)/start.hash
 	$(call stage_in,$(ECO1_DIR),eco1_0_start,$(ECO1_ENV) ECO1_START=$(ECO_DB) $(OPENROAD) eco/eco1_start.tcl)
+	cp $(BUILD_DIR)/reports/scan_lengths.txt $(ECO1_DIR)/reports/scan_lengths.txt
 
 # Extracted parasitics of the start, for the estimated timing of the change
 $(ECO1_SPEF): $(ECO1_START_DB) $(ECO1_STAMP)/spef.hash
