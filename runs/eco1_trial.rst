@@ -111,3 +111,28 @@ trial the frozen comparison then changed only placement, by the 160 removed
 cells, with 2,115 cells added, none moved or resized and 3,267 nets
 rerouted. A comparison of release 1.1's final layout with its own start gave
 no added cell, so fill does not count as added.
+
+5 Own Checks of the Trial Layout
+--------------------------------
+
+The own checks and their bad cases were run on the same trial layout
+(``make own-checks own-checks-bad`` with the ECO folder as build folder and
+the frozen floorplan). Every check passed and every bad case was caught,
+except that the scan-flush check could not run at first: it reads the chain
+lengths that the scan stage writes, which the ECO folder lacked. The ECO now
+copies them from the frozen build, and the check then passed. The figures
+are listed below.
+
+==================  ==============================================================
+Own check           Trial layout
+==================  ==============================================================
+mc_clk insertion    329.3 ps latest, 302.3 ps mean (limit 350 ps)
+clock skew          54.6 ps at SS, 44.3 ps at FF (mc_clk)
+offset groups       -98.4, -54.5, -80.0 ps against -100, -60, -80 ps
+SLVT cells          8 of 70,127
+hold buffers        1,934 buffers, 141.0 of 10,831.2 um2, 1.30%
+utilization         49.36% at the floorplan, 54.0% routed
+scan flush          16 chains, longest 956, 1,156 shift cycles
+reset X check       control outputs known in 400 samples after reset
+macro hold at FF    +51.3, +12.5, +12.9 ps (history read, history write, trace buffer)
+==================  ==============================================================

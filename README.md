@@ -26,64 +26,39 @@ draws both pictures.
 
 ## Status
 
-This is release 1.1, and the block is **signed off**. Its layout is run 11,
-built by one `make signoff THREADS=12 RUN_NAME="run 11"
-SIGNOFF_ARGS=--record` from a clean clone of commit d69afca with an empty
-build folder, not restarted (runs/run11.rst). The whole sign-off run ended
-SIGNOFF PASS, every own check passed and every bad case of the own checks
-was caught. `signoff run signoff/ammolite_dte.toml --release` then ended
-SIGNOFF PASS with 29 checks passed, its record of the run's figures among
-them, and nothing pending. runs/release.rst holds the release record.
-Release 1.0 (run 9) missed the mc_clk insertion delay by 4.2 ps. Release 1.1
-takes the trunk, the root mux and the top two tree levels to SLVT and
-hangs each macro clock pin on a buffer beside the pin and one beside the
-tapped driver (runs/clock_tree.rst, section 7), which brings the latest
-register to 322.4 ps.
+This is release 1.2, revision 2 of the block (ID 0x44544502). It differs
+from release 1.1 only in rule 12 (tREFI), which now follows the refresh of
+every bank index for REFab and REFsb, and in the ID register (Ammolite-DTE
+Interface Specification, section 3.2). It was made as ECO 1 on the routed
+layout of release 1.1, which stays frozen and is rebuilt by the same flow:
+the RTL, model and testbench changes are the patch `eco/eco1.patch`, the
+ECO stage is the scripts under `eco/`, and `signoff/ammolite_dte_eco1.toml`
+signs the ECO layout off against the same limits, with a frozen table on the
+start and goals of its own (Ammolite-DTE Design Plan, section 13).
 
-The targets of the specification are listed below against run 11, from
-sign-off's extracted timing unless an own check is named. Every figure that
-involves the macros rests on their typical-only Liberty, so it is an
-estimate.
+Release 1.2 is **not signed off yet**. Release 1.1 (run 11) stays the
+signed-off release, and its layout is rebuilt unchanged by the frozen flow.
+The ECO was first carried out by hand on run 11's routed database
+(runs/eco1_trial.rst), which decided the tap buffers on frozen nets, the
+setup step after the ECO route and the renamed start of the frozen
+comparison. On that trial the ECO configuration's lock, size, structure,
+design, placement, equiv, frozen, crossings, grid, parasitics, electrical,
+corners, lvs, constrained, exceptions, clocks, sdc and macros checks passed,
+setup missed by 219.7 ps before the setup step was added, and the own checks
+and their bad cases passed on the trial layout, the scan flush once the ECO
+folder was given the frozen chain lengths. Run 13, one `make signoff THREADS=12
+RUN_NAME="run 13" SIGNOFF_ARGS=--record` from a clean clone of commit
+d701417, builds both layouts and signs both off (runs/run13.rst). The
+signoff/pending list gives what is open.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, func, SS | WNS >= 0 | +89.1 ps, TNS 0 | run 11, sign-off |
-| Hold, func | WNS >= 0 | +5.9 ps at FF, +24.8 ps at SS | run 11, sign-off |
-| Setup and hold, shift | >= 0 | setup +6.16 ns, hold +6.1 ps at FF | run 11, sign-off |
-| Slew | <= 0.32 ns | 0.278 ns worst (FF), 0 pins over | run 11, sign-off |
-| Placed cells | about 72,000, corrected at RTL freeze from a first estimate of about 50,000 | 68,134 (63,848 after synthesis) | run 11, sign-off |
-| Outline | 210.816 x 131.760 um | 210.816 x 131.760 um | run 11, sign-off and own check |
-| SLVT share of cells | <= 28% | 8 cells (0.0%) | run 11, own check |
-| mc_clk insertion delay | <= 350 ps | 322.4 ps latest, 296.8 ps mean | run 11, own check |
-| Skew outside offset groups | <= 80 ps | 50.8 ps at SS, 41.3 ps at FF | run 11, own check |
-| Offset groups, mean arrival | within 20 ps of plan | -96.1, -56.9, -77.5 ps against -100, -60, -80 ps | run 11, own check (runs/clock_offsets.rst) |
-| Hold buffers | < 8% of cell area | 1.30% (1,898 buffers, 138.4 of 10,609.8 um2) | run 11, own check (runs/run11.rst, section 4) |
-| Commands per cycle (bench) | >= 2.0 | 2.0, no loss | testbench, +test=workload |
-| Line and branch coverage | >= 90% | 99.1% and 98.1% | RTL, all runs |
-| Mutants, all and control | 85% and 70% | 29 of 30 (96.7%), 20 of 20 | RTL, run 11's sign-off |
-| Utilization | 50% at the outline, window 49.2 to 50.8% (Design Plan, section 9) | 49.4% at the floorplan, 53.2% routed | run 11, own check |
-| Static IR drop | 2% | 0.81% (5.1 mV) | run 11, sign-off |
-| Power, SS, workload activity | none set | 48.6 mW (estimate, macros by Liberty) | run 11, sign-off |
+The ECO's own targets and the trial figures are given in the Ammolite-DTE
+Design Plan, section 13, and in runs/eco1_trial.rst. Release 1.1's targets
+against run 11 stand in runs/release.rst, section 1, and runs/run11.rst.
 
-The whole sign-off run of run 11 with `--record` ended SIGNOFF PASS, with
-28 checks passed and six not applicable (frozen, antenna, rebuilt, levels,
-faults, record). The checks are listed below.
-
-| Check | Result |
-|---|---|
-| lock, design, size, structure, bench, coverage, mutants, goals | pass |
-| gatesim, equiv, rtl, crossings (11 of 11) | pass |
-| placement, macros, grid, parasitics, corners, power, ir (static) | pass |
-| routing (0 router markers), drc (0 markers, 258 rules), lvs | pass |
-| slack (both modes, three corners), electrical, clocks, sdc, constrained, exceptions | pass |
-| antenna | not applicable, the kit has no antenna rules |
-| record | not compared in the recording run: it wrote 17 figures to runs/signoff.csv, which the signoff command generates with --record |
-
-The own checks on the same layout are listed in the Ammolite-DTE
-Verification Plan, section 7, and their results in runs/run11.rst. The
-shift SDC declares D of every scan flop whose SE is held at 1 false; its
-proof is the case analysis from which the list is built and the project's
-scan-flop check (Ammolite-DTE Design Plan, section 3).
+The own checks are listed in the Ammolite-DTE Verification, section 7.
+The shift SDC declares D of every scan flop whose SE is held at 1 false; its proof is the case
+analysis from which the list is built and the project's scan-flop check
+(Ammolite-DTE Design Plan, section 3).
 
 ## Tools
 
@@ -99,7 +74,8 @@ The landing checks are run with
 
     bash .ci/run
 
-which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants,coverage`,
+which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants,coverage`
+and the same for `signoff/ammolite_dte_eco1.toml` on the patched copy (`make eco1-source`),
 the scan-flop function check with its bad case, the rule by which the mutant
 check is run a second time (below) with its cases, the flow through global
 placement (`make ci-place`), the floorplan and scan target check with its bad
@@ -125,9 +101,10 @@ all that failed (Ammolite-DTE Verification, section 8).
 
 ### CI time
 
-The latest dry run of CI from a clean clone, of commit b5392bd on an
-otherwise idle machine, took 908 s, and the times of each step and of earlier
-runs are given in Ammolite-DTE Verification, section 9.
+The latest dry run of CI from a clean clone, of commit 13c91de beside a
+12-thread flow run, took 837 s with all nine steps passed, and the times of
+each step and of earlier runs are given in Ammolite-DTE Verification,
+section 9.
 
 ## Layout
 
@@ -137,6 +114,7 @@ runs are given in Ammolite-DTE Verification, section 9.
 | tb/ | top-level testbench, reference model and decoder, macro models |
 | constraints/ | SDC by mode (func, shift), by clock and interface |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
+| eco/ | ECO 1: the patch of RTL, model and testbench, and the scripts of its stage |
 | model/ | Murphi models of the record stream and the history pipeline |
 | doc/ | design plan, interface specification, review table, verification plan, integration notes |
 | signoff/ | sign-off configuration and locked limits |
@@ -144,8 +122,13 @@ runs are given in Ammolite-DTE Verification, section 9.
 | tests/cases/ | bad inputs for the project's own checks |
 
 `make place` builds the placed database, `make model` runs the protocol
-models, and `make signoff` rebuilds every stage and runs the sign-off and
-the own checks. Between the detailed route and fill, `make eco` repairs
+models, and `make signoff` rebuilds release 1.1's layout and the ECO 1
+layout and runs both sign-off configurations and the own checks on both.
+`make eco1` builds the ECO layout in `build/ammolite_dte_eco1` from release
+1.1's routed database: the patched copy and its resynthesis, the cones of
+the changed registers, their placement, route and setup repair, the frozen
+ECO stage's hold rounds, fill and the final stage. `make eco1-except`
+writes the removed cells into the ECO configuration's frozen table. Between the detailed route and fill, `make eco` repairs
 slew and hold on the extracted routed layout and routes only the nets that
 it touches, or passes the database through when nothing needs repair
 (runs/eco.rst). `make unit-area` counts the cells of each unit in a
@@ -156,11 +139,11 @@ placed cells of each stage database by the step that added them, and
 (counted from 0) for a draft layout, `BUILD_DIR` chooses the build folder
 that is built and judged, `RUN_NAME` names the run in the offset section
 that the clock check writes into runs/clock_offsets.rst, and
-`SIGNOFF_ARGS=--record` records the run's figures. In run 11 the stages to
+`SIGNOFF_ARGS=--record` records the run's figures of both configurations. In run 11 the stages to
 GDS took 2 h 11 min at `THREADS=12` (67 minutes of detailed route and 28 of
 ECO) on a machine shared with other runs, and the sign-off run and own
 checks 45 minutes more. `make views`
-writes the hand-off views (GDS, LEF abstract with the M7 bands open, Liberty
+writes the hand-off views of the ECO 1 layout (GDS, LEF abstract with the M7 bands open, Liberty
 at SS and FF each from a session of its own that leaves the ports' driving
 cells out of the model, netlist, SPEF for each corner, SDC of both modes
 with the offset table), and fails when one of them is not written. The Ammolite-DTE Integration Notes give the pins, budgets, clocks,
