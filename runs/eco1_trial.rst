@@ -15,17 +15,17 @@ against the frozen 63,854. The cones of the four changed registers came to
 the sizes below, and the change then removed the frozen cells that drove
 nothing.
 
-===================================  =========
-Item                                 Trial
-===================================  =========
-cone of check_violations[12]         942 cells
-cone of check_violations[28]         921 cells
-cones of bus_read_data[0] and [1]    154 cells each
-all cones, shared cells once         2,018 cells
-cut nets found in the layout         510
-frozen cells removed                 160
-frozen nets that gained or lost pins 788
-===================================  =========
+======================================  ===============
+Item                                    Trial
+======================================  ===============
+cone of check_violations[12]            942 cells
+cone of check_violations[28]            921 cells
+cones of bus_read_data[0] and [1]       154 cells each
+all cones, shared cells once            2,018 cells
+cut nets found in the layout            510
+frozen cells removed                    160
+frozen nets that gained or lost pins    788
+======================================  ===============
 
 The first placed trial connected the new pins straight to the frozen nets.
 The shadow's rank register of each subchannel then drove 94 pins at a slew
