@@ -39,10 +39,12 @@ Neither macro type has a layout in the ASAP7 kit. The GDS therefore holds
 them as empty cells under their own names, and the block's DRC and LVS treat
 them as black boxes. The parent's merge must supply their layouts.
 
-Two revisions of the block exist. They have the same outline, pins, clock
-tree and placement of every cell that both contain, and differ only in rule
-12 (tREFI) and the ID register, as listed below. Software tells them apart by
-the ID register.
+Two revisions of the block are defined. They have the same outline, pins,
+clock tree and placement of every cell that both contain, and differ only in
+rule 12 (tREFI) and the ID register, as listed below. Software tells them
+apart by the ID register. Release 1.2 is not signed off yet and has no views
+(runs/run13.rst), so the views and figures of this document are release
+1.1's.
 
 ========  =======  ============  ====================================================================
 Release   Layout   ID            Rule 12

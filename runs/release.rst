@@ -5,6 +5,10 @@ The releases of Ammolite-DTE are listed below, the latest first. Each is
 the layout of one run with the documents and records of the commit that
 carries its record.
 
+Release 1.2 (ECO 1, revision 2) is not recorded: run 13 rebuilt and signed
+off release 1.1's layout again but stopped in the ECO's setup step route, so
+no ECO layout was signed off (``run13.rst``).
+
 1 Release 1.1
 -------------
 

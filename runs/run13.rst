@@ -23,10 +23,13 @@ router and DRC markers, mutants 29 of 30 and 20 of 20.
 
   SIGNOFF PASS ammolite_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own checks on that layout gave run 11's figures: mc_clk insertion
+The own checks and every bad case passed on that layout, and the half wrote
+status 0. The checks gave run 11's figures: mc_clk insertion
 322.4 ps latest and 296.8 ps mean, skew 50.8 ps at SS and 41.3 ps at FF,
 offsets -96.1, -56.9 and -77.5 ps, SLVT 8 of 68,134 cells, hold buffers
-1.30%, utilization 49.36% at the floorplan.
+1.30%, utilization 49.36% at the floorplan, scan flush of 16 chains in 1,156
+shift cycles, no unknown control output, macro hold at FF +48.9, +13.9 and
++12.6 ps.
 
 The stage times at 12 threads, beside run 11's, are listed below.
 
@@ -52,4 +55,52 @@ cells removed, 97 taps on 41 nets, and on the placement estimate the
 block's setup and hold at +89.1 ps and +5.9 ps. Its first route took
 2,075 s, with the trial's 2,743 nets and 364 changed neighbours.
 
-@@ECO@@
+The setup step then read the extracted route as the trial had (-219.7 ps,
+TNS -341.2 ps) and resized 52 new cells to +25.4 ps estimated. Of those, 22
+took masters that no unchanged cell of their orientation and track offsets
+has, so the route of their 258 nets ran the router's own pin access over the
+whole block, the fallback that the trial had started but not finished. The
+detailed route then stopped at once::
+
+  [ERROR DRT-1231] Pin u_async_fifo.g_slot\[2\].slot_value\[173\]$_DFF_P_/SE does not have access point
+  === eco1_4_setup_route FAILED, see build/ammolite_dte_eco1/logs/eco1_4_setup_route.log
+  === release 1.1 layout: 0, ECO 1 layout: missing (0 is a pass)
+
+The pin belongs to an unchanged scan flop, which held one access point on
+that pin in the step's input database, so the router's pin access dropped
+it. The make ended with status 2 at 02:42 UTC, after 2 h 57 min. There is
+therefore no ECO layout of run 13: no ECO sign-off run, no own checks of
+the ECO layout, no ``--release`` and no views. Both misses stand in
+``signoff/pending``.
+
+The stage times of the ECO half are listed below. It ran beside release
+1.1's sign-off from its start database on.
+
+====================  ==========
+Stage                 Run 13
+====================  ==========
+eco1_0_start          23 s
+eco1_0_start_timing   81 s
+1_synth (patched)     151 s
+eco1_cones            12 s
+eco1_1_netlist        12 s
+eco1_2_place          95 s
+eco1_2_timing         170 s
+eco1_3_route          2,075 s
+eco1_4_setup_timing   57 s
+eco1_4_setup          530 s
+eco1_4_setup_route    failed
+====================  ==========
+
+3 Next Step
+-----------
+
+The setup step must leave no resized cell without an unchanged cell to
+borrow pin access from, since the router's own pin access over a routed
+block cannot be trusted. Barring every master of fewer than 200 cells did
+that on the trial but left -124.9 ps, so the next attempt keeps the
+resizer's choice where a peer exists and otherwise steps the cell down to
+the strongest master of the same function whose class has one, before the
+route. The commits after d701417 also give the ECO folder the frozen chain
+lengths, without which the scan-flush check could not have run on the ECO
+layout.

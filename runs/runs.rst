@@ -25,6 +25,9 @@ Run  Description                                 Stage         WNS (ps)  TNS    
 9    fanout trees, gates driving clusters, ECO   full route    +90.1     0       +5.0      0         0      10,627 um2   68,393  1.49%
 10   SLVT root path, two-buffer macro taps       full route    +89.1     0       -1.2      0         n/a    n/a          n/a     n/a
 11   run 10 with the ECO's movable neighbours    full route    +89.1     0       +5.9      0         0      10,610 um2   68,134  1.30%
+T    ECO 1 trial on run 11, no setup step        ECO final     -219.7    -341.3  +5.6      0         n/a    10,831 um2   70,127  1.30%
+13   release 1.1 rebuilt                         full route    +89.1     0       +5.9      0         0      10,610 um2   68,134  1.30%
+13   ECO 1 on run 13's release 1.1 layout        ECO setup     -219.7    -341.2  +1.6      0         n/a    n/a          n/a     n/a
 ===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======  ============
 
 Run 9 is recorded in ``run9.rst``. Its global route read -75.7 ps of hold
@@ -37,7 +40,11 @@ extracted detailed route before the ECO, whose first round then left one
 M2 short and stopped the run, so it has no final layout, cell count or
 hold-buffer share.
 
-Run 11 is release 1.1, recorded in ``run11.rst`` and ``release.rst``. It
+Run T is the ECO 1 trial on run 11's database (``eco1_trial.rst``), and run
+13 rebuilt release 1.1 and stopped in the ECO's setup step route
+(``run13.rst``); its ECO row gives the extracted route before the setup
+step. Run 12 was stopped in its power grid stage. Run 11 is release 1.1,
+recorded in ``run11.rst`` and ``release.rst``. It
 repeated run 10 up to the detailed route, and its ECO, which now leaves
 long nets beside a changed cell movable, met hold in one round. Its whole
 sign-off run ended SIGNOFF PASS and every own check passed, with the mc_clk

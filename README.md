@@ -36,8 +36,20 @@ ECO stage is the scripts under `eco/`, and `signoff/ammolite_dte_eco1.toml`
 signs the ECO layout off against the same limits, with a frozen table on the
 start and goals of its own (Ammolite-DTE Design Plan, section 13).
 
-Release 1.2 is **not signed off yet**. Release 1.1 (run 11) stays the
-signed-off release, and its layout is rebuilt unchanged by the frozen flow.
+Release 1.2 is **not signed off**. Release 1.1 (run 11) stays the
+signed-off release. Run 13, one `make signoff THREADS=12 RUN_NAME="run 13"
+SIGNOFF_ARGS=--record` from a clean clone of commit d701417 with an empty
+build folder, rebuilt release 1.1's layout with the frozen flow and signed
+it off again (SIGNOFF PASS, 28 checks, with run 11's figures, and every own
+check and bad case passed), which shows that the frozen flow still rebuilds
+it. Its ECO half repeated the trial exactly up to the setup step and then
+stopped in the route of the resized cells, because the router's own pin
+access, which ran for 22 resized cells whose masters no unchanged cell
+shares, dropped the access point of an unchanged scan flop's SE pin
+(DRT-1231). There is therefore no ECO layout, no ECO sign-off run, no
+`--release` run and no views of revision 2 (runs/run13.rst, and
+signoff/pending for the two open items).
+
 The ECO was first carried out by hand on run 11's routed database
 (runs/eco1_trial.rst), which decided the tap buffers on frozen nets, the
 setup step after the ECO route and the renamed start of the frozen
@@ -46,10 +58,7 @@ design, placement, equiv, frozen, crossings, grid, parasitics, electrical,
 corners, lvs, constrained, exceptions, clocks, sdc and macros checks passed,
 setup missed by 219.7 ps before the setup step was added, and the own checks
 and their bad cases passed on the trial layout, the scan flush once the ECO
-folder was given the frozen chain lengths. Run 13, one `make signoff THREADS=12
-RUN_NAME="run 13" SIGNOFF_ARGS=--record` from a clean clone of commit
-d701417, builds both layouts and signs both off (runs/run13.rst). The
-signoff/pending list gives what is open.
+folder was given the frozen chain lengths.
 
 The ECO's own targets and the trial figures are given in the Ammolite-DTE
 Design Plan, section 13, and in runs/eco1_trial.rst. Release 1.1's targets
