@@ -609,7 +609,9 @@ ones, so that the two never share the cores. A dry run of commit 13c91de
 beside a 12-thread flow run and a 6-thread ECO route took 837 s, and all
 nine steps passed: signoff function 401 s, signoff function of ECO 1 348 s,
 flow to placement 806 s, signoff early 135 s. The function lane (749 s)
-stays shorter than the flow lane.
+stays shorter than the flow lane. A dry run of commit d400b26, the run 13
+record, on a machine with one 6-thread ECO session beside it, took 727 s,
+and all nine steps passed.
 
 10 ECO 1 Testbench
 ------------------

@@ -110,8 +110,8 @@ all that failed (Ammolite-DTE Verification, section 8).
 
 ### CI time
 
-The latest dry run of CI from a clean clone, of commit 13c91de beside a
-12-thread flow run, took 837 s with all nine steps passed, and the times of
+The latest dry run of CI from a clean clone, of commit d400b26, took 727 s
+with all nine steps passed, and the times of
 each step and of earlier runs are given in Ammolite-DTE Verification,
 section 9.
 
