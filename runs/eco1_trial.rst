@@ -79,8 +79,26 @@ resizer allowed to resize and swap pins of the new cells only, it reached
 stopped on RSZ-3006 next to a frozen driver. With masters of fewer than 200
 placed cells barred, so that every resized cell would find an unchanged cell
 to borrow pin access from, it resized 5 cells and reached only -124.9 ps, so
-that bar was dropped and the route runs the router's own pin access when a
-resized cell has no such cell.
+that bar was dropped and the route ran the router's own pin access when a
+resized cell had no such cell. That fallback failed in run 13 (DRT-1231,
+``run13.rst``), so the setup step now steps such a cell down to the next
+weaker drive of its function and places it again until every changed cell
+has a peer, and then repairs once more with the masters that lacked one
+barred. On the trial database the figures were as follows.
+
+=====================================================  ==================
+Setup step on the trial's extracted route              Worst setup, est.
+=====================================================  ==================
+before the step                                        -219.7 ps
+resize and pin swap of new cells (52 cells)            +25.4 ps
+after 24 steps down to masters with a peer             -11.9 ps
+second repair with those masters barred, 7 more steps  -13.7 ps
+=====================================================  ==================
+
+The step now leaves a routable change but misses setup by 13.7 ps on the
+estimate, so the route of its cells was not run. Buffering of the new nets,
+which the resizer could not do beside frozen drivers, or a placement that
+keeps each cone nearer its check-stage register, is the next thing to try.
 
 4 Sign-off of the Trial Layout
 ------------------------------

@@ -97,10 +97,12 @@ eco1_4_setup_route    failed
 
 The setup step must leave no resized cell without an unchanged cell to
 borrow pin access from, since the router's own pin access over a routed
-block cannot be trusted. Barring every master of fewer than 200 cells did
-that on the trial but left -124.9 ps, so the next attempt keeps the
-resizer's choice where a peer exists and otherwise steps the cell down to
-the strongest master of the same function whose class has one, before the
-route. The commits after d701417 also give the ECO folder the frozen chain
-lengths, without which the scan-flush check could not have run on the ECO
-layout.
+block cannot be trusted. After run 13 the step was changed to step such a
+cell down to the next weaker drive of its function, and to repair once more
+with the masters that lacked a peer barred. On the trial database that
+leaves every changed cell with a peer but the worst path at -13.7 ps
+estimated (``eco1_trial.rst``, section 3), so the ECO still misses setup
+and a further change of the setup step, or of the cones' placement, is
+needed before the next clean run. The commits after d701417 also give the
+ECO folder the frozen chain lengths, without which the scan-flush check
+could not have run on the ECO layout.
