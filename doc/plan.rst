@@ -931,7 +931,11 @@ the route: on the extracted parasitics the resizer may change only the new
 cells, by size and pin swap, to a margin of 30 ps, and the nets of the
 resized cells are routed again. On the trial it resized 52 cells and brought
 the estimated worst path to +25.4 ps. Buffering is left out, because an
-insertion next to a frozen driver stopped the resizer (RSZ-3006). The worst
+insertion next to a frozen driver stopped the resizer (RSZ-3006). A resized
+cell must also find an unchanged cell of its master, orientation and track
+offsets whose pin access the route can borrow, so one without is stepped
+down to a weaker drive of its function. That costs the margin: on the trial
+the worst path is then -13.7 ps estimated, which is open. The worst
 frozen endpoint of the routed trial is check_violations[19] at +70.1 ps,
 against the block's +89.1 ps of release 1.1, since its cone shares the rank
 register and its routed neighbours with the new cones. Hold

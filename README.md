@@ -46,7 +46,9 @@ it. Its ECO half repeated the trial exactly up to the setup step and then
 stopped in the route of the resized cells, because the router's own pin
 access, which ran for 22 resized cells whose masters no unchanged cell
 shares, dropped the access point of an unchanged scan flop's SE pin
-(DRT-1231). There is therefore no ECO layout, no ECO sign-off run, no
+(DRT-1231). The setup step now steps such cells down to drives that have a
+peer, which on the trial database leaves the worst new path at -13.7 ps
+estimated, so the ECO still misses setup. There is therefore no ECO layout, no ECO sign-off run, no
 `--release` run and no views of revision 2 (runs/run13.rst, and
 signoff/pending for the two open items).
 
