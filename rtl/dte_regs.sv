@@ -70,7 +70,7 @@ module dte_regs
   localparam logic [11:0] ADDR_COUNT_PACKET     = 12'h11C;
   localparam logic [11:0] ADDR_STATUS           = 12'h120;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4454_4501;
+  localparam logic [31:0] ID_VALUE     = 32'h4454_4502;
   localparam logic [7:0]  POLICY_RESET = 8'hF6;
 
   // ==========================================================================

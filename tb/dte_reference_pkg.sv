@@ -263,11 +263,34 @@ package dte_reference_pkg;
       return distance < CHECK_SPAN && distance < longint'(limit);
     endfunction
 
+    // A refresh stamp stays valid while fewer than three multiples of 2^14 lie
+    // among the cycle counts from stamp + 2 to now + 1
+    static function bit refresh_valid(longint stamp, longint now);
+      if (stamp == NEVER) return 0;
+      return (now + 1) / CHECK_SPAN - (stamp + 1) / CHECK_SPAN < 3;
+    endfunction
+
+    // Index overdue when neither valid stamp is near and one of them is late
+    function bit refresh_overdue(bit sub, bit rank, bit [1:0] index, longint now);
+      longint stamps [2];
+      bit     near_any;
+      bit     late_any;
+      stamps[0] = rank_refab[sub][rank];
+      stamps[1] = index_refsb[sub][rank][index];
+      near_any  = 0;
+      late_any  = 0;
+      foreach (stamps[k]) begin
+        if (!refresh_valid(stamps[k], now)) continue;
+        if (now - stamps[k] <= longint'(timing.t_refi_max)) near_any = 1;
+        else late_any = 1;
+      end
+      return !near_any && late_any;
+    endfunction
+
     function bit [15:0] check(bit sub, bit [3:0] op, bit rank, bit [2:0] bg, bit [1:0] index, longint now);
       bit [15:0] v;
       int        b;
       bit        kn;
-      longint    distance;
       v  = 0;
       b  = {rank, bg, index};
       kn = known[sub][b];
@@ -321,8 +344,8 @@ package dte_reference_pkg;
           if (near(rank_refab[sub][rank], now, timing.t_rfc)) v[V_TRFC] = 1;
           for (int i = 0; i < 4; i++)
             if (near(index_refsb[sub][rank][i], now, timing.t_rfcsb)) v[V_TRFC] = 1;
-          distance = now - rank_refab[sub][rank];
-          if (distance < CHECK_SPAN && distance > longint'(timing.t_refi_max)) v[V_TREFI] = 1;
+          for (int i = 0; i < 4; i++)
+            if (refresh_overdue(sub, rank, 2'(i), now)) v[V_TREFI] = 1;
         end
         OP_REFSB: begin
           for (int g = 0; g < 8; g++)
@@ -330,6 +353,7 @@ package dte_reference_pkg;
           if (near(index_pre[sub][rank][index], now, timing.t_rp)) v[V_TRP] = 1;
           if (near(rank_refab[sub][rank], now, timing.t_rfc) ||
               near(index_refsb[sub][rank][index], now, timing.t_rfcsb)) v[V_TRFC] = 1;
+          if (refresh_overdue(sub, rank, index, now)) v[V_TREFI] = 1;
         end
         default: ;
       endcase
