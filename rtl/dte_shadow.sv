@@ -184,15 +184,17 @@ module dte_shadow
   // ==========================================================================
   // Expected refresh index
   // ==========================================================================
-  // The index follows the REFsb that was taken, whatever its outcome, and a
-  // policy resynchronization keeps it.
+  // The index follows each REFsb of a traced subchannel and rank, whether
+  // predicted, recorded or in breach of a rule. A filtered REFsb forms no
+  // record and leaves it, so that a decoder rebuilds the index from the
+  // trace alone, and a policy resynchronization keeps it.
   logic [1:0][1:0] refresh_index;
 
   for (genvar r = 0; r < 2; r++) begin : g_rank
     always_ff @(posedge clk) begin
       if (!rst_n || resync) begin
         refresh_index[r] <= 2'd0;
-      end else if (capture_valid && is_refsb && (capture_command.rank == 1'(r))) begin
+      end else if (capture_valid && is_refsb && traced && (capture_command.rank == 1'(r))) begin
         refresh_index[r] <= capture_command.bank + 2'd1;
       end
     end

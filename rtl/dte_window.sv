@@ -206,6 +206,7 @@ module dte_window
   logic                 place;
   logic [4:0]           place_reason;
   logic                 merge_slot;
+  logic                 retime_slot;
   logic                 stored_any;
 
   assign marker       = marker_valid[0];
@@ -441,8 +442,10 @@ module dte_window
   // loss_total belongs to the waiting SYNC, or to the next one when none
   // waits. A record dropped at or behind a waiting SYNC goes to loss_later,
   // because its timestamp is not below the SYNC time, and loss_later moves to
-  // loss_total when the SYNC leaves. Both outcomes are summed before the
-  // merge selection is known, which then only picks one of them.
+  // loss_total when the SYNC leaves, or when the awaited loss or flush marker
+  // merges into the SYNC and moves its time past those records. Both
+  // outcomes are summed before the merge selection is known, which then only
+  // picks one of them.
   logic [1:0]  drop_arriving;
   logic [16:0] flush_early;
   logic [16:0] flush_late;
@@ -450,6 +453,7 @@ module dte_window
   logic [16:0] stay_late;
   logic [16:0] stay_total;
   logic [16:0] stay_later;
+  logic [16:0] retime_total;
   logic [16:0] leave_total;
   logic [15:0] leave_later;
 
@@ -477,6 +481,9 @@ module dte_window
     end
     stay_total = {1'b0, loss_total} + stay_early;
     stay_later = {1'b0, loss_later} + stay_late;
+    // The records in loss_later were dropped before the awaited marker, so
+    // they lie below its time; a record dropped beside it stays later.
+    retime_total = stay_total + {1'b0, loss_later};
   end
 
   // SYNC leaves, never during a flush
@@ -497,6 +504,9 @@ module dte_window
     end else if (slot_leaves) begin
       loss_total <= leave_total[16] ? 16'hFFFF : leave_total[15:0];
       loss_later <= leave_later;
+    end else if (retime_slot) begin
+      loss_total <= (retime_total[16] || stay_total[16]) ? 16'hFFFF : retime_total[15:0];
+      loss_later <= stay_late[16] ? 16'hFFFF : stay_late[15:0];
     end else begin
       loss_total <= stay_total[16] ? 16'hFFFF : stay_total[15:0];
       loss_later <= stay_later[16] ? 16'hFFFF : stay_later[15:0];
@@ -562,11 +572,18 @@ module dte_window
   end
 
   assign place      = marker || idle_due;
-  assign merge_slot = place && slot_valid && !slot_leaves;
-  assign stored_any = accept[0] || accept[1] || (place && !merge_slot);
+  assign merge_slot  = place && slot_valid && !slot_leaves;
+  assign retime_slot = merge_slot && await_end;
+  assign stored_any  = accept[0] || accept[1] || (place && !merge_slot);
 
-  // A flush keeps a waiting SYNC, and the flush SYNC later merges into it, so
-  // the reset reason and time 0 survive a trc_rst_n that overlaps mc_rst_n.
+  // A flush keeps a waiting SYNC. It leaves in the first cycle after the
+  // flush, while the windows are empty and ahead of the flush SYNC, so a
+  // reset SYNC with time 0 survives a trc_rst_n that overlaps mc_rst_n.
+  // A SYNC placed while the window awaits the marker of a loss or flush
+  // resynchronization (a policy write that acted before it) merges with
+  // that marker when it is still waiting, and then takes the marker's time:
+  // the records dropped in between lie below that time and are counted by
+  // the merged SYNC.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid   <= 1'b1;
@@ -577,6 +594,9 @@ module dte_window
     end else if (merge_slot) begin
       slot_reason <= slot_reason | place_reason;
       slot_policy <= policy;
+      if (retime_slot) begin
+        slot_time <= marker_stamp;
+      end
     end else if (place) begin
       slot_valid   <= 1'b1;
       slot_reason  <= place_reason;
