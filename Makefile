@@ -10,8 +10,6 @@ FLOW_DIR     := flow
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# DESIGN_JSON names the sources. The ECO's sub-make points it at the patched
-# copy, whose file names lie under its build folder.
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FUNC  := constraints/func/$(DESIGN).sdc
@@ -194,152 +192,6 @@ times:
 	@cat $(BUILD_DIR)/reports/times/*.txt
 
 # ============================================================================
-# ECO 1
-# ============================================================================
-# ECO 1 changes the routed layout of release 1.1 before fill and leaves every
-# frozen stage as it is. Its sources are a patched copy of rtl/, tb/ and
-# design.json, whose resynthesis gives the new logic and is the equivalence
-# reference. The stages are hashed like the frozen ones.
-.PHONY: eco1-source eco1-synth eco1 eco1-except
-
-ECO1_DIR    ?= $(BUILD_DIR)_eco1
-ECO1_SOURCE := $(ECO1_DIR)/source
-ECO1_JSON   := $(ECO1_SOURCE)/design.json
-ECO1_PATCH  := eco/eco1.patch
-ECO1_STAMP  := $(ECO1_DIR)/stamps
-ECO1_ENV    := env BUILD_DIR=$(ECO1_DIR)
-
-ECO1_SYNTH  := $(ECO1_DIR)/1_synth.v
-ECO1_CONES  := $(ECO1_DIR)/eco1_cones.json
-ECO1_START_DB := $(ECO1_DIR)/eco1_0_start.odb
-ECO1_SPEF   := $(ECO1_DIR)/eco1_0_start_before.spef
-ECO1_NETLIST_DB := $(ECO1_DIR)/eco1_1_netlist.odb
-ECO1_PLACE_DB   := $(ECO1_DIR)/eco1_2_place.odb
-ECO1_ROUTE_DB   := $(ECO1_DIR)/eco1_3_route.odb
-ECO1_SETUP_DB   := $(ECO1_DIR)/eco1_4_setup.odb
-ECO1_ECO_DB     := $(ECO1_DIR)/6_2_eco.odb
-ECO1_FILL_DB    := $(ECO1_DIR)/6_3_fill.odb
-ECO1_FINAL_DB   := $(ECO1_DIR)/6_final.odb
-ECO1_GDS        := $(ECO1_DIR)/6_final.gds
-
-ECO1_INPUTS_cones   := eco/eco1_cones.py eco/eco1_registers.txt
-ECO1_INPUTS_start   := $(SETUP) eco/eco1_start.tcl $(FLOW_DIR)/names.tcl
-ECO1_INPUTS_spef    := $(SETUP) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/names.tcl
-ECO1_INPUTS_netlist := eco/eco1_netlist.py
-ECO1_INPUTS_place   := $(SETUP) eco/eco1_place.tcl eco/eco1_timing.tcl eco/eco1_registers.txt $(FLOW_DIR)/bisect.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
-ECO1_INPUTS_route   := $(SETUP) eco/eco1_route.tcl
-ECO1_INPUTS_setup   := $(SETUP) eco/eco1_setup.tcl eco/eco1_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_FLOW)
-ECO1_INPUTS_repair  := $(INPUTS_6_2_eco)
-ECO1_INPUTS_fill    := $(INPUTS_6_3_fill)
-ECO1_INPUTS_final   := $(INPUTS_6_final)
-ECO1_INPUTS_gds     := $(INPUTS_6_gds)
-
-# A sub-make that builds in the ECO folder (its synthesis, its own checks)
-# sees the frozen rules alone.
-ifneq ($(abspath $(ECO1_DIR)),$(abspath $(BUILD_DIR)))
-$(ECO1_STAMP)/%.hash: FORCE
-	@mkdir -p $(ECO1_STAMP)
-	@{ echo "PLATFORM_DIR=$(PLATFORM_DIR)"; md5sum $(ECO1_INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-
-# $(call stage_in,DIR,NAME,COMMAND) is the stage runner for another build
-# folder.
-define stage_in
-	@mkdir -p $(1)/logs $(1)/reports/times
-	@echo "=== $(2)"
-	@start=$$(date +%s); \
-	if $(3) > $(1)/logs/$(2).log 2>&1; then \
-	  printf "%-18s %6d s\n" $(2) $$(( $$(date +%s) - start )) | tee $(1)/reports/times/$(2).txt; \
-	else \
-	  tail -30 $(1)/logs/$(2).log; \
-	  echo "=== $(2) FAILED, see $(1)/logs/$(2).log"; \
-	  exit 1; \
-	fi
-endef
-
-eco1-source: $(ECO1_JSON)
-eco1-synth: $(ECO1_SYNTH)
-eco1: $(ECO1_GDS)
-
-# The frozen table's exceptions are the removed cells. This rewrites them in
-# the ECO's configuration from its netlist stage, to be committed.
-eco1-except: $(ECO1_NETLIST_DB)
-	python3 eco/eco1_except.py $(ECO1_DIR)/eco1_1_netlist_removed.txt signoff/$(DESIGN)_eco1.toml
-
-# The copy's design.json names its own files.
-$(ECO1_JSON): $(ECO1_PATCH) design.json $(RTL_FILES) $(BENCH_FILES)
-	@rm -rf $(ECO1_SOURCE)
-	@mkdir -p $(ECO1_SOURCE)
-	@cp -r rtl tb design.json $(ECO1_SOURCE)/
-	patch -d $(ECO1_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO1_PATCH)
-	@sed -i 's#"\(rtl\|tb\)/#"$(ECO1_SOURCE)/\1/#' $@
-
-# The frozen synthesis rule builds it in the ECO folder.
-$(ECO1_SYNTH): $(ECO1_JSON)
-	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON)
-
-$(ECO1_CONES): $(ECO1_SYNTH) $(ECO1_STAMP)/cones.hash
-	$(call stage_in,$(ECO1_DIR),eco1_cones,python3 eco/eco1_cones.py $(ECO1_SYNTH) $(PLATFORM_DIR)/lib/NLDM eco/eco1_registers.txt $@)
-	@cat $(ECO1_DIR)/logs/eco1_cones.log
-
-# Release 1.1's routed database before fill, with the final stage's renames,
-# is the start of the change and of the frozen comparison.
-# The ECO keeps the scan chains, so the scan check reads the frozen chain
-# lengths.
-$(ECO1_START_DB): $(ECO_DB) $(ECO1_STAMP)/start.hash
-	$(call stage_in,$(ECO1_DIR),eco1_0_start,$(ECO1_ENV) ECO1_START=$(ECO_DB) $(OPENROAD) eco/eco1_start.tcl)
-	cp $(BUILD_DIR)/reports/scan_lengths.txt $(ECO1_DIR)/reports/scan_lengths.txt
-
-# Extracted parasitics of the start, for the estimated timing of the change
-$(ECO1_SPEF): $(ECO1_START_DB) $(ECO1_STAMP)/spef.hash
-	$(call stage_in,$(ECO1_DIR),eco1_0_start_timing,$(ECO1_ENV) ECO_INPUT=eco1_0_start ECO_OUTPUT=eco1_0_start $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
-
-$(ECO1_NETLIST_DB): $(ECO1_START_DB) $(ECO1_CONES) $(ECO1_STAMP)/netlist.hash
-	$(call stage_in,$(ECO1_DIR),eco1_1_netlist,openroad -python -exit eco/eco1_netlist.py $(ECO1_START_DB) $(ECO1_CONES) $@ $(ECO1_DIR)/reports/eco1_netlist.txt)
-	@cat $(ECO1_DIR)/reports/eco1_netlist.txt
-
-$(ECO1_PLACE_DB): $(ECO1_NETLIST_DB) $(ECO1_SPEF) $(ECO1_STAMP)/place.hash
-	$(call stage_in,$(ECO1_DIR),eco1_2_place,$(ECO1_ENV) $(OPENROAD) eco/eco1_place.tcl)
-	$(call stage_in,$(ECO1_DIR),eco1_2_timing,$(ECO1_ENV) ECO1_START_SPEF=$(ECO1_SPEF) ECO1_REGISTERS=eco/eco1_registers.txt \
-	  $(OPENROAD) eco/eco1_timing.tcl)
-	@cat $(ECO1_DIR)/reports/eco1_place.txt $(ECO1_DIR)/reports/eco1_timing.txt
-
-$(ECO1_ROUTE_DB): $(ECO1_PLACE_DB) $(ECO1_STAMP)/route.hash
-	$(call stage_in,$(ECO1_DIR),eco1_3_route,$(ECO1_ENV) ECO1_ROUTE_INPUT=eco1_2_place ECO1_ROUTE_OUTPUT=eco1_3_route \
-	  ECO1_ROUTE_NETS=$(ECO1_DIR)/eco1_1_netlist_nets.txt $(OPENROAD) eco/eco1_route.tcl)
-	@cat $(ECO1_DIR)/reports/eco1_3_route.txt
-
-# Setup of the new cells, repaired on the extracted route by resizing, and
-# the nets of the resized cells routed again
-$(ECO1_SETUP_DB): $(ECO1_ROUTE_DB) $(ECO1_STAMP)/setup.hash
-	$(call stage_in,$(ECO1_DIR),eco1_4_setup_timing,$(ECO1_ENV) ECO_INPUT=eco1_3_route ECO_OUTPUT=eco1_4_setup $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
-	$(call stage_in,$(ECO1_DIR),eco1_4_setup,$(ECO1_ENV) $(OPENROAD) eco/eco1_setup.tcl)
-	@cat $(ECO1_DIR)/reports/eco1_4_setup_repair.txt
-	$(call stage_in,$(ECO1_DIR),eco1_4_setup_route,$(ECO1_ENV) ECO1_ROUTE_INPUT=eco1_4_setup_placed ECO1_ROUTE_OUTPUT=eco1_4_setup \
-	  ECO1_ROUTE_CELLS=$(ECO1_DIR)/eco1_4_setup_cells.txt $(OPENROAD) eco/eco1_route.tcl)
-	@cat $(ECO1_DIR)/reports/eco1_4_setup.txt
-
-# Hold and slew are repaired by the frozen ECO stage's two rounds.
-$(ECO1_ECO_DB): $(ECO1_SETUP_DB) $(ECO1_STAMP)/repair.hash
-	$(call stage_in,$(ECO1_DIR),eco1_5_repair_timing,$(ECO1_ENV) ECO_INPUT=eco1_4_setup ECO_OUTPUT=eco1_5_repair $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
-	$(call stage_in,$(ECO1_DIR),eco1_5_repair,$(ECO1_ENV) ECO_INPUT=eco1_4_setup ECO_OUTPUT=eco1_5_repair $(OPENROAD) $(FLOW_DIR)/eco.tcl)
-	@cat $(ECO1_DIR)/reports/eco1_5_repair.txt
-	$(call stage_in,$(ECO1_DIR),6_2_eco_timing,$(ECO1_ENV) ECO_INPUT=eco1_5_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl)
-	$(call stage_in,$(ECO1_DIR),6_2_eco,$(ECO1_ENV) ECO_INPUT=eco1_5_repair ECO_OUTPUT=6_2_eco $(OPENROAD) $(FLOW_DIR)/eco.tcl)
-	@cat $(ECO1_DIR)/reports/6_2_eco.txt
-
-$(ECO1_FILL_DB): $(ECO1_ECO_DB) $(ECO1_STAMP)/fill.hash
-	$(call stage_in,$(ECO1_DIR),6_3_fill,$(ECO1_ENV) $(OPENROAD) $(FLOW_DIR)/fill.tcl)
-
-$(ECO1_FINAL_DB): $(ECO1_FILL_DB) $(ECO1_STAMP)/final.hash
-	$(call stage_in,$(ECO1_DIR),6_final,$(ECO1_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl)
-	@cat $(ECO1_DIR)/reports/6_final_wns.txt
-
-$(ECO1_GDS): $(ECO1_FINAL_DB) $(ECO1_STAMP)/gds.hash
-	$(call stage_in,$(ECO1_DIR),6_gds,klayout -zz -rd def_file=$(ECO1_DIR)/6_final.def -rd out_file=$@ -rd platform=$(PLATFORM_DIR) -r $(FLOW_DIR)/gds.py)
-endif
-
-# ============================================================================
 # Checks
 # ============================================================================
 .PHONY: ci-place ci-func ci-shift ci-physical check-floorplan check-floorplan-bad
@@ -441,7 +293,7 @@ bench-bad: $(BENCH_BIN)
 .PHONY: check-clocks check-cells check-scan check-xstate check-scan-function check-scan-function-bad check-ci-retry macro-hold own-checks own-checks-bad
 
 # The checks rebuild the layout that they read, unless OWN_CHECK_DEPS is set
-# empty, as it is for the ECO layout, which the frozen rules do not build.
+# empty to read a build folder as it stands.
 OWN_CHECK_DEPS ?= $(FLOORPLAN_DB) $(FINAL_DB)
 
 CHECK_ENV := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_SDC=$(SDC_FUNC)
@@ -555,42 +407,15 @@ own-checks-bad: $(OWN_CHECK_DEPS)
 # sign-off configuration and the project's own checks. It takes hours and
 # stays out of CI. SIGNOFF_ARGS reaches the signoff command, for example
 # --record to write the run's figures to runs/signoff.csv.
-#
-# Release 1.1's layout and the ECO 1 layout are signed off each by its own
-# configuration, and the own checks run on both. The two halves run side by
-# side, so that release 1.1's sign-off overlaps the ECO's stages, and each
-# writes its status. The ECO's half waits for the other's, so that the two
-# never write the run records at once. The ECO's checks read its layout as
-# it stands (OWN_CHECK_DEPS empty), with the frozen floorplan for the
-# utilization that the outline was sized at.
-.PHONY: signoff-frozen signoff-eco1
 SIGNOFF_ARGS ?=
-ECO1_CHECKS := BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_JSON) FLOORPLAN_DB=$(FLOORPLAN_DB) OWN_CHECK_DEPS= \
-  RUN_NAME="$(RUN_NAME) ECO 1"
-signoff:
-	@rm -f $(BUILD_DIR)/signoff_status.txt $(ECO1_DIR)/signoff_status.txt
-	@$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco1 || true
-	@frozen=$$(cat $(BUILD_DIR)/signoff_status.txt 2>/dev/null || echo missing); \
-	eco1=$$(cat $(ECO1_DIR)/signoff_status.txt 2>/dev/null || echo missing); \
-	echo "=== release 1.1 layout: $$frozen, ECO 1 layout: $$eco1 (0 is a pass)"; \
-	[ "$$frozen" = 0 ] && [ "$$eco1" = 0 ]
-
-signoff-frozen: $(FINAL_GDS)
+signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks own-checks-bad || status=1; \
-	echo $$status > $(BUILD_DIR)/signoff_status.txt
+	exit $$status
 
-signoff-eco1: $(ECO1_GDS) | signoff-frozen
-	@status=0; \
-	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1_DIR) -D start=$(ECO1_START_DB) --out $(ECO1_DIR)/signoff \
-	  $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-bad $(ECO1_CHECKS) || status=1; \
-	echo $$status > $(ECO1_DIR)/signoff_status.txt
-
-# The hand-off views are those of the ECO 1 layout, which is the release.
-views: $(ECO1_GDS)
-	$(call stage_in,$(ECO1_DIR),views,sh scripts/write_views.sh $(ECO1_DIR) $(ECO1_DIR)/views)
+views: $(FINAL_GDS)
+	$(call stage,views,sh scripts/write_views.sh $(BUILD_DIR) $(VIEWS_DIR))
 
 model:
 	$(MAKE) -C model model

@@ -31,7 +31,25 @@ proc verdict {name ok detail} {
 # Register arrivals
 # ============================================================================
 # Arrivals are midway between early and late, at every register clock pin
-# and with the macros left out, as for the port budgets.
+# and with the macros left out, as for the port budgets. The insertion delay
+# is judged on the late arrival instead, which carries the OCV derate.
+proc late_arrival {pins clock corner} {
+  set latest {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+      if {[lindex $key 0] eq $clock && [lindex $key 1] eq $corner} {
+        lappend latest $time
+      }
+    }
+  }
+  if {$latest eq {}} {
+    return -code error "no late arrival of $clock at $corner"
+  }
+  return [expr {[tcl::mathfunc::max {*}$latest] * 1e12}]
+}
+
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set register_mean {}
 set register_count {}
@@ -57,8 +75,10 @@ foreach clock {mc_clk trc_clk apb_clk} {
     puts $report [format "%-10s %-6s %8d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] $mean $earliest $latest $skew]
     verdict "skew $clock $corner" [expr {$skew <= $skew_limit}] [format "%.1f ps, limit %.0f" $skew $skew_limit]
     if {$clock eq "mc_clk" && $corner eq "ss"} {
-      verdict "insertion mc_clk" [expr {$latest <= $insertion_limit}] \
-        [format "latest %.1f ps, mean %.1f ps, limit %.0f" $latest $mean $insertion_limit]
+      set late [late_arrival [dict keys [dict get $latencies $clock]] $clock $corner]
+      verdict "insertion mc_clk" [expr {$late <= $insertion_limit}] \
+        [format "latest late arrival %.1f ps, latest midway %.1f ps, mean %.1f ps, limit %.0f" \
+          $late $latest $mean $insertion_limit]
     }
   }
 }
