@@ -284,10 +284,12 @@ is sampled.
 Reset        Domain     Edge   Minimum     First use after the release
 ===========  =========  =====  ==========  ===========================================================
 mc_rst_n     mc_clk     west   160 ns      commands are taken from edge E + 2, with timestamp 0, and an
-                                           APB access whose setup phase is sampled at the third
-                                           apb_clk edge or later is served
+                                           APB access whose setup phase is sampled at the fourth
+                                           rising edge of apb_clk after the release at the pin, or
+                                           later, is served
 trc_rst_n    trc_clk    east   160 ns      m_axis_tvalid can rise from edge E + 2, and the stream
-                                           resumes with a SYNC record with reasons flush and loss
+                                           resumes with any SYNC that waited when the flush began,
+                                           then a SYNC with reasons flush and loss
 apb_rst_n    apb_clk    north  160 ns      accesses whose setup phase is sampled at E + 2 or later are
                                            served
 ===========  =========  =====  ==========  ===========================================================

@@ -54,7 +54,8 @@ scan_out               out    16    scan_clk  scan chain outputs
 
 In functional use scan_mode and scan_en are held at 0. The three functional
 clocks are asynchronous to each other, and each must run while its reset is
-asserted.
+asserted. apb_clk may stop between accesses, and trc_clk while no reset is
+asserted, which stalls the stream as m_axis_tready = 0 does.
 
 1.2 Command port
 ~~~~~~~~~~~~~~~~
@@ -63,7 +64,8 @@ The command port has no ready signal. A command is taken at every rising edge
 of mc_clk at which cmdS_valid is 1, and the encoder never stalls the
 controller. Both subchannels may carry a command in every cycle. The fields
 that a command code does not use (row for a column command, for example) are
-ignored.
+ignored by the bank state, the prediction and the checks, and records and
+triggers carry bg and bank as taken.
 
 1.3 Stream port
 ~~~~~~~~~~~~~~~
@@ -98,7 +100,7 @@ Code   Command  Banks named
 7      PREab    every bank of the rank
 8      REFab    every bank of the rank
 9      REFsb    bank index cmdS_bank in every bank group of the rank
-10-15  other    none; recorded with its code and bank address only
+10-15  other    none; recorded with its code and bank address, and carries its rank's refresh count
 =====  =======  ==================================================================
 
 2.2 Bank state
@@ -150,9 +152,11 @@ its address fields name.
   its ACT.
 - REFab, with refresh_predict equal to 1.
 - REFsb, with refresh_predict equal to 2, whose bank index equals the rank's
-  expected refresh index. The expected index of a rank becomes (index + 1)
-  mod 4 after every REFsb of the rank, predicted, recorded, filtered or in
-  breach of a rule, and is set to 0 by mc_rst_n and at every
+  expected refresh index. The expected index of a rank becomes (b + 1) mod 4,
+  where b is the bank index of that REFsb, after every REFsb of the rank that
+  is predicted, recorded or in breach of a rule. A REFsb of a disabled
+  subchannel and rank (a filtered REFsb, section 2.4) leaves it unchanged, so
+  the index follows the trace alone. It is set to 0 by mc_rst_n and at every
   resynchronization after a loss or a flush. A policy resynchronization keeps
   it.
 
@@ -168,10 +172,12 @@ names (section 4.3), and leaves their pending PRE flags. At most one of each
 can occur between two records of a bank. A pending PRE carried by a
 single-bank record therefore took place before every multi-bank record that
 named the bank since the bank's previous single-bank record, and a pending
-ACT took place after all of them. A predicted refresh adds one to its rank's refresh count, which
-the next command or error record of that rank carries and clears, except a
-record of PREab or REFab. When a predicted refresh brings a count to 255, a refresh count
-record is formed in that cycle instead, and the count is cleared. Pending
+ACT took place after all of them. A predicted refresh adds one to its rank's
+refresh count, which the next command or error record of that rank carries
+and clears, except a record of PREab or REFab. When a predicted refresh
+brings a count to 255, a refresh count record is formed in that cycle instead
+of adding it to the count, the count is cleared, and the refresh still counts
+as predicted. Pending
 flags and refresh counts are cleared by a resynchronization after a loss or a
 flush, and are kept through a policy resynchronization.
 
@@ -262,7 +268,8 @@ has not been refreshed since mc_rst_n, or only longer ago than the validity
 bound, is never overdue. A REFsb sets bit 12 when its own index is overdue,
 and a REFab when any index of its rank is overdue. The command then forms an
 error record as section 3.3 gives, is neither predicted nor counted, still
-advances the rank's expected refresh index and still updates its own stamp.
+advances the rank's expected refresh index unless it is filtered (section
+2.3), and still updates its own stamp.
 The check uses the stamps as they stand before the command, and the stamps
 of one subchannel are not changed by the other.
 
@@ -276,7 +283,9 @@ for this rule. Revision 2 (ID 0x44544502) is the rule above.
 
 A command that breaks any rule forms an error record, which carries the
 command and its violation bitmap, whether or not it would have been
-predicted. A subchannel therefore forms at most one record per cycle.
+predicted. A subchannel therefore forms at most one record per cycle. A
+command of a disabled subchannel and rank forms no error record and is not
+counted in COUNT_ERROR, but fires its triggers.
 
 4 Trace Format
 --------------
@@ -329,7 +338,8 @@ Unit                       Bits      Field
 \                          0         has_refresh: a refresh count unit follows
 1 bank and delta           15:10     bank address {rank, bg, bank}
 \                          9         pending PRE: a predicted PREpb of this bank since its last record
-\                          8         pending ACT: a predicted ACT of this bank since its last record
+\                          8         pending ACT: a predicted ACT of this bank, to the row that the
+                                     trace last gave for it, since its last record
 \                          7:0       delta[7:0]
 long delta (has_long)      15:0      delta[23:8]
 row (has_row)              15:0      row[15:0]
@@ -373,7 +383,7 @@ Unit       Bits   Field
 0 header   15:12  type 3
 \          11:9   4 (five units)
 \          8      reason: reset
-\          7      reason: loss, records were dropped
+\          7      reason: loss, the SYNC of a loss resynchronization
 \          6      reason: policy write
 \          5      reason: idle
 \          4      reason: flush after trc_rst_n
@@ -389,11 +399,13 @@ A SYNC record is written:
 - first after mc_rst_n, with reason reset and time 0;
 - after a loss or a flush (section 4.6);
 - after a write to POLICY (section 4.6);
-- when no record has entered the stream for 2^16 cycles (idle). The idle sync
-  bounds every delta below 2^17, so the 24-bit delta never overflows, and it
-  comes well within the 2^20 cycles that the plan allows.
+- when no record has entered the stream for 2^16 cycles outside a loss
+  (idle). The idle sync bounds every delta below 2^17, so the 24-bit delta
+  never overflows, and it comes well within the 2^20 cycles that the plan
+  allows. The loss SYNC that ends a loss gives the absolute time again.
 
-Several reasons can be set in one record.
+Several reasons can be set in one record. A SYNC of another reason can also
+count dropped records.
 
 4.5 Refresh count record
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,23 +449,31 @@ pending flags, refresh counts and expected refresh indices are cleared, and a
 SYNC record with reason loss, the count of dropped records and the timestamp
 of the first command handled after the resynchronization is written. Every
 record formed before the resynchronization that has not yet entered its window
-is dropped and counted too.
+is dropped and counted too. A record of the other subchannel in the cycle in
+which loss begins is still stored if its window has room.
 
 The dropped count of a SYNC covers exactly the records dropped whose
 timestamps are below its time, and that no earlier SYNC has counted. A record
 dropped with a timestamp at or above the time of a waiting SYNC counts for the
-next SYNC.
+next SYNC. No record at or above the time of a SYNC with reason loss or flush
+is missing until a later drop begins a new loss.
 
 A write to POLICY takes effect at one cycle, from which every command is
 handled with the new policy word. At that cycle the encoder resynchronizes as
 above, except that pending flags, refresh counts and expected refresh indices
-are kept, and a SYNC
-record with reason policy and that cycle's timestamp is written. If a SYNC is
-already waiting, the two are merged into one: the reasons are combined, the
-earlier time and the newer policy word are kept. A SYNC that waits when a
-flush begins is kept and merged with the flush SYNC in the same way. A flush
-that begins after the reset SYNC has left the window can discard it, and the
-flush SYNC then gives the absolute time.
+are kept, and a SYNC record with reason policy and that cycle's timestamp is
+written. If a SYNC is already waiting, the two are merged into one: the
+reasons are combined, and the earlier time and the newer policy word are
+kept. The exception is a write that takes effect after a loss or flush
+resynchronization and before the first command handled after it. Its SYNC is
+written with its own time if it leaves first. If it still waits when the
+loss or flush SYNC forms, the two are merged at the later time, that of the
+first command handled after the resynchronization, and the merged SYNC counts
+every record dropped before it.
+
+A SYNC that waits when a flush begins is kept and written ahead of the flush
+SYNC. A flush that begins after the reset SYNC has left the window can
+discard it, and the flush SYNC then gives the absolute time.
 
 A merged SYNC keeps the place of the earlier one, so the records behind it
 can have been handled under an older policy word than the one it carries. A
@@ -462,7 +482,10 @@ loss, flush or policy, even when the trace enable of its rank is unchanged. A
 record of a rank that the SYNC's policy word disables can still follow such a
 SYNC, and it makes no bank of that rank known until a later SYNC enables the
 rank. Every bank's next record is full after these SYNC records, so the
-decoder rebuilds the state of each bank from that record.
+decoder rebuilds the state of each bank from that record. The decoder keeps
+the row that the trace last gave for each bank through a SYNC with reason
+policy, because a pending ACT that the bank's next record carries opened that
+row.
 
 5 Registers
 -----------
@@ -472,11 +495,13 @@ decoder rebuilds the state of each bank from that record.
 
 The registers are reached through APB3 at byte addresses that are multiples
 of 4. Every access has at least one wait state, because it is carried out in
-the mc_clk domain (three wait states alone, five back to back). An access to
-an address not listed below, or an access that starts while the mc_clk domain
-is in reset, completes with PSLVERR = 1, no effect and PRDATA = 0. After
-mc_rst_n is released, an access whose setup phase is sampled at the third
-rising edge of apb_clk or later is served, and an earlier one can still end
+the mc_clk domain (three wait states after two idle apb_clk cycles or more,
+four after one, five back to back, and four for an access whose setup phase
+is sampled at E + 2 after apb_rst_n, section 7.2). An access to an address
+not listed below, or an access that starts while the mc_clk domain is in
+reset, completes with PSLVERR = 1, no effect and PRDATA = 0. An access whose
+setup phase is sampled at the fourth rising edge of apb_clk after mc_rst_n is
+released at the pin, or later, is served, and an earlier one can still end
 with PSLVERR. An access whose transfer into the mc_clk domain finished before
 the reset began can complete without an error, with data from before the
 reset. Writes to read-only registers are ignored without an error. Bits
@@ -518,10 +543,12 @@ Address      Register              Access  Reset         Fields
 0x08C+16n    TRIGn_ROW             RW      0             [31] compare row, [17:0] row
 0x100        COUNT_COMMAND0        RO      0             commands taken on subchannel 0
 0x104        COUNT_COMMAND1        RO      0             commands taken on subchannel 1
-0x108        COUNT_PREDICTED0      RO      0             commands predicted on subchannel 0
-0x10C        COUNT_PREDICTED1      RO      0             commands predicted on subchannel 1
+0x108        COUNT_PREDICTED0      RO      0             commands predicted on subchannel 0, where the
+                                                         count of commands handled during a loss or flush,
+                                                         up to its resynchronization, is free
+0x10C        COUNT_PREDICTED1      RO      0             commands predicted on subchannel 1, as above
 0x110        COUNT_ERROR           RO      0             error records formed
-0x114        COUNT_RECORD          RO      0             records that entered a window
+0x114        COUNT_RECORD          RO      0             CMD, ERR and REFCNT records that entered a window
 0x118        COUNT_LOSS            RO      0             records dropped at a window
 0x11C        COUNT_PACKET          RO      0             packets written to the trace buffer
 0x120        STATUS                RO      1             [0] trace buffer empty, [1] full, [24:16] packets held
@@ -544,7 +571,7 @@ Bits   Field            Function
 1      act_predict      1 predicts an ACT to the stored row of a closed bank
 3:2    refresh_predict  0 none, 1 REFab, 2 REFsb in index order, 3 none
 7:4    trace_enable     one bit for each {subchannel, rank}: bit 4 + 2S + rank
-15:8   reserved         0
+15:8   reserved         read as 0, writes ignored
 =====  ===============  ==============================================================
 
 Every write to POLICY resynchronizes the encoder (section 4.6), even when it
@@ -591,7 +618,8 @@ mc_rst_n     bank state, history, pipelines, windows, packer,     commands are i
                                                                   packets still in the FIFO may be delivered before the reset SYNC
 trc_rst_n    stream output register, FIFO read side               m_axis_tvalid is 0; a packet in transfer is cut off; the windows,
                                                                   packer, trace buffer and FIFO are emptied, and the stream resumes
-                                                                  with a SYNC with reasons flush and loss
+                                                                  with any SYNC that waited when the flush began, then a SYNC with
+                                                                  reasons flush and loss
 apb_rst_n    APB bridge                                           registers keep their values; an access in flight may or may not
                                                                   take effect, and a POLICY write repeated by a master that was
                                                                   not reset can take effect twice
@@ -604,7 +632,9 @@ discards the records in the windows, which are counted in the SYNC's dropped
 count, and the records in the packer and the packets in the trace buffer and
 FIFO, which are not counted. While the flush lasts every arriving record is
 dropped and counted. The flush reason tells the decoder that records may be
-missing beyond the count.
+missing beyond the count. When trc_rst_n and mc_rst_n overlap, the stream
+starts with the reset SYNC, and a SYNC with reasons flush and loss can follow
+it.
 
 7.2 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -146,9 +146,10 @@ In shift the port budgets count from the mean scan_clk arrival over all
 registers, which the mc_clk tree sets. The apb_clk tree is much shorter, so
 the APB outputs and ``scan_out[0]`` launch early against that mean: in run 6
 they missed their hold budget of 0 ps by 66 to 99 ps in shift, with 45 ps to
-spare in func. The flow repairs func timing only, so its hold repair sets the
-func hold budget of those 35 outputs 200 ps stricter in its own session; the
-committed SDC keeps the specification's budgets.
+spare in func. The flow repairs func timing only, so its hold repair
+tightens the func hold budget of those 35 outputs in its own session by the
+gap that section 7.8 derives from the tree, and the committed SDC keeps the
+specification's budgets.
 
 4 Resets
 --------
@@ -309,9 +310,9 @@ cycles and the drain reads another 5/16, so the port is not the limit.
 
 The four macros in parallel hold 256 packets of 256 bits, 4,096 units. A
 burst that exceeds the drain rate by 1 unit per cycle (two 3-unit records per
-cycle) fills the buffer in about 4,100 cycles (5.1 us). The heaviest burst,
-two 7-unit error records per cycle, exceeds it by 9 units and fills the buffer
-in about 455 cycles. A full buffer stalls the window, and records are then
+cycle) fills the buffer in about 4,100 cycles (5.1 us). The heaviest lasting
+burst, two 5-unit error records per cycle, fills the buffer in about 750
+cycles. A full buffer stalls the window, and records are then
 dropped and counted.
 
 7.3 Ordering window
@@ -715,10 +716,11 @@ the drops of the parent grid add to it.
 ----------------------------
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
-each saving a database, driven by make. Synthesis maps to LVT first, uses RVT
-for slack recovery, and uses SLVT only where timing needs it, at most 28% of
-cells. The block is implemented flat, so the sign-off timing is flat timing of
-``ammolite_dte``, run at SS with max RC and at FF with min RC with 5% OCV.
+each saving a database, driven by make. Synthesis and repair use LVT cells,
+and the clock tree stage makes the shared mc_clk trunk, root mux and top two
+buffer levels SLVT. The block is implemented flat, so the sign-off timing is
+flat timing of ``ammolite_dte``, run at SS and at FF on the kit's single
+extraction, with 5% OCV.
 
 12 Protocol Models
 ------------------
