@@ -100,19 +100,19 @@ S-6    The plan both clears and completes a packet   settled   trc_rst_n truncat
                                                                apb_rst_n only (Reset policy).
 =====  ============================================  ========  ============================================  ================================
 
-3 ECO 1 Review
---------------
+3 Rule 12 Review
+----------------
 
-The change of rule 12 in ECO 1 (Ammolite-DTE Design Plan, section 13) was
-reviewed in the same way, against the requirements, the plan and the
+The change of rule 12 in revision 2 (Ammolite-DTE Design Plan, section 13)
+was reviewed in the same way, against the requirements, the plan and the
 released specification and RTL of the rank timing, record and register
 units. The findings are listed below.
 
 =====  ============================================  ========  ============================================  ================================
 Case   Failing case                                  Severity  Fix                                           Cover
 =====  ============================================  ========  ============================================  ================================
-DR-E1  Rank 0, T_REFI_MAX 12,480, no REFab. REFsb    high      The term is built from the registers that     equivalence of the ECO layout
-       of index 1 at t = 100 and at t = 12,700,                feed the frozen term (shadow_valid, the       against the resynthesized patch,
+DR-E1  Rank 0, T_REFI_MAX 12,480, no REFab. REFsb    high      The term is built from the registers that     equivalence of the layout
+       of index 1 at t = 100 and at t = 12,700,                feed the old term (shadow_valid, the          against its RTL,
        nothing at 12,699 or 12,701. A term built               shadow command's op, rank and bank,           +test=multibank cases at
        from the check-stage valid and op forms bit             shadow_time), gated by shadow_valid as the    d = T_REFI_MAX and
        12 from the empty slot of t = 12,699, and               check-stage register loads.                   T_REFI_MAX + 1
@@ -132,8 +132,8 @@ DR-E3  (a) REFsb only, index 2 last refreshed at     medium    Rule 12 is judged
        of every index every 3,120 cycles, REFab at
        t = 13,000: bit 12 is set although no bank
        went 3,120 cycles without refresh.
-DR-E4  The ECO sign-off runs the frozen bench on     low       The reference model and testbench changes     bench and mutant checks of the
-       the patched RTL. Its ID read expects                    go into the same patch, with directed cases   ECO configuration
+DR-E4  Sign-off runs the revision 1 bench on the     low       The reference model and testbench changes     bench and mutant checks of the
+       changed RTL. Its ID read expects                        go in with the RTL, with directed cases       sign-off configuration
        0x44544501, the model sets bit 12 for REFab             for every row above, both ranks and
        only, and no directed case reaches the new              subchannels, a disabled trace enable and the
        term, so its mutants survive.                           ID read.
