@@ -2171,6 +2171,8 @@ module ammolite_dte_tb;
 
     task test_policy();
       longint ts_act;
+      longint ts_refresh;
+      longint ts_next;
       initial_reset();
       traffic = new(seed * 23 + 4);
       traffic.dram = epoch.dram;
@@ -2241,22 +2243,45 @@ module ammolite_dte_tb;
       refresh_carried("REFsb across a policy write", ts_act, 0, 4);
       refresh_carried("REFsb across a policy write", ts_act, 1, 4);
 
-      // Filtered REFsb move the index too; rank 1 is disabled on both subchannels
-      reg_write(A_POLICY, 32'h0000_005A);
-      send(refsb(1, 3));
-      after(1, refsb(1, 0));
-      reg_write(A_POLICY, 32'h0000_00FA);
-      send(refsb(1, 1));
-      after(1, refsb(1, 2));
-      after(110, act(1, 0, 2, 18'h00722));
-      expect_bits(0, 16'hFFFF, "ACT after filtered REFsb");
+      // Filtered REFsb leave the index, so that the trace alone gives it. Subchannel 0 rank 0,
+      // every timing parameter at 1, and a REFab first so that every refresh stamp is near.
+      directed_sub = 0;
+      for (int k = 0; k < 15; k++) set_timing(A_T_RCD + 12'(4 * k), 1);
+      set_timing(A_T_REFI_MAX, 16383);
+      send(preab(0));
+      after(2, refab(0));
+      idle(8);
+      reg_write(A_POLICY, 32'h0000_00F8);
+      idle(12);
+      send(refsb(0, 0));
+      for (int i = 1; i < 4; i++) after(4, refsb(0, 2'(i)));
+      after(8, act(0, 1, 1, 18'd341));
       ts_act = last_ts[0];
+      after(4, pre(0, 1, 1));
+      reg_write(A_POLICY, 32'h0000_00E8);
+      idle(12);
+      send(refsb(0, 0));
+      after(4, refsb(0, 1));
+      reg_write(A_POLICY, 32'h0000_00F8);
+      idle(12);
+      send(refsb(0, 2));
+      ts_refresh = last_ts[0];
+      after(8, act(0, 1, 1, 18'd342));
+      ts_next = last_ts[0];
+      after(4, pre(0, 1, 1));
       settle("REFsb after filtered REFsb");
-      refresh_carried("REFsb after filtered REFsb", ts_act, 0, 2);
-      refresh_carried("REFsb after filtered REFsb", ts_act, 1, 2);
+      refresh_carried("REFsb of index 0 to 3", ts_act, 0, 4);
+      begin
+        trace_record_t r;
+        if (!find_seen(ts_refresh, 0, r) || r.op != OP_REFSB || r.bank[1:0] != 2'd2 || r.has_refresh)
+          fail($sformatf("REFsb of index 2 after two filtered REFsb, with index 0 expected: %s", record_text(r)));
+        if (!find_seen(ts_next, 0, r) || r.op != OP_ACT || r.has_refresh)
+          fail($sformatf("ACT after a recorded REFsb of index 2: %s", record_text(r)));
+      end
+      restore_timing();
+      directed_sub = 2;
 
       // A REFsb is not predicted while the count holds REFab, and still moves the index
-      send(pre(1, 0, 2));
       reg_write(A_POLICY, 32'h0000_00F6);
       send(refab(1));
       expect_bits(0, 16'hFFFF, "REFab with every bank of the rank closed");

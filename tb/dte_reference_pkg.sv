@@ -506,6 +506,44 @@ package dte_reference_pkg;
       end
     endfunction
 
+    function record_former copy();
+      record_former other;
+      other = new(policy);
+      foreach (full[s, b]) begin
+        other.full[s][b]     = full[s][b];
+        other.row_sent[s][b] = row_sent[s][b];
+        other.pend_pre[s][b] = pend_pre[s][b];
+        other.pend_act[s][b] = pend_act[s][b];
+      end
+      foreach (ref_count[s, r]) begin
+        other.ref_count[s][r]  = ref_count[s][r];
+        other.ref_kind[s][r]   = ref_kind[s][r];
+        other.next_index[s][r] = next_index[s][r];
+      end
+      other.predicted[0] = predicted[0];
+      other.predicted[1] = predicted[1];
+      other.errors       = errors;
+      other.formed       = formed;
+      return other;
+    endfunction
+
+    // State that decides the records still to come
+    function bit same_state(record_former other);
+      if (policy != other.policy) return 0;
+      foreach (full[s, b])
+        if (full[s][b] != other.full[s][b] || row_sent[s][b] != other.row_sent[s][b] ||
+            pend_pre[s][b] != other.pend_pre[s][b] || pend_act[s][b] != other.pend_act[s][b]) return 0;
+      foreach (ref_count[s, r])
+        if (ref_count[s][r] != other.ref_count[s][r] || ref_kind[s][r] != other.ref_kind[s][r] ||
+            next_index[s][r] != other.next_index[s][r]) return 0;
+      return 1;
+    endfunction
+
+    function void switch_policy(bit [15:0] word);
+      resync(1);
+      policy = word;
+    endfunction
+
     function byte form(command_entry_t c, output trace_record_t r, output bit has_record);
       policy_t p;
       int      b;
@@ -517,10 +555,9 @@ package dte_reference_pkg;
       has_record = 0;
       enabled = p.trace_enable[2 * c.sub + c.rank];
 
-      // Filtered commands still move the refresh index and forget the row
+      // Filtered commands forget the row and leave the refresh index
       if (!enabled) begin
         if (c.op == OP_ACT) row_sent[c.sub][b] = 0;
-        if (c.op == OP_REFSB) next_index[c.sub][c.rank] = c.index + 2'd1;
         return OUTCOME_FILTERED;
       end
 
@@ -631,6 +668,8 @@ package dte_reference_pkg;
     trace_record_t  expected [$];
     longint         policy_time [$];
     bit [15:0]      policy_word [$];
+    longint         switch_time [$];
+    bit [15:0]      switch_word [$];
     longint         commands [2];
     longint         dropped;
     longint         packets;
@@ -663,15 +702,81 @@ package dte_reference_pkg;
       commands[c.sub]++;
     endfunction
 
+    // Policy word in force from time ts, for the filters of the decoder
+    function void record_policy(longint ts, bit [15:0] word);
+      int k;
+      k = policy_time.size();
+      while (k > 0 && policy_time[k - 1] > ts) k--;
+      policy_time.insert(k, ts);
+      policy_word.insert(k, word);
+    endfunction
+
+    // A POLICY write acts at ts, and the commands from ts on are formed with its word
+    function void schedule_policy(longint ts, bit [15:0] word);
+      switch_time.push_back(ts);
+      switch_word.push_back(word);
+      record_policy(ts, word);
+    endfunction
+
+    function void apply_policy(longint limit);
+      while (switch_time.size() > 0 && switch_time[0] <= limit) begin
+        former.switch_policy(switch_word[0]);
+        void'(switch_time.pop_front());
+        void'(switch_word.pop_front());
+      end
+    endfunction
+
     function void advance(longint limit, bit inclusive);
       trace_record_t r;
       bit            has_record;
       while (formed_upto < log.size() &&
              (log[formed_upto].ts < limit || (inclusive && log[formed_upto].ts == limit))) begin
+        apply_policy(log[formed_upto].ts);
         outcome[formed_upto] = former.form(log[formed_upto], r, has_record);
         if (has_record) expected.push_back(r);
         formed_upto++;
       end
+    endfunction
+
+    // Records that the former would give from here if a POLICY write of word acted at
+    // switch_ts and a loss or flush resynchronization followed at sync_ts: below counts
+    // those under sync_ts still unmatched, after holds the later ones up to limit.
+    function record_former project(longint switch_ts, bit [15:0] word, longint sync_ts, longint limit,
+                                   output longint below, ref trace_record_t after [$]);
+      record_former  f;
+      trace_record_t r;
+      bit            has_record;
+      bit            switched;
+      int            k;
+      f        = former.copy();
+      below    = expected.size();
+      switched = 0;
+      k        = formed_upto;
+      after.delete();
+      while (k < log.size() && log[k].ts < sync_ts) begin
+        if (!switched && log[k].ts >= switch_ts) begin
+          f.switch_policy(word);
+          switched = 1;
+        end
+        void'(f.form(log[k], r, has_record));
+        if (has_record) below++;
+        k++;
+      end
+      if (!switched && switch_ts <= sync_ts) begin
+        f.policy = word;
+        switched = 1;
+      end
+      f.resync(0);
+      while (k < log.size() && log[k].ts <= limit) begin
+        if (!switched && log[k].ts >= switch_ts) begin
+          f.switch_policy(word);
+          switched = 1;
+        end
+        void'(f.form(log[k], r, has_record));
+        if (has_record) after.push_back(r);
+        k++;
+      end
+      return f;
     endfunction
 
     function void advance_all();
@@ -717,6 +822,7 @@ package dte_reference_pkg;
     longint    lo;
     longint    hi;
     bit [15:0] value;
+    bit        ended;
     bit        done;
     longint    taken;
   } policy_write_t;
@@ -746,7 +852,6 @@ package dte_reference_pkg;
     longint        rank_after  [2][2];
     int            rank_cursor [2][2];
     bit [1:0]      next_index  [2][2];
-    bit            index_known [2][2];
 
     policy_write_t writes [$];
     int            flush_epochs [$];
@@ -760,6 +865,21 @@ package dte_reference_pkg;
     longint        last_loss_ts;
     bit            capture;
     trace_record_t seen [$];
+
+    // A SYNC with reasons policy and loss or flush does not tell when the write acted,
+    // so it is held, with the records behind it, until they leave one time that fits
+    bit            deferring;
+    trace_record_t deferred_sync;
+    bit            deferred_ahead;
+    int            deferred_write;
+    longint        deferred_before;
+    longint        deferred_ts;
+    trace_record_t deferred [$];
+    longint        retimed;
+    longint        merged;
+
+    bit            loss_due;
+    longint        counted_since;
 
     function new();
       active          = -1;
@@ -775,6 +895,11 @@ package dte_reference_pkg;
       last_loss_ts    = -1;
       capture         = 0;
       missing         = 0;
+      deferring       = 0;
+      retimed         = 0;
+      merged          = 0;
+      loss_due        = 0;
+      counted_since   = 0;
       for (int k = 0; k < 5; k++) sync_count[k] = 0;
     endfunction
 
@@ -798,6 +923,7 @@ package dte_reference_pkg;
       w.lo    = lo;
       w.hi    = lo + 4000;
       w.value = value;
+      w.ended = 0;
       w.done  = 0;
       w.taken = -1;
       writes.push_back(w);
@@ -810,7 +936,8 @@ package dte_reference_pkg;
         writes[k].done = 1;
         return;
       end
-      writes[k].hi = hi;
+      writes[k].hi    = hi;
+      writes[k].ended = 1;
       if (writes[k].done && writes[k].taken > hi)
         fail($sformatf("POLICY write of 0x%04h took effect at %0d, after its access ended at %0d", writes[k].value, writes[k].taken, hi));
     endfunction
@@ -988,25 +1115,153 @@ package dte_reference_pkg;
       return r.ts * 4 + (r.kind == REC_SYNC ? 0 : 1 + r.sub);
     endfunction
 
+    // A SYNC that waited when the flush began leaves ahead of the flush SYNC
     function void consume(trace_record_t r);
-      if (want_flush_sync) begin
-        want_flush_sync = 0;
-        if (!(r.kind == REC_SYNC && ((r.reasons[REASON_FLUSH] && r.reasons[REASON_LOSS]) || r.reasons[REASON_RESET])))
-          fail($sformatf("first record after a trace reset is not a flush SYNC: %s", record_text(r)));
+      bit ahead;
+      ahead = 0;
+      if (r.kind == REC_SYNC) begin
+        for (int k = 0; k < 5; k++)
+          if (r.reasons[k] && (k == REASON_RESET || !r.reasons[REASON_RESET])) sync_count[k]++;
+        dropped_total += r.dropped;
       end
-      if (r.kind == REC_SYNC) sync_record(r);
-      else data_record(r);
+      if (want_flush_sync) begin
+        if (r.kind == REC_SYNC && ((r.reasons[REASON_FLUSH] && r.reasons[REASON_LOSS]) || r.reasons[REASON_RESET])) begin
+          want_flush_sync = 0;
+        end else if (r.kind == REC_SYNC && !r.reasons[REASON_FLUSH]) begin
+          ahead = 1;
+        end else begin
+          want_flush_sync = 0;
+          fail($sformatf("record ahead of the flush SYNC after a trace reset: %s", record_text(r)));
+        end
+      end
+
+      // Records behind a held SYNC
+      if (deferring) begin
+        if (r.kind != REC_SYNC) begin
+          deferred_ts = deferred_ts + r.delta;
+          r.ts = deferred_ts;
+          deferred.push_back(r);
+          if (deferred.size() >= 512) resolve(1);
+          else if (deferred.size() % 16 == 0) resolve(0);
+          return;
+        end
+        resolve(1);
+      end
+
+      if (r.kind != REC_SYNC) data_record(r);
+      else if (!defer(r, ahead)) sync_record(r, r.ts, ahead);
     endfunction
 
-    function void sync_record(trace_record_t r);
+    // ------------------------------------------------------------------------
+    // SYNC merged with a POLICY write
+    // ------------------------------------------------------------------------
+    function bit defer(trace_record_t r, bit ahead);
+      int target;
+      if (!r.reasons[REASON_POLICY] || !(r.reasons[REASON_LOSS] || r.reasons[REASON_FLUSH]) ||
+          r.reasons[REASON_RESET] || !timebase) return 0;
+      target = active;
+      if (r.reasons[REASON_FLUSH])
+        foreach (flush_epochs[k])
+          if (flush_epochs[k] > target && flush_epochs[k] < epochs.size()) target = flush_epochs[k];
+      if (target != active) return 0;
+      deferred_write = -1;
+      foreach (writes[k])
+        if (deferred_write < 0 && !writes[k].done && writes[k].epoch == epochs[active].number &&
+            writes[k].value == r.policy) deferred_write = k;
+      if (deferred_write < 0) return 0;
+      deferring       = 1;
+      deferred_sync   = r;
+      deferred_ahead  = ahead;
+      deferred_before = now_ts;
+      deferred_ts     = r.ts;
+      deferred.delete();
+      return 1;
+    endfunction
+
+    // True when a write acting at switch_ts gives the held SYNC's count and every held record
+    function bit explains(longint switch_ts, longint limit, output record_former state);
+      trace_epoch    ep;
+      trace_record_t after [$];
+      longint        below;
+      longint        allowed;
+      int            k;
+      ep      = epochs[active];
+      state   = ep.project(switch_ts, deferred_sync.policy, deferred_sync.ts, limit, below, after);
+      allowed = missing + below > 65535 ? 65535 : missing + below;
+      if (deferred_sync.reasons[REASON_FLUSH] || deferred_ahead) begin
+        if (deferred_sync.dropped > allowed) return 0;
+      end else if (deferred_sync.dropped != allowed) begin
+        return 0;
+      end
+      k = 0;
+      foreach (deferred[j]) begin
+        if (k >= after.size() || order_key(after[k]) != order_key(deferred[j]) || !same_record(after[k], deferred[j]))
+          return 0;
+        k++;
+      end
+      return 1;
+    endfunction
+
+    function bit fits_own_time(longint fits [$]);
+      foreach (fits[k]) if (fits[k] == deferred_sync.ts) return 1;
+      return 0;
+    endfunction
+
+    // The held records are replayed behind the SYNC once the times that fit them leave one
+    // future. The write's own time is preferred, then the latest before it, then the
+    // earliest after it. When none fits, the SYNC's time is taken and its checks report.
+    function void resolve(bit forced);
+      longint       first;
+      longint       last;
+      longint       limit;
+      longint       chosen;
+      longint       fits [$];
+      record_former states [$];
+      record_former state;
+      bit           agree;
+      bit           below_only;
+      policy_write_t w;
+      w     = writes[deferred_write];
+      first = w.lo > deferred_before ? w.lo : deferred_before;
+      last  = w.hi;
+      if (!w.ended && epochs[active].log.size() > 0 && epochs[active].log[$].ts + 1 < last)
+        last = epochs[active].log[$].ts + 1;
+      limit = deferred_ts;
+      if (!forced && (!w.ended || limit <= w.hi + 16)) return;
+      for (longint t = first; t <= last; t++)
+        if (explains(t, limit, state)) begin
+          fits.push_back(t);
+          states.push_back(state);
+        end
+      agree = 1;
+      foreach (states[k]) if (!states[k].same_state(states[0])) agree = 0;
+      if (!forced && fits.size() > 0 && !agree) return;
+
+      chosen     = deferred_sync.ts;
+      below_only = fits.size() > 0;
+      foreach (fits[k]) if (fits[k] >= deferred_sync.ts) below_only = 0;
+      if (fits.size() > 0 && !fits_own_time(fits)) begin
+        chosen = fits[0];
+        foreach (fits[k]) if (fits[k] < deferred_sync.ts) chosen = fits[k];
+      end
+      merged++;
+      if (below_only) retimed++;
+      note($sformatf("held SYNC at %0d: POLICY write fits %0d times from %0d, taken at %0d",
+                     deferred_sync.ts, fits.size(), fits.size() > 0 ? fits[0] : -1, chosen));
+
+      deferring = 0;
+      sync_record(deferred_sync, chosen, deferred_ahead);
+      foreach (deferred[k]) data_record(deferred[k]);
+      deferred.delete();
+    endfunction
+
+    // switch_ts is the time at which a POLICY write carried by the SYNC acted
+    function void sync_record(trace_record_t r, longint switch_ts, bit ahead);
       trace_epoch ep;
       bit         loss;
       bit         flush;
       bit         found;
       longint     allowed;
-      for (int k = 0; k < 5; k++)
-        if (r.reasons[k] && (k == REASON_RESET || !r.reasons[REASON_RESET])) sync_count[k]++;
-      dropped_total += r.dropped;
       if (r.reasons[REASON_RESET]) seen.delete();
       if (capture) seen.push_back(r);
       if (verbose) note(record_text(r));
@@ -1027,6 +1282,8 @@ package dte_reference_pkg;
         last_key      = 0;
         last_entry_ts = 0;
         missing       = 0;
+        loss_due      = 0;
+        counted_since = 0;
         return;
       end
       // A flush can discard the reset SYNC of a later epoch, and its SYNC then gives the time
@@ -1044,6 +1301,8 @@ package dte_reference_pkg;
           last_key      = r.ts * 4;
           last_entry_ts = r.ts;
           missing       = 0;
+          loss_due      = 0;
+          counted_since = 0;
         end
       end
       if (!timebase) begin
@@ -1062,6 +1321,25 @@ package dte_reference_pkg;
         fail($sformatf("gap of %0d cycles before a SYNC without an idle SYNC", r.ts - last_entry_ts));
       end
 
+      // Policy write
+      if (r.reasons[REASON_POLICY]) begin
+        found = 0;
+        foreach (writes[k])
+          if (!found && !writes[k].done && writes[k].epoch == ep.number &&
+              switch_ts >= writes[k].lo && switch_ts <= writes[k].hi && writes[k].value == r.policy) begin
+            writes[k].done  = 1;
+            writes[k].taken = switch_ts;
+            found = 1;
+          end
+        if (!found) begin
+          fail($sformatf("policy SYNC matches no POLICY write: %s", record_text(r)));
+          foreach (writes[k])
+            if (writes[k].epoch == ep.number && !writes[k].done)
+              $display("    open POLICY write of 0x%04h between timestamps %0d and %0d", writes[k].value, writes[k].lo, writes[k].hi);
+        end
+        ep.schedule_policy(switch_ts, r.policy);
+      end
+
       // Dropped records
       ep.advance(r.ts, 0);
       while (ep.expected.size() > 0) begin
@@ -1072,68 +1350,55 @@ package dte_reference_pkg;
       loss  = r.reasons[REASON_LOSS];
       flush = r.reasons[REASON_FLUSH];
       if (loss || flush) last_loss_ts = r.ts;
-      // The count covers the uncounted records below the SYNC time, so a later drop belongs to the next SYNC
+      // The count covers the uncounted records below the SYNC time, so a later drop belongs
+      // to the next SYNC. A flush discards records uncounted, ahead of its SYNC too.
       allowed = missing > 65535 ? 65535 : missing;
-      if (flush) begin
+      if (flush || ahead) begin
         if (r.dropped > allowed)
-          fail($sformatf("flush SYNC at %0d counts %0d dropped records, %0d below its time are missing", r.ts, r.dropped, missing));
-        ep.flushed = 1;
-      end else begin
-        if (r.dropped != allowed)
-          fail($sformatf("SYNC at %0d counts %0d dropped records, %0d below its time are missing (first at %0d)",
-                         r.ts, r.dropped, missing, missing > 0 ? first_missing : r.ts));
-        if (loss && r.dropped == 0) fail($sformatf("loss SYNC at %0d with no dropped record", r.ts));
-        if (!loss && missing != 0)
-          fail($sformatf("%0d records missing before a SYNC without loss at %0d (first at %0d)", missing, r.ts, first_missing));
+          fail($sformatf("SYNC at %0d with a flush counts %0d dropped records, %0d below its time are missing",
+                         r.ts, r.dropped, missing));
+      end else if (r.dropped != allowed) begin
+        fail($sformatf("SYNC at %0d counts %0d dropped records, %0d below its time are missing (first at %0d)",
+                       r.ts, r.dropped, missing, missing > 0 ? first_missing : r.ts));
       end
+      if (loss && !flush && r.dropped == 0 && counted_since == 0)
+        fail($sformatf("loss SYNC at %0d, and no SYNC since the last resynchronization counted a dropped record", r.ts));
+      if (flush) ep.flushed = 1;
       ep.dropped += r.dropped;
 
-      // Policy word
-      if (r.reasons[REASON_POLICY]) begin
-        found = 0;
-        foreach (writes[k])
-          if (!found && !writes[k].done && writes[k].epoch == ep.number &&
-              r.ts >= writes[k].lo && r.ts <= writes[k].hi && writes[k].value == r.policy) begin
-            writes[k].done  = 1;
-            writes[k].taken = r.ts;
-            found = 1;
-          end
-        if (!found) begin
-          fail($sformatf("policy SYNC matches no POLICY write: %s", record_text(r)));
-          foreach (writes[k])
-            if (writes[k].epoch == ep.number && !writes[k].done)
-              $display("    open POLICY write of 0x%04h between timestamps %0d and %0d", writes[k].value, writes[k].lo, writes[k].hi);
-        end
-      end else if (r.policy != ep.former.policy) begin
-        // The word is the newest written, which a flush SYNC also gives for a flushed policy SYNC
+      // A SYNC that counts drops without resynchronizing is followed by the SYNC that does
+      if (loss || flush) begin
+        loss_due      = 0;
+        counted_since = 0;
+      end else begin
+        if (missing > 0) loss_due = 1;
+        counted_since += r.dropped;
+      end
+
+      // Policy word of the other SYNC records, the newest written. A write that ended
+      // before a flush SYNC lost its own SYNC in the flush, and the flush SYNC gives its
+      // word. Any other write is still to give its SYNC.
+      ep.apply_policy(r.ts);
+      if (!r.reasons[REASON_POLICY] && r.policy != ep.former.policy) begin
         found = 0;
         foreach (writes[k])
           if (!found && !writes[k].done && writes[k].epoch == ep.number && writes[k].value == r.policy &&
-              writes[k].lo <= r.ts + 4000) begin
-            if (flush) writes[k].done = 1;
-            found = 1;
-          end
+              writes[k].lo <= r.ts + 4000) found = 1;
         if (!found) fail($sformatf("SYNC carries policy 0x%04h, 0x%04h is in force", r.policy, ep.former.policy));
       end
       if (flush)
         foreach (writes[k])
-          if (writes[k].epoch == ep.number && writes[k].hi <= r.ts) writes[k].done = 1;
+          if (writes[k].epoch == ep.number && !writes[k].done && writes[k].ended && writes[k].hi <= r.ts) begin
+            writes[k].done  = 1;
+            ep.former.policy = writes[k].value;
+            ep.record_policy(r.ts, writes[k].value);
+          end
 
       // Resynchronization
       if (loss || flush) begin
         ep.former.resync(0);
-        resync(r.ts, 0);
-      end else if (r.reasons[REASON_POLICY]) begin
-        ep.former.resync(1);
-        resync(r.ts, 1);
+        resync(r.ts);
       end
-      // Filtered REFsb move the expected index out of sight of the trace
-      for (int s = 0; s < 2; s++)
-        for (int k = 0; k < 2; k++)
-          if (!r.policy[4 + 2 * s + k]) index_known[s][k] = 0;
-      ep.former.policy = r.policy;
-      ep.policy_time.push_back(r.ts);
-      ep.policy_word.push_back(r.policy);
       now_ts        = r.ts;
       last_entry_ts = r.ts;
       last_key      = r.ts * 4;
@@ -1154,6 +1419,10 @@ package dte_reference_pkg;
       if (verbose) note(record_text(r));
       if (key <= last_key)
         fail($sformatf("record out of order: %s", record_text(r)));
+      if (loss_due) begin
+        fail($sformatf("record between a SYNC that counted dropped records and the loss SYNC: %s", record_text(r)));
+        loss_due = 0;
+      end
       if (r.ts - last_entry_ts > IDLE_SPAN + 64)
         fail($sformatf("gap of %0d cycles without an idle SYNC before %s", r.ts - last_entry_ts, record_text(r)));
 
@@ -1204,7 +1473,7 @@ package dte_reference_pkg;
     // Command reconstruction from the trace alone
     // ------------------------------------------------------------------------
     function void begin_epoch();
-      resync(-1, 0);
+      resync(-1);
       foreach (act_cursor[s, b]) begin
         act_cursor[s][b] = 0;
         pre_cursor[s][b] = 0;
@@ -1212,21 +1481,17 @@ package dte_reference_pkg;
       foreach (rank_cursor[s, r]) rank_cursor[s][r] = 0;
     endfunction
 
-    function void resync(longint ts, bit policy_only);
+    // Loss, flush and reset; a policy SYNC leaves what the trace gave
+    function void resync(longint ts);
       foreach (row_known[s, b]) begin
-        if (!policy_only) begin
-          row_known[s][b] = 0;
-          act_after[s][b] = ts - 1;
-          pre_after[s][b] = ts - 1;
-          pre_limit[s][b] = LATER;
-        end
+        row_known[s][b] = 0;
+        act_after[s][b] = ts - 1;
+        pre_after[s][b] = ts - 1;
+        pre_limit[s][b] = LATER;
       end
       foreach (next_index[s, r]) begin
-        if (!policy_only) begin
-          next_index[s][r]  = 0;
-          index_known[s][r] = 1;
-          rank_after[s][r]  = ts - 1;
-        end
+        next_index[s][r] = 0;
+        rank_after[s][r] = ts - 1;
       end
     endfunction
 
@@ -1295,10 +1560,7 @@ package dte_reference_pkg;
                            row_value[r.sub][b], b, c.stored_row));
         end
       end
-      if (c.op == OP_REFSB) begin
-        next_index[r.sub][c.rank]  = c.index + 2'd1;
-        index_known[r.sub][c.rank] = 1;
-      end
+      if (c.op == OP_REFSB) next_index[r.sub][c.rank] = c.index + 2'd1;
       if (is_single(c.op)) begin
         act_after[r.sub][b] = r.ts;
         pre_after[r.sub][b] = r.ts;
@@ -1373,10 +1635,6 @@ package dte_reference_pkg;
                        sub, rank, ts, count, found.size()));
         return;
       end
-      if (kind && !index_known[sub][rank] && found.size() > 0) begin
-        next_index[sub][rank]  = ep.log[found[0]].index;
-        index_known[sub][rank] = 1;
-      end
       foreach (found[k]) begin
         c = ep.log[found[k]];
         if (c.op != (kind ? OP_REFSB : OP_REFAB))
@@ -1393,6 +1651,11 @@ package dte_reference_pkg;
     // ------------------------------------------------------------------------
     function void check_settled(string where);
       trace_epoch ep;
+      if (deferring) resolve(1);
+      if (loss_due) begin
+        fail($sformatf("%s: a SYNC counted dropped records and no loss SYNC followed", where));
+        loss_due = 0;
+      end
       if (active != epochs.size() - 1) begin
         fail($sformatf("%s: the stream is in epoch %0d, the encoder in epoch %0d", where, active, epochs.size() - 1));
         return;
