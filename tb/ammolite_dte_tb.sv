@@ -308,7 +308,6 @@ module ammolite_dte_tb;
     bit [127:0]    stalled_data     = 0;
     bit            stalled_last     = 0;
     longint        stall_reset_edge = 0;
-    bit            mix_started = 0;
     bit            mix_done    = 0;
     bit [3:0]      trig_expect [longint];
     command_entry_t trig_cause [longint][$];
@@ -746,6 +745,19 @@ module ammolite_dte_tb;
       end
     endtask
 
+    // POLICY writes at random moments, with words that change filters and prediction. They
+    // stay 100 cycles apart, and one at most falls into a trc_clk reset, because a policy
+    // SYNC that still waits when the next write acts takes its word and keeps the earlier
+    // time, and the model does not search for the time of the second write.
+    task policy_writes(int count, int gap, bit either = 0);
+      bit [7:0] words [6];
+      words = '{8'hF7, 8'hB7, 8'hF5, 8'h73, 8'hFB, 8'hF6};
+      repeat (count) begin
+        wait_mc(100 + bench_below(gap));
+        reg_write(A_POLICY, 32'(words[bench_below(6)]), 0, either);
+      end
+    endtask
+
     // ==========================================================================
     // Stream port
     // ==========================================================================
@@ -842,7 +854,8 @@ module ammolite_dte_tb;
       apb_lock    = 0;
     endtask
 
-    task reg_write(input bit [11:0] a, input bit [31:0] d, input bit want_error = 0);
+    // either accepts PSLVERR or none, for a write that may meet an mc_clk reset
+    task reg_write(input bit [11:0] a, input bit [31:0] d, input bit want_error = 0, input bit either = 0);
       bit [31:0] unused;
       bit        error;
       bit        configuring;
@@ -862,7 +875,7 @@ module ammolite_dte_tb;
       policy_write = -1;
       hi = mc_edge - first_take + 2;
       if (configuring) config_busy--;
-      if (error !== want_error)
+      if (error !== want_error && !either)
         fail($sformatf("APB write to 0x%03h: PSLVERR %0d, expected %0d", a, error, want_error));
       if (a == A_POLICY) decoder.policy_write_end(write_index, hi, error || epoch.number != epoch_number);
       if (!error && epoch.number == epoch_number) register_written(a, d);
@@ -1224,21 +1237,31 @@ module ammolite_dte_tb;
       traffic.fault_permille = 40;
       traffic.restart(next_ts());
 
-      // Short and long random stalls
+      // Short and long random stalls, with POLICY writes
       tready_permille = 500;
       tready_mode     = 2;
-      run_traffic(2500);
+      fork
+        run_traffic(2500);
+        policy_writes(6, 200);
+      join
       tready_mode     = 3;
       tready_permille = 400;
-      run_traffic(2500);
+      fork
+        run_traffic(2500);
+        policy_writes(6, 200);
+      join
 
-      // Stall long enough to fill the buffer and lose records
+      // Stall long enough to fill the buffer and lose records, then POLICY writes during
+      // the losses of the recovery
       phase_start = next_ts();
       tready_mode = 0;
       run_traffic(2500);
       tready_mode     = 3;
       tready_permille = 700;
-      run_traffic(1500);
+      fork
+        run_traffic(1500);
+        policy_writes(5, 150);
+      join
       traffic.fault_permille = 0;
       run_traffic(300);
       settle("backpressure");
@@ -1314,7 +1337,7 @@ module ammolite_dte_tb;
           fail($sformatf("RD to a bank left open by the mc_clk reset: %s", record_text(r)));
       end
 
-      // trc_clk reset alone in traffic, beat taken in the first cycle
+      // trc_clk reset alone in traffic, beat taken in the first cycle, POLICY written across it
       fork
         run_traffic(600);
         begin
@@ -1322,6 +1345,7 @@ module ammolite_dte_tb;
           trc_reset();
           tready_mode = 1;
         end
+        policy_writes(1, 300);
       join
       settle("trc_clk reset in traffic");
       if (decoder.sync_count[REASON_FLUSH] == 0) fail("trc_clk reset gave no flush SYNC");
@@ -1379,7 +1403,8 @@ module ammolite_dte_tb;
       reg_write(A_T_RTP, 32'h0000_0006);
       reg_write(A_TRIG + 12'h01C, 32'h0);
 
-      // Random mixes of resets from random states
+      // Random mixes of resets from random states, in traffic, with POLICY written across
+      // them unless apb_rst_n is among them
       for (int k = 0; k < 6; k++) begin
         int mix;
         mix = 1 + bench_below(7);
@@ -1387,14 +1412,11 @@ module ammolite_dte_tb;
         tready_permille = 300 + bench_below(600);
         fork
           begin
-            while (!mix_started) run_traffic(1);
-            wait (mix_done);
+            while (!mix_done) run_traffic(1);
           end
           begin
-            mix_started = 0;
-            mix_done    = 0;
+            mix_done = 0;
             wait_mc(100 + bench_below(150));
-            mix_started = 1;
             fork
               begin
                 if (mix[0]) mc_reset(160.0 + real'(bench_below(60)));
@@ -1404,6 +1426,9 @@ module ammolite_dte_tb;
               end
               begin
                 if (mix[2]) apb_reset(160.0 + real'(bench_below(60)));
+              end
+              begin
+                if (!mix[2]) policy_writes(1, 200, 1);
               end
             join
             tready_mode = 1;
@@ -1416,10 +1441,14 @@ module ammolite_dte_tb;
         settle($sformatf("random reset mix %0d", mix));
       end
 
-      // All three together at the minimum length, commands only after a pause
-      run_traffic(150);
-      all_reset();
-      idle(60);
+      // All three together at the minimum length, in traffic
+      fork
+        run_traffic(450);
+        begin
+          wait_mc(150);
+          all_reset();
+        end
+      join
       wait_reset_sync("all resets together");
       run_traffic(300);
       settle("all resets together");
@@ -2146,17 +2175,65 @@ module ammolite_dte_tb;
       settle("ACT after loss");
       expect_record("ACT to the stored row after a loss", last_ts[0], 0, REC_CMD, 0, 0, 1);
 
-      // Short stalls against a steady stream
+      // Short stalls against a steady stream, POLICY written during the losses
       tready_mode     = 2;
       tready_permille = 250;
       traffic.fault_permille = 150;
-      run_traffic(2000);
+      fork
+        run_traffic(2000);
+        policy_writes(8, 100);
+      join
       traffic.fault_permille = 0;
       tready_mode = 1;
       run_traffic(300);
       settle("short stalls");
+      check_counters("short stalls");
+
+      loss_policy_rounds();
       check_counters("loss");
       finish_test();
+    endtask
+
+    // A POLICY write that acts after a loss has ended in the window, but before the loss
+    // marker arrives, gives a SYNC that must take the marker's time. Each round stalls the
+    // stream until the buffer overflows, then drains it with TREADY high in a quarter of the
+    // trc_clk cycles while POLICY is written, until the decoder has seen such a SYNC. The two
+    // words differ in the trace enable of rank 0, so that the records between the two times
+    // show that the write acted first.
+    task loss_policy_rounds();
+      longint start;
+      int     round;
+      for (int k = 0; k < 15; k++) set_timing(A_T_RCD + 12'(4 * k), 1);
+      set_timing(A_T_REFI_MAX, 16383);
+      reg_write(A_POLICY, 32'h0000_00F0);
+      traffic = new(seed * 37 + 11);
+      traffic.dram = epoch.dram;
+      traffic.idle_permille  = 200;
+      traffic.fault_permille = 100;
+      traffic.restart(next_ts());
+      start = decoder.retimed;
+      round = 0;
+      while (decoder.retimed == start && round < 24) begin
+        tready_mode = 0;
+        run_traffic(1500);
+        tready_mode     = 2;
+        tready_permille = 250;
+        fork
+          run_traffic(3000);
+          for (int k = 0; k < 20; k++) begin
+            wait_mc(70 + bench_below(70));
+            reg_write(A_POLICY, k % 2 == 0 ? 32'h0000_00A0 : 32'h0000_00F0);
+          end
+        join
+        settle($sformatf("POLICY during a slow drain, round %0d", round));
+        round++;
+      end
+      if (decoder.retimed == start)
+        fail($sformatf("no loss SYNC in %0d rounds merged with a POLICY write that acted before its time", round));
+      $display("loss: %0d rounds, %0d SYNC records merged with a POLICY write, %0d of them after the write acted",
+               round, decoder.merged, decoder.retimed - start);
+      restore_timing();
+      reg_write(A_POLICY, 32'h0000_00F6);
     endtask
 
     // ==========================================================================
@@ -2273,8 +2350,10 @@ module ammolite_dte_tb;
       refresh_carried("REFsb of index 0 to 3", ts_act, 0, 4);
       begin
         trace_record_t r;
-        if (!find_seen(ts_refresh, 0, r) || r.op != OP_REFSB || r.bank[1:0] != 2'd2 || r.has_refresh)
-          fail($sformatf("REFsb of index 2 after two filtered REFsb, with index 0 expected: %s", record_text(r)));
+        if (!find_seen(ts_refresh, 0, r))
+          fail($sformatf("no record of the REFsb of index 2 at %0d, with index 0 expected", ts_refresh));
+        else if (r.op != OP_REFSB || r.bank[1:0] != 2'd2 || r.has_refresh)
+          fail($sformatf("REFsb of index 2 with index 0 expected: %s", record_text(r)));
         if (!find_seen(ts_next, 0, r) || r.op != OP_ACT || r.has_refresh)
           fail($sformatf("ACT after a recorded REFsb of index 2: %s", record_text(r)));
       end
@@ -2993,6 +3072,7 @@ module ammolite_dte_tb;
         "idle":      limit_ns = 1.5e5;
         "multibank": limit_ns = 1.6e5;
         "history":   limit_ns = 2.0e5;
+        "loss":      limit_ns = 2.0e5;
         default:     limit_ns = 6.0e4;
       endcase
       fork

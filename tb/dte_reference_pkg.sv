@@ -22,6 +22,13 @@ package dte_reference_pkg;
 
   localparam bit [15:0] POLICY_RESET = 16'h00F6;
 
+  // What ends the hold of a merged SYNC
+  localparam int HOLD_OPEN  = 0;
+  localparam int HOLD_FULL  = 1;
+  localparam int HOLD_SYNC  = 2;
+  localparam int HOLD_FLUSH = 3;
+  localparam int HOLD_END   = 4;
+
   localparam byte OUTCOME_PENDING   = -1;
   localparam byte OUTCOME_FILTERED  = 0;
   localparam byte OUTCOME_PREDICTED = 1;
@@ -1141,11 +1148,15 @@ package dte_reference_pkg;
           deferred_ts = deferred_ts + r.delta;
           r.ts = deferred_ts;
           deferred.push_back(r);
-          if (deferred.size() >= 512) resolve(1);
-          else if (deferred.size() % 16 == 0) resolve(0);
+          if (deferred.size() >= 512) resolve(HOLD_FULL, r);
+          else if (deferred.size() % 16 == 0) resolve(HOLD_OPEN, r);
           return;
         end
-        resolve(1);
+        // A SYNC that may itself be merged with a write bounds the records missing before it
+        if (r.reasons[REASON_RESET]) resolve(HOLD_FULL, r);
+        else if (ahead || r.reasons[REASON_FLUSH] || (r.reasons[REASON_POLICY] && r.reasons[REASON_LOSS]))
+          resolve(HOLD_FLUSH, r);
+        else resolve(HOLD_SYNC, r);
       end
 
       if (r.kind != REC_SYNC) data_record(r);
@@ -1178,14 +1189,22 @@ package dte_reference_pkg;
       return 1;
     endfunction
 
-    // True when a write acting at switch_ts gives the held SYNC's count and every held record
-    function bit explains(longint switch_ts, longint limit, output record_former state);
+    // True when a write acting at switch_ts gives the held SYNC's count, every held record,
+    // and what ends the hold: the count of the next SYNC, or no further record at the end.
+    // As for any record, one dropped beside it in its own cycle starts a new loss.
+    function bit explains(longint switch_ts, int ending, trace_record_t next, output record_former state);
       trace_epoch    ep;
       trace_record_t after [$];
+      longint        limit;
       longint        below;
       longint        allowed;
+      longint        dropped;
+      longint        first_dropped;
       int            k;
-      ep      = epochs[active];
+      ep    = epochs[active];
+      limit = deferred_ts;
+      if (ending == HOLD_SYNC || ending == HOLD_FLUSH) limit = next.ts - 1;
+      if (ending == HOLD_END) limit = LATER;
       state   = ep.project(switch_ts, deferred_sync.policy, deferred_sync.ts, limit, below, after);
       allowed = missing + below > 65535 ? 65535 : missing + below;
       if (deferred_sync.reasons[REASON_FLUSH] || deferred_ahead) begin
@@ -1193,12 +1212,27 @@ package dte_reference_pkg;
       end else if (deferred_sync.dropped != allowed) begin
         return 0;
       end
-      k = 0;
+      k       = 0;
+      dropped = 0;
       foreach (deferred[j]) begin
+        while (k < after.size() && order_key(after[k]) < order_key(deferred[j])) begin
+          if (dropped == 0) first_dropped = after[k].ts;
+          dropped++;
+          k++;
+        end
+        if (dropped > 0 && deferred[j].ts != first_dropped) return 0;
         if (k >= after.size() || order_key(after[k]) != order_key(deferred[j]) || !same_record(after[k], deferred[j]))
           return 0;
         k++;
       end
+      dropped = dropped + after.size() - k;
+      if (dropped > 65535) dropped = 65535;
+      case (ending)
+        HOLD_SYNC:  if (next.dropped != dropped) return 0;
+        HOLD_FLUSH: if (next.dropped > dropped) return 0;
+        HOLD_END:   if (dropped != 0) return 0;
+        default: ;
+      endcase
       return 1;
     endfunction
 
@@ -1210,10 +1244,9 @@ package dte_reference_pkg;
     // The held records are replayed behind the SYNC once the times that fit them leave one
     // future. The write's own time is preferred, then the latest before it, then the
     // earliest after it. When none fits, the SYNC's time is taken and its checks report.
-    function void resolve(bit forced);
+    function void resolve(int ending, trace_record_t next);
       longint       first;
       longint       last;
-      longint       limit;
       longint       chosen;
       longint       fits [$];
       record_former states [$];
@@ -1226,16 +1259,15 @@ package dte_reference_pkg;
       last  = w.hi;
       if (!w.ended && epochs[active].log.size() > 0 && epochs[active].log[$].ts + 1 < last)
         last = epochs[active].log[$].ts + 1;
-      limit = deferred_ts;
-      if (!forced && (!w.ended || limit <= w.hi + 16)) return;
+      if (ending == HOLD_OPEN && (!w.ended || deferred_ts <= w.hi + 16)) return;
       for (longint t = first; t <= last; t++)
-        if (explains(t, limit, state)) begin
+        if (explains(t, ending, next, state)) begin
           fits.push_back(t);
           states.push_back(state);
         end
       agree = 1;
       foreach (states[k]) if (!states[k].same_state(states[0])) agree = 0;
-      if (!forced && fits.size() > 0 && !agree) return;
+      if (ending == HOLD_OPEN && fits.size() > 0 && !agree) return;
 
       chosen     = deferred_sync.ts;
       below_only = fits.size() > 0;
@@ -1651,7 +1683,7 @@ package dte_reference_pkg;
     // ------------------------------------------------------------------------
     function void check_settled(string where);
       trace_epoch ep;
-      if (deferring) resolve(1);
+      if (deferring) resolve(HOLD_END, deferred_sync);
       if (loss_due) begin
         fail($sformatf("%s: a SYNC counted dropped records and no loss SYNC followed", where));
         loss_due = 0;
