@@ -3067,6 +3067,7 @@ module ammolite_dte_tb;
       bench_state = 32'h9E37_79B9 ^ seed;
       if ($test$plusargs("verbose")) verbose = 1;
       if ($test$plusargs("late_commands")) late_commands = 1;
+      if ($test$plusargs("hide_loss_sync")) decoder.hide_loss_sync = 1;
       void'($value$plusargs("print_limit=%d", print_limit));
       case (test_name)
         "idle":      limit_ns = 1.5e5;

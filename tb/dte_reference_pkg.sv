@@ -887,6 +887,7 @@ package dte_reference_pkg;
 
     bit            loss_due;
     longint        counted_since;
+    bit            hide_loss_sync;
 
     function new();
       active          = -1;
@@ -907,6 +908,7 @@ package dte_reference_pkg;
       merged          = 0;
       loss_due        = 0;
       counted_since   = 0;
+      hide_loss_sync  = 0;
       for (int k = 0; k < 5; k++) sync_count[k] = 0;
     endfunction
 
@@ -1126,6 +1128,8 @@ package dte_reference_pkg;
     function void consume(trace_record_t r);
       bit ahead;
       ahead = 0;
+      // Bad case: the loss SYNC after a SYNC that counted drops goes missing
+      if (hide_loss_sync && loss_due && r.kind == REC_SYNC && r.reasons == 5'(1 << REASON_LOSS)) return;
       if (r.kind == REC_SYNC) begin
         for (int k = 0; k < 5; k++)
           if (r.reasons[k] && (k == REASON_RESET || !r.reasons[REASON_RESET])) sync_count[k]++;
