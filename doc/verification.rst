@@ -106,21 +106,48 @@ reference                  type, subchannel, command, bank, pending flags and un
                            row, column, row-unknown mark, refresh kind and count,
                            violation bitmap
 loss                       every SYNC counts exactly the missing records below its
-                           time that no earlier SYNC counted, a flush SYNC at most
-                           that many, a SYNC without reason loss counts none, and no
-                           record follows a dropped one before the SYNC
+                           time that no earlier SYNC counted, and a flush SYNC or a
+                           SYNC that leaves ahead of it at most that many. No record
+                           follows a dropped one before the next SYNC, except in the
+                           cycle of the drop, which starts a new loss. A SYNC without
+                           reason loss or flush that counts records is followed by a
+                           loss or flush SYNC before any other record, and a loss
+                           SYNC counts at least one record unless a SYNC since the
+                           last resynchronization did
 idle                       an idle SYNC 2^16 cycles (-16 to +64) after the previous
                            record, and no gap above 2^16 + 64 without one
-policy                     a policy SYNC carries the written word, at a time from the
-                           first mc_clk edge after the setup phase is driven to two
-                           cycles after the access completes
+policy                     a policy SYNC carries the written word, and the write acts
+                           from the first mc_clk edge after the setup phase is driven
+                           to two cycles after the access completes, at the SYNC time
+                           unless the SYNC also has reason loss or flush
 reset                      a reset SYNC carries time 0, no drops and the reset policy,
                            and the records of the old epoch before it are a prefix of
                            its reference. After an mc_clk reset alone it carries the
                            reset reason and no other
 trace reset                the first record after trc_rst_n is a SYNC with flush and
-                           loss
+                           loss, or a SYNC that waited when the flush began and leaves
+                           ahead of it
 =========================  =============================================================
+
+A SYNC with reasons policy and loss or flush does not give the cycle in which
+the write acted. The write can have acted before the SYNC time, when its SYNC
+waited for the marker of the loss or flush and took the marker's time, or
+after it, when it merged into a waiting loss SYNC. The decoder therefore holds
+such a SYNC with the records behind it and tries every cycle of the access. It
+keeps the cycles that give the SYNC's count, every held record and, when the
+next SYNC ends the hold, that SYNC's count. The hold also ends when the access
+is over, 16 cycles of records lie beyond it and every kept cycle leaves the
+model in the same state, after 512 records, and at the end of the run. The
+reference model then changes the policy word at the SYNC time if that cycle is
+kept, else at the latest kept cycle before it, else at the earliest after it.
+When no cycle is kept, the SYNC time is taken and the checks above report the
+failure.
+
+The bad case ``tests/cases/bench/loss_sync_hidden.args`` runs backpressure with
+``+hide_loss_sync``, under which the decoder leaves out each loss SYNC that
+follows a SYNC counting dropped records without a resynchronization. ``make
+bench-bad`` requires the run to fail with "record between a SYNC that counted
+dropped records and the loss SYNC".
 
 2.2 Commands rebuilt from the trace
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,11 +161,10 @@ pending units of a PREsb, PREab, REFsb or REFab record give an ACT of each
 bank that it names. A predicted ACT is to the row that the trace gave for the
 bank. A refresh count gives that many REFab, or REFsb in index order, of its
 rank since the previous record of the rank other than PREab and REFab. The
-expected REFsb index of the decoder follows every REFsb record and every
-counted REFsb, is kept through a policy SYNC and is cleared by a SYNC with
-loss, flush or reset. After a SYNC whose policy word disables the rank, the
-filtered REFsb are not in the trace, so the first counted REFsb sets the index
-again and the rest must follow it in order. The rebuilt commands must match the
+decoder rebuilds the expected REFsb index from the trace alone. The index
+follows every REFsb record and every counted REFsb, is kept through a policy
+SYNC and is cleared by a SYNC with loss, flush or reset, and each counted REFsb
+must be of the index that it gives. The rebuilt commands must match the
 commands that were taken, and the traced ACT and PREpb commands of a bank
 between two of its records must be exactly the ones that the flags give. A
 predicted ACT of a bank whose row the trace never gave, and a column command
@@ -173,13 +199,17 @@ Run            Drives                                                Checks     
 workload       closed-page traffic on both subchannels in every      all of section 2, ``FIGURE commands_per_cycle``,        \-
                cycle for 12,000 cycles, refreshes, TREADY high       no loss in the window, counters
                96% of the time
-backpressure   traffic with idle cycles and faults against random    handshake, dropped counts, counters                     DR-5
-               TREADY, then a long stall that overflows the buffer
+backpressure   traffic with idle cycles and faults against random    handshake, dropped counts, policy SYNC records that     DR-5
+               TREADY, then a long stall that overflows the buffer,  count dropped records, counters
+               with POLICY written during the stalls and the losses
+               after the long one
 resets         mc_clk reset with open banks in traffic, APB          row-unknown record without error, PSLVERR, first        DR-3,
                accesses during it, violations in the four cycles     command at timestamp 0, trig_out 0 from R + 2, reset    DR-11
-               before a reset, commands at E + 1 and E + 2,          SYNC with only the reset reason, flush SYNC,
-               trc_clk and apb_clk resets alone, six random reset    registers kept, first APB access served, reset values
-               mixes, all three together, a reset with every         after a reset with every register loaded
+               before a reset, commands at E + 1 and E + 2, trc_clk  SYNC with only the reset reason, flush SYNC and a SYNC
+               reset alone with a POLICY write across it, apb_clk    ahead of it, registers kept, first APB access served,
+               reset alone, six random reset mixes in traffic with   reset values after a reset with every register loaded
+               a POLICY write across those without apb_rst_n, all
+               three together in traffic, a reset with every
                register loaded
 reset_sweep    each of trc_rst_n and mc_rst_n asserted 0 to 7        whole packets or a cut only with trc_rst_n, flush or    DR-1
                trc_clk cycles into a transfer, each with TREADY      reset SYNC, loss counted, a trc_clk reset with 200
@@ -198,12 +228,13 @@ multibank      PREab, PREsb, REFab and REFsb followed by commands    tRP, tRAS, 
                T_RAS at 29 and 31
 loss           a 100-cycle burst of violating ACTs at two per        no loss with the stream running, the dropped count of   DR-5
                clock, with the stream running and with the buffer    each SYNC against a full buffer, full records after
-               full, then short stalls                               the loss
+               full, then short stalls with POLICY writes, then the  the loss, a loss SYNC that takes its time from the
+               loss rounds of section 3.1                            marker after a POLICY write
 policy         seven POLICY writes in traffic (page, refresh,        SYNC word and time, full records after each write,      DR-6
-               filter and prediction fields), then REFab and REFsb   refresh counts kept, REFsb index order, the index
-               counts across a write, predicted REFsb on both        kept through a policy write and moved by filtered
-               sides of a write, REFsb of a disabled rank, and       REFsb, the index cleared by a flush, counters
-               REFsb before and after a trc_clk reset
+               filter and prediction fields), then REFab and REFsb   refresh counts kept, REFsb index order, the index kept
+               counts across a write, predicted REFsb on both sides  through a policy write and left by filtered REFsb, the
+               of a write, REFsb of a disabled rank (section 3.1),   index cleared by a flush, counters
+               and REFsb before and after a trc_clk reset
 flags          DR-7 sequences, pending flags across a policy write,  flags of each record, pending ACT units of multi-bank   DR-7
                an ACT predicted again after PREab, ACT after         records, rows resent after reset and after a filtered
                mc_rst_n and after a filtered ACT, then mixed         ACT
@@ -223,6 +254,29 @@ registers      every register address, unmapped addresses,           reset value
                read and traffic with every domain on scan_clk        records and counters on scan_clk
 =============  ====================================================  ======================================================  ==========
 
+3.1 Trace decoding cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two directed cases hold the trace to the rules that let a decoder rebuild it
+alone. They are given below with the run that holds each.
+
+======  =================================================================  ===================================================
+Run     Case                                                               Passes when
+======  =================================================================  ===================================================
+loss    Every timing parameter 1 (T_REFI_MAX 16383), POLICY 0x000000F0     the decoder resolves a loss SYNC merged with a
+        and random traffic at 0.8 commands per cycle on each subchannel.   POLICY write that acted before the SYNC time within
+        Each round holds TREADY low for 1,500 cycles, then high in a       24 rounds, and every check of section 2 holds
+        quarter of the trc_clk cycles for 3,000 cycles while POLICY is
+        written every 100 to 175 cycles, alternating 0x000000A0 and
+        0x000000F0, so that the records of rank 0 show on which side of
+        the SYNC time the write acted.
+policy  Subchannel 0 rank 0 with every timing parameter 1: POLICY          the first ACT carries a count of 4 REFsb, the REFsb
+        0x000000F8, REFsb of index 0 to 3 at 4-cycle steps, ACT of bank 5  of index 2 is recorded with no count, and the
+        (bg 1, bank 1) to row 341 and PREpb, POLICY 0x000000E8, REFsb of   second ACT carries no count
+        index 0 and 1 (filtered), POLICY 0x000000F8, REFsb of index 2,
+        then ACT of bank 5 to row 342 and PREpb.
+======  =================================================================  ===================================================
+
 4 Readings of the specification
 -------------------------------
 
@@ -239,23 +293,29 @@ unmapped address                       any address not listed, including one tha
 time of a POLICY write                 inside the APB access, from the first mc_clk edge after
                                        the setup phase is driven to two cycles after completion
 policy word of other SYNC records      the word in force, or a word written since whose policy
-                                       SYNC has not yet arrived
-SYNC without reason loss or flush      counts no dropped record, and no record below its time
-                                       is missing
+                                       SYNC has not yet arrived. A flush SYNC gives the word of
+                                       a write that ended before it and whose SYNC the flush
+                                       discarded, and the word is in force from its time
+SYNC without reason loss or flush      counts the records dropped below its time like any SYNC,
+                                       and when it counts any, a loss or flush SYNC follows it
+                                       before any other record
+SYNC waiting when a flush begins       leaves ahead of the flush SYNC, with its count held to
+                                       the same upper bound as the flush SYNC
 reset SYNC discarded by a flush        the flush SYNC opens the epoch of the latest mc_clk
                                        reset before the trc_clk reset ended
 row of a pending ACT                   the row of the record that carries it when that record
                                        is full, else the row the trace gave last
 =====================================  =======================================================
 
-One case is left out of the runs, because the trace does not tell the decoder
-enough there. A loss or flush SYNC merged with a waiting SYNC keeps the earlier
-time, so the cycle of the resynchronization is not in the trace, and the
-records dropped from that time on are counted by the next SYNC, behind records
-that did arrive. The runs therefore pause commands around combined resets and
-write POLICY away from any loss. A flush SYNC is held only to an upper bound on
-its count, because the records that the flush discards from the packer, the
-trace buffer and the FIFO are not counted.
+A flush SYNC, and a SYNC that leaves ahead of it, is held only to an upper
+bound on its count, because the records that the flush discards from the
+packer, the trace buffer and the FIFO are not counted.
+
+One case is left out of the runs. When a POLICY write acts while the SYNC of
+an earlier write still waits, the two merge, and the trace does not give the
+cycle of the second write. The model searches for the cycle of one write per
+SYNC only, so the runs write POLICY at least 100 cycles apart, never while
+TREADY is held low, and at most once in a trc_clk reset.
 
 5 Coverage
 ----------
