@@ -1410,12 +1410,12 @@ module ammolite_dte_tb;
         mix = 1 + bench_below(7);
         tready_mode     = 3;
         tready_permille = 300 + bench_below(600);
+        mix_done        = 0;
         fork
           begin
             while (!mix_done) run_traffic(1);
           end
           begin
-            mix_done = 0;
             wait_mc(100 + bench_below(150));
             fork
               begin
