@@ -2496,6 +2496,32 @@ module ammolite_dte_tb;
       settle("filtered ACT");
       expect_record("ACT after a filtered ACT", ts_act, 0, REC_CMD, 0, 0, 1);
 
+      // Pending ACT to row 0x0B0B2, then a filtered ACT to 0x0B0B3. The full RD record carries
+      // 0x0B0B3 with the flag, and the decoder must still take 0x0B0B2 for the predicted ACT.
+      after(13, pre(0, 1, 0));
+      after(13, act(0, 1, 0, 18'h0B0B2));
+      ts_act = last_ts[0];
+      after(13, rd(0, 1, 0));
+      after(13, pre(0, 1, 0));
+      after(13, act(0, 1, 0, 18'h0B0B2));
+      expect_bits(0, 16'hFFFF, "ACT to the row last sent");
+      idle(4);
+      reg_write(A_POLICY, 32'h0000_00E7);
+      idle(4);
+      send(pre(0, 1, 0));
+      after(13, act(0, 1, 0, 18'h0B0B3));
+      reg_write(A_POLICY, 32'h0000_00F7);
+      idle(4);
+      send(rd(0, 1, 0));
+      settle("pending ACT behind a filtered ACT");
+      expect_record("ACT to a new row", ts_act, 0, REC_CMD, 1, 0, 1);
+      expect_record("RD after a filtered ACT to another row", last_ts[0], 0, REC_CMD, 1, 1, 1);
+      begin
+        trace_record_t r;
+        if (find_seen(last_ts[0], 0, r) && r.row != 18'h0B0B3)
+          fail($sformatf("RD after a filtered ACT does not carry row 0x0B0B3: %s", record_text(r)));
+      end
+
       // Mixed traffic on both subchannels with closed-page prediction
       traffic = new(seed * 29 + 6);
       traffic.dram = epoch.dram;

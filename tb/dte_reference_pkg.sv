@@ -1517,7 +1517,8 @@ package dte_reference_pkg;
       foreach (rank_cursor[s, r]) rank_cursor[s][r] = 0;
     endfunction
 
-    // Loss, flush and reset; a policy SYNC leaves what the trace gave
+    // Loss, flush and reset. A policy SYNC keeps the rows, because pending ACT flags carried
+    // past it still refer to them.
     function void resync(longint ts);
       foreach (row_known[s, b]) begin
         row_known[s][b] = 0;
@@ -1538,7 +1539,6 @@ package dte_reference_pkg;
       int             b;
       int             nb;
       longint         slot_key;
-      bit             hint;
       if (r.kind == REC_REFCNT) begin
         check_refresh(ep, r.sub, r.rank, r.ts, 255, r.refresh_kind, 1);
         rank_after[r.sub][r.rank] = r.ts;
@@ -1559,14 +1559,13 @@ package dte_reference_pkg;
 
       // Predicted commands that this record accounts for
       if (is_single(c.op)) begin
-        hint = is_column(c.op) && r.has_row;
         check_pres(ep, r.sub, b, r.ts, r.pend_pre);
-        check_acts(ep, r.sub, b, r.ts, r.pend_act, hint, r.row);
+        check_acts(ep, r.sub, b, r.ts, r.pend_act);
       end
       if (is_multi(c.op)) begin
         for (int k = 0; k < named_count(c.op); k++) begin
           nb = named_bank(c.op, c.rank, c.index, k);
-          check_acts(ep, r.sub, nb, r.ts, r.pending_acts[k], 0, 0);
+          check_acts(ep, r.sub, nb, r.ts, r.pending_acts[k]);
           act_after[r.sub][nb] = r.ts;
           if (pre_limit[r.sub][nb] == LATER) pre_limit[r.sub][nb] = r.ts;
         end
@@ -1625,7 +1624,9 @@ package dte_reference_pkg;
       end
     endfunction
 
-    function void check_acts(trace_epoch ep, bit sub, int b, longint ts, bit want, bit hint, bit [17:0] hint_row);
+    // A predicted ACT opened the row that the trace last gave for the bank, even when a
+    // filtered ACT opened another row since and the record that carries the flag gives that one
+    function void check_acts(trace_epoch ep, bit sub, int b, longint ts, bit want);
       int             found [$];
       int             position;
       command_entry_t c;
@@ -1642,10 +1643,10 @@ package dte_reference_pkg;
       end
       foreach (found[k]) begin
         c = ep.log[found[k]];
-        if (!hint && !row_known[sub][b])
+        if (!row_known[sub][b])
           fail($sformatf("ACT predicted from a row that the trace never gave: %s", command_text(c)));
-        else if ((hint ? hint_row : row_value[sub][b]) != c.row)
-          fail($sformatf("predicted ACT decodes to row 0x%05h: %s", hint ? hint_row : row_value[sub][b], command_text(c)));
+        else if (row_value[sub][b] != c.row)
+          fail($sformatf("predicted ACT decodes to row 0x%05h: %s", row_value[sub][b], command_text(c)));
         ep.matched[found[k]] = 1;
       end
     endfunction
