@@ -158,17 +158,20 @@ command. The pending flags of a single-bank record give a PREpb of its bank
 since the bank's previous single-bank record, ahead of any multi-bank record
 of the bank, and an ACT since the bank's previous record of any kind. The
 pending units of a PREsb, PREab, REFsb or REFab record give an ACT of each
-bank that it names. A predicted ACT is to the row that the trace gave for the
-bank. A refresh count gives that many REFab, or REFsb in index order, of its
-rank since the previous record of the rank other than PREab and REFab. The
-decoder rebuilds the expected REFsb index from the trace alone. The index
-follows every REFsb record and every counted REFsb, is kept through a policy
-SYNC and is cleared by a SYNC with loss, flush or reset, and each counted REFsb
-must be of the index that it gives. The rebuilt commands must match the
-commands that were taken, and the traced ACT and PREpb commands of a bank
-between two of its records must be exactly the ones that the flags give. A
-predicted ACT of a bank whose row the trace never gave, and a column command
-to an open bank whose row the trace never gave, are errors.
+bank that it names. A predicted ACT is to the row that the trace last gave
+for the bank before the record that carries the flag. The decoder keeps that
+row through a SYNC with reason policy and forgets it at a SYNC with loss,
+flush or reset. A refresh count gives that many REFab, or REFsb in index
+order, of its rank since the previous record of the rank other than PREab and
+REFab. The decoder rebuilds the expected REFsb index from the trace alone.
+The index follows every REFsb record and every counted REFsb, is kept through
+a policy SYNC and is cleared by a SYNC with loss, flush or reset, and each
+counted REFsb must be of the index that it gives. The rebuilt commands must
+match the commands that were taken, and the traced ACT and PREpb commands of
+a bank between two of its records must be exactly the ones that the flags
+give. The trace is in error when it gives a predicted ACT, or a column
+command to an open bank, for a bank whose row it has not given since the
+decoder last forgot it.
 
 The workload figure ``commands_per_cycle`` is the number of commands of the
 sustained window that the trace rebuilds exactly, divided by the cycles of the
@@ -237,7 +240,8 @@ policy         seven POLICY writes in traffic (page, refresh,        SYNC word a
                and REFsb before and after a trc_clk reset
 flags          DR-7 sequences, pending flags across a policy write,  flags of each record, pending ACT units of multi-bank   DR-7
                an ACT predicted again after PREab, ACT after         records, rows resent after reset and after a filtered
-               mc_rst_n and after a filtered ACT, then mixed         ACT
+               mc_rst_n and after a filtered ACT, a pending ACT      ACT, the row of a pending ACT that a full record of
+               behind a filtered ACT to another row, then mixed      another row carries
                traffic
 idle           255 predicted REFab and 255 REFsb, then no record     REFCNT records of each kind, exactly one idle SYNC at   DR-11,
                for 2^16 + 3,000 cycles, in which three untraced      2^16 cycles, the next delta counted from it, no         DR-2
@@ -257,8 +261,8 @@ registers      every register address, unmapped addresses,           reset value
 3.1 Trace decoding cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two directed cases hold the trace to the rules that let a decoder rebuild it
-alone. They are given below with the run that holds each.
+Three directed cases hold the trace to the rules that let a decoder rebuild
+it alone. They are given below with the run that holds each.
 
 ======  =================================================================  ===================================================
 Run     Case                                                               Passes when
@@ -275,7 +279,14 @@ policy  Subchannel 0 rank 0 with every timing parameter 1: POLICY          the f
         (bg 1, bank 1) to row 341 and PREpb, POLICY 0x000000E8, REFsb of   second ACT carries no count
         index 0 and 1 (filtered), POLICY 0x000000F8, REFsb of index 2,
         then ACT of bank 5 to row 342 and PREpb.
+flags   Subchannel 0 bank 4 (rank 0, bg 1, bank 0), POLICY 0x000000F7:     the RD record is full, with row 0x0B0B3 and both
+        PREpb (predicted), ACT to row 0x0B0B2 (recorded), RD, PREpb and    pending flags, and the decoder takes row 0x0B0B2
+        ACT to 0x0B0B2 (both predicted), POLICY 0x000000E7, PREpb and ACT  for the predicted ACT
+        to row 0x0B0B3 (both filtered), POLICY 0x000000F7, then RD.
 ======  =================================================================  ===================================================
+
+A decoder that takes the row of a full record for the pending ACT that it
+carries fails the flags case.
 
 4 Readings of the specification
 -------------------------------
@@ -303,8 +314,8 @@ SYNC waiting when a flush begins       leaves ahead of the flush SYNC, with its 
                                        the same upper bound as the flush SYNC
 reset SYNC discarded by a flush        the flush SYNC opens the epoch of the latest mc_clk
                                        reset before the trc_clk reset ended
-row of a pending ACT                   the row of the record that carries it when that record
-                                       is full, else the row the trace gave last
+row of a pending ACT                   the row that the trace last gave for the bank before
+                                       the record that carries it, kept through a policy SYNC
 =====================================  =======================================================
 
 A flush SYNC, and a SYNC that leaves ahead of it, is held only to an upper
