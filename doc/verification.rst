@@ -36,8 +36,14 @@ The legality model runs as each command is taken, because the violation
 bitmap decides the trigger pulse four cycles later. The record former runs
 behind the stream, as far as the decoded records reach, because a SYNC record
 moves its state. A SYNC record with loss or flush resynchronizes the former at
-the time the SYNC carries, and a SYNC record with a policy write changes its
-policy word at that time.
+the time the SYNC carries. A SYNC record with a policy write gives the former
+the written word, and resynchronizes it with pending flags, refresh counts and
+expected refresh indices kept, from the first command at or after the cycle in
+which the write acted. That cycle is the SYNC time, except in a SYNC that also
+has reason loss or flush, where the decoder finds it from the records behind
+the SYNC (section 2.1). A flush SYNC that carries the word of a write whose
+own SYNC the flush discarded gives the former that word at the flush SYNC's
+time.
 
 1.2 Clocks and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,15 +450,17 @@ package ahead of the module, and each run is started as
 traffic, ``+verbose`` prints every decoded record, and ``+print_limit=N``
 raises the number of failures printed from 60.
 
-The run times on the RTL are given below, from the bench check of the run
-that gave the mutant figures of section 5.2, which started three runs at a
-time on a machine with a load average of about 14. Sign-off counted 29.2 s of
-simulation for the twelve runs together (26.3 s in the sign-off of run 8,
-before the tFAW chains), inside the 40 s that they may take. The idle and
-history runs are the longest, because the idle run spans 2^16 cycles and the
-history run spans them twice. Because scan_mode and scan_clk are driven, the
-clock roots of the design are no longer constant in simulation, and this costs
-about a fifth of the run time. The gate-level check of sign-off (``signoff run
+The run times on the RTL are given below. The testbench was built by Verilator
+5.046 as ``make bench-bad`` builds it, with three threads, and each run was
+started alone and timed from start to exit on a 15-core machine with a load
+average of about 12. The twelve runs take 15.05 s together, inside the 40 s
+that sign-off allows them, and a second pass under the same load took
+18.18 s. The history, multibank and idle runs are the longest, because the
+idle run spans 2^16 cycles, the history run spans them twice and the
+multibank run holds its refresh cases in three mc_clk reset epochs (section
+10.1). Because scan_mode and scan_clk are driven, the clock roots of the
+design are not constant in simulation, and this costs about a fifth of the
+run time. The gate-level check of sign-off (``signoff run
 --only gatesim`` on the synthesized and final netlists of run 8) passes with
 the longer history run, which takes 55 to 62 s on the final netlist.
 
@@ -460,19 +468,19 @@ the longer history run, which takes 55 to 62 s on the final netlist.
 Run            mc_clk       Run time
                cycles
 =============  ===========  ============
-workload       13,845       1.5 s
-backpressure   11,389       1.2 s
-resets         20,445       1.8 s
-reset_sweep    25,541       2.6 s
-history        132,484      8.6 s
-multibank      7,925        0.7 s
-loss           14,069       1.7 s
-policy         13,069       1.4 s
-flags          7,885        0.9 s
-idle           71,843       5.1 s
-bypass         12,165       0.8 s
-registers      32,561       3.1 s
-total          363,221      29.3 s
+workload       13,845       0.78 s
+backpressure   11,549       0.56 s
+resets         20,533       0.88 s
+reset_sweep    25,541       1.13 s
+history        132,484      3.35 s
+multibank      84,157       2.36 s
+loss           27,949       1.00 s
+policy         14,869       0.65 s
+flags          8,517        0.35 s
+idle           71,842       1.86 s
+bypass         12,165       0.56 s
+registers      32,561       1.57 s
+total          456,012      15.05 s
 =============  ===========  ============
 
 Counter wrap at 2^32 and scan shift are not exercised by this testbench, and
@@ -489,12 +497,7 @@ The idle run places its commands with the task ``at``, which names the
 timestamp of each. The mc_clk edge that takes that timestamp (section 1.3)
 checks that the command stands on the port of its subchannel, so the check
 reads what the design samples rather than what the driver meant to send, and a
-timed command that no edge checked fails the run. The table of run times
-above predates this check. The commands are now taken at their timestamps,
-one cycle earlier, and the idle run spans 71,842 mc_clk cycles. A bench check
-of the frozen RTL with this testbench (``signoff run signoff/ammolite_dte.toml
---only bench``) passed all twelve runs in 77 s, with 35.8 s of simulation CPU
-time at a load average of about 11.
+timed command that no edge checked fails the run.
 
 The bad case ``tests/cases/bench/idle_late.args`` adds ``+late_commands``,
 which holds every timed command of the idle run back by one cycle. ``make
