@@ -842,116 +842,36 @@ at a resynchronization, the decoder loses a bank. Without the C3 copy, a
 check at distance 2 reads an unwritten word. With C3 ahead of C2, a check
 sees an older ACT, and without the rewrite of old fields an old ACT aliases.
 
-13 ECO 1
---------
+13 Revision 2
+-------------
 
 13.1 Change
 ~~~~~~~~~~~
 
-ECO 1 makes rule 12 (tREFI) follow the refresh of each bank index, for REFsb
-and REFab, and raises the ID register to 0x44544502 (Ammolite-DTE Interface
-Specification, section 3.2). It is made on the routed layout of release 1.1
-before fill, which the frozen flow rebuilds, so that every frozen stage and
-its database stay as they are. The RTL, reference model and testbench
-changes are the patch ``eco/eco1.patch``, which make applies to a copy of the
-sources.
+Revision 2 (ID 0x44544502) differs from revision 1 in three units. The rank
+timing unit judges rule 12 (tREFI) per bank index from stamp A and stamps
+B_0 to B_3 of each rank, with no bound of 2^14 cycles on the distance
+(Ammolite-DTE Interface Specification, section 3.2). The window's SYNC slot
+takes the time of a loss or flush marker that merges into a SYNC placed
+while the window awaits that marker, and its loss count then takes the
+records that were counted for the next SYNC (section 4.6 there). The bank
+shadow moves the expected REFsb index only on a REFsb of a traced
+subchannel and rank (section 2.3 there). No port, register address or
+macro changes.
 
-No register is added or removed. Four registers take a new D input: violation
-bit 12 of the check stage in each subchannel, and bits 0 and 1 of the read
-data, which carry the changed ID bits. The new term of bit 12 is built from
-the registers that feed the frozen term (shadow_valid, the op, rank and bank
-of the shadow command, shadow_time, stamps A and B_0 to B_3 of both ranks and
-T_REFI_MAX), gated by shadow_valid as the check-stage register loads.
+13.2 Layout
+~~~~~~~~~~~
 
-13.2 Netlist change
-~~~~~~~~~~~~~~~~~~~
+Revision 2 is laid out by the whole flow, from synthesis to GDS, with the
+outline, pin placement, floorplan, constraints and scripts of release 1.1.
+Synthesis gives 61,454 standard cells with 13,661 flops, against 63,848
+for revision 1, and 9,455 um2 of cells against 9,712 um2. The outline is
+kept from RTL freeze, so the utilization at the floorplan is 48.4%, below
+the window of 49.2 to 50.8% that section 9 derives for the frozen RTL. At
+50%, the rounding of section 9 would now give the next smaller outline
+(core height 125.28 um, 50.1%), which the die area goal of the limits does
+not allow.
 
-The patched copy is synthesized with the frozen synthesis script and
-settings. That netlist is the equivalence reference, and it also gives the
-new logic: for each of the four registers, the combinational cone of its D
-input back to register outputs, macro outputs and input ports. These cut
-points exist in the frozen layout under the same instance and port names,
-because registers keep the names of the bits they hold. The cones are copied
-into the layout as new cells, and each register's D pin is moved from its
-frozen net to its cone. The frozen cells that then drive nothing are removed,
-and are listed with the reason in the ECO's frozen table.
-
-13.3 Size
-~~~~~~~~~
-
-The size below was derived from the resynthesis and a trial of the change on
-run 11's database, before the ECO's run. The two bit-12 cones are the
-largest, because the distance of each of the five stamps of both ranks is
-formed and compared in full. The ID cones take the read multiplexer of bits 0
-and 1, since the constant sits inside it.
-
-=================================================  ======  ===============================
-Item                                               Cells   Source
-=================================================  ======  ===============================
-Cone of check_violations[12] (subchannel 0)        942     resynthesis
-Cone of check_violations[28] (subchannel 1)        921     resynthesis
-Cones of bus_read_data[0] and [1]                  154     each, resynthesis
-All cones, shared cells once                       2,018   resynthesis
-Tap buffers on frozen nets                         97      trial on run 11, 41 nets
-Frozen cells removed                               160     trial on run 11
-Added, expected                                    2,115   cones and taps
-Added, goal                                        2,350   expected plus 10% and hold buffers
-=================================================  ======  ===============================
-
-The added cells take 227 um2, 2.1% of the block's cell area, and utilization
-rises from 53.2% to about 54%. A frozen net that feeds four or more new pins
-passes them to tap buffers, one for each cluster of up to 12 pins within
-20 um, so that its frozen driver sees only a few more inputs. Without them
-the rank register of each subchannel drove 94 pins at a 564 ps slew, and
-frozen rank-timing checks lost up to 230 ps.
-
-13.4 Timing budget
-~~~~~~~~~~~~~~~~~~
-
-The longest new path runs from the shadow's rank register through the stamp
-selection, a 16-bit subtraction and the comparison with T_REFI_MAX to bit 12,
-21 cells at SS. The placed change was judged on the frozen nets' extracted
-parasitics and the new nets' placement estimate before it was routed. The
-table gives the trial on run 11, placed and then routed.
-
-======================================  ============  ===========  ============
-Endpoint                                Placed, SS    Routed, SS   Placed, FF
-                                        setup         setup        hold
-======================================  ============  ===========  ============
-check_violations[12]                    +372.4 ps     -121.5 ps    +46.2 ps
-check_violations[28]                    +321.8 ps     -219.7 ps    +37.0 ps
-bus_read_data[0]                        +777.1 ps     met          +24.6 ps
-bus_read_data[1]                        +778.3 ps     met          +27.9 ps
-Whole block                             +89.1 ps      -219.7 ps    +5.9 ps
-======================================  ============  ===========  ============
-
-The estimate proved far too optimistic for the new cones. Their routed nets
-carry 5 to 12 fF against 0.5 to 2.5 fF estimated, because they detour round
-the wires that the route holds fixed, and the single-drive cells of the
-resynthesis then take 60 to 80 ps a stage. A setup step therefore follows
-the route: on the extracted parasitics the resizer may change only the new
-cells, by size and pin swap, to a margin of 30 ps, and the nets of the
-resized cells are routed again. On the trial it resized 52 cells and brought
-the estimated worst path to +25.4 ps. Buffering is left out, because an
-insertion next to a frozen driver stopped the resizer (RSZ-3006). A resized
-cell must also find an unchanged cell of its master, orientation and track
-offsets whose pin access the route can borrow, so one without is stepped
-down to a weaker drive of its function. That costs the margin: on the trial
-the worst path is then -13.7 ps estimated, which is open. The worst
-frozen endpoint of the routed trial is check_violations[19] at +70.1 ps,
-against the block's +89.1 ps of release 1.1, since its cone shares the rank
-register and its routed neighbours with the new cones. Hold
-and slew are repaired afterwards by the frozen ECO stage's two rounds, which
-act only when hold falls under 2 ps or a limit is broken. On the trial the
-first round added 38 hold buffers and raised hold from +1.6 to +5.6 ps.
-
-13.5 Placement and route
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each new cell starts at the mean place of the pins it connects to and is
-legalized into free sites with every frozen cell locked. In the trial the
-cells moved 0.98 um on average and 4.72 um at most. Only the nets of the new
-cells and the frozen nets that gained or lost a pin are routed again, with
-every other net held as fixed shapes, as the frozen ECO stage does. On the
-trial that was 2,743 nets, with 2,832 more beside new cells left movable, and
-the route converged to no marker in six passes (1,804 s at 8 threads).
+An ECO of the first change on release 1.1's routed layout (ECO 1) was also
+prepared. Its scripts, patch and sign-off configuration are kept under
+``eco/`` and are not part of the build. They run at commit 7dc2d27.
