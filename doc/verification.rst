@@ -342,16 +342,16 @@ TREADY is held low, and at most once in a trc_clk reset.
 
 Line and branch coverage of the twelve runs is measured by ``signoff run
 --only coverage`` on the RTL, and CI holds it to 90% of each. The figures
-below are from the run of the frozen RTL, with no exclusion.
+below are from the function checks of section 5.2, with no exclusion.
 
 ==========  ==================  ==========
 Measure     Covered             Share
 ==========  ==================  ==========
-lines       1,136 of 1,146      99.1%
-branches    420 of 428          98.1%
+lines       1,153 of 1,160      99.4%
+branches    426 of 435          97.9%
 ==========  ==================  ==========
 
-The eight branches that no run reaches are listed below.
+The nine branches that no run reaches are listed below.
 
 =========================  =========================================================
 Place                      Branch
@@ -363,10 +363,9 @@ APB bridge, reject (2)     a rejected access whose psel falls before its access
                            which the APB protocol forbids
 packer                     an idle count that reaches its 2^16 limit while a packet
                            is part filled
-window, loss totals (3)    more than 65,535 records lost between two SYNC records,
-                           where the count saturates at 16'hFFFF
-window, SYNC slot          a SYNC marker merged into a SYNC slot that is still
-                           waiting
+window, loss totals (5)    more than 65,535 records lost toward one SYNC record,
+                           where the count of the waiting SYNC, or of the SYNC
+                           after it, saturates at 16'hFFFF
 =========================  =========================================================
 
 The resets run starts accesses three and about twenty apb_clk edges after
@@ -381,49 +380,48 @@ The mutants check of sign-off (``signoff run --only mutants``) draws 30
 mutants over all modules and 20 more in control logic, and the twelve runs
 must catch 26 and 14 of them. A mutant inverts or sticks one bit of an
 operator, condition, constant or register, or removes a reset, and one that a
-proof shows to change no output is replaced in the draw. The results are
-given below.
+proof shows to change no output is replaced in the draw. The draw comes from
+the text of each expression, so edits elsewhere seldom move it.
 
-============================================  ===========  =============
-Check run                                     All modules  Control logic
-============================================  ===========  =============
-run 8, whole sign-off                         28 of 30     19 of 20
-tFAW chains added, ``--only bench,mutants``   29 of 30     20 of 20
-============================================  ===========  =============
+The function checks of the block's configuration were run on the RTL and
+testbench of the tree with ``signoff run signoff/ammolite_dte.toml --only
+lock,design,bench,mutants,coverage -j 3`` (signoff 1.6d, at nice 5, beside a
+12-thread flow run). Their results are given below.
 
-The draw is the same in both runs, because it follows the text of the RTL,
-which is unchanged. The three survivors of run 8 are listed below, by their
-number in the draw.
+=========  =======  ====================================================================
+Check      Verdict  Figures
+=========  =======  ====================================================================
+lock       PASS     2 of 2 items
+design     PASS     14 of 14 items
+bench      PASS     12 of 12 runs (18 items) in 158 s, of which 16.4 s is RTL simulation
+                    of the runs
+coverage   PASS     lines 99.40% (1,153 of 1,160), branches 97.93% (426 of 435)
+mutants    PASS     28 of 30 over all modules and 20 of 20 in control logic, with one
+                    more proved equivalent in each
+=========  =======  ====================================================================
+
+The two survivors are listed below, by their number in the draw.
 
 ======  ======================  ================================================  ================================================
 Number  Place                   Change                                            Why no run saw it
 ======  ======================  ================================================  ================================================
+12      dte_drain.sv:30         ``!buffer_empty`` stuck at 1 in drain_request,    no signal other than drain_request changes
+                                so the drain also requests a read while the       (argument below)
+                                trace buffer is empty
 18      dte_sram_256x64.sv:13   we_in of trace buffer macro 0 (packet bits 63     no port can show it (argument below)
                                 to 0) stuck at 1, so every drain read also
                                 writes
-30      dte_rank_timing.sv:59   subchannel 0, bit 0 of the age count of the       no run held an ACT against a fourth latest ACT
-                                second latest ACT of rank 0 inverted where the    2^16 or more cycles old, so a stamp made young
-                                stamp moves down on an ACT, so on an epoch        again never reached a check whose 16-bit
-                                boundary a count of 2 becomes 0 instead of 3      distance had wrapped
-103     dte_rank_timing.sv:58   subchannel 1, the saturation of the age count     as for 30
-                                of the latest ACT of rank 0 removed where the
-                                stamp moves down on an ACT, so on an epoch
-                                boundary an expired count of 3 becomes 0
 ======  ======================  ================================================  ================================================
 
-Mutants 30 and 103 are caught by the tFAW chains at the end of the history
-run. On each subchannel and rank, five ACTs are placed so that the fifth comes
-2^16 + 3 cycles after the first and is checked against it for tFAW. In one
-kind of chain the second ACT falls on the fourth epoch boundary after the
-first, when the first ACT's count is saturated. In the other, the third ACT
-falls on the third boundary, which takes that count from 2 to 3. With either
-mutant, the first ACT's stamp leaves the boundary with a count of 0, its
-16-bit distance at the fifth ACT reads 3, below tFAW (11), and the fifth ACT
-forms an error record and a trigger pulse that the reference does not give.
-Subchannel 0 rank 0 and subchannel 1 rank 1 run the second kind, and the
-other two pairs the first, so each subchannel and each rank sees both. A
-command's stamps are registered two edges after the command, so the command
-with timestamp k x 2^14 - 2 is the one that meets boundary k.
+Mutant 12 changes no signal but drain_request itself. The only load of
+drain_request is the read term of the trace buffer (``dte_trace_buffer.sv``,
+line 35), ``read = drain_request && !buffer_empty && !write && !flush``, and
+the drain and that term take buffer_empty from the same register of the trace
+buffer (``ammolite_dte.sv``). With ``!buffer_empty`` held at 1 inside
+drain_request, the request can rise while the buffer is empty, but the read
+term still requires the buffer to hold a packet, so read is the same in every
+cycle. Every register, macro pin and port therefore behaves as in the design.
+The proof of sign-off did not settle the mutant, so it counts as a survivor.
 
 Mutant 18 cannot be told from the design at the ports. Macro 0 holds bits 63
 to 0 of every packet. Reads and writes of the trace buffer never share a
@@ -440,6 +438,28 @@ counters and STATUS are those of the design, and only the macro's write
 activity and its power change. Sign-off sets aside only the writes of an idle
 macro, reads that no output uses and inverted address bits, so the mutant
 still counts as a survivor.
+
+Two mutants of the draw change the age count of an ACT stamp where the stamp
+moves down on an ACT. In number 30 (subchannel 0, ``dte_rank_timing.sv``,
+line 59) bit 0 of the count of the second latest ACT of rank 0 is inverted,
+so on an epoch boundary a count of 2 becomes 0 instead of 3. In number 103
+(subchannel 1, line 58) the saturation of the count is removed, so an expired
+count of 3 becomes 0. A stamp made young again shows only in a check whose
+16-bit distance has wrapped, and apart from the tFAW chains at the end of the
+history run no run holds an ACT against a fourth latest ACT 2^16 or more
+cycles old. The chains catch both mutants. On each subchannel and rank, five ACTs
+are placed so that the fifth comes 2^16 + 3 cycles after the first and is
+checked against it for tFAW. In one kind of chain the second ACT falls on the
+fourth epoch boundary after the first, when the first ACT's count is
+saturated. In the other, the third ACT falls on the third boundary, which
+takes that count from 2 to 3. With either mutant, the first ACT's stamp
+leaves the boundary with a count of 0, its 16-bit distance at the fifth ACT
+reads 3, below tFAW (11), and the fifth ACT forms an error record and a
+trigger pulse that the reference does not give. Subchannel 0 rank 0 and
+subchannel 1 rank 1 run the second kind, and the other two pairs the first,
+so each subchannel and each rank sees both. A command's stamps are
+registered two edges after the command, so the command with timestamp
+k x 2^14 - 2 is the one that meets boundary k.
 
 6 Running
 ---------
@@ -458,7 +478,7 @@ that sign-off allows them, and a second pass under the same load took
 18.18 s. The history, multibank and idle runs are the longest, because the
 idle run spans 2^16 cycles, the history run spans them twice and the
 multibank run holds its refresh cases in three mc_clk reset epochs (section
-10.1). Because scan_mode and scan_clk are driven, the clock roots of the
+10.3). Because scan_mode and scan_clk are driven, the clock roots of the
 design are not constant in simulation, and this costs about a fifth of the
 run time. The gate-level check of sign-off (``signoff run
 --only gatesim`` on the synthesized and final netlists of run 8) passes with
@@ -606,11 +626,11 @@ file busy". The odds rise when the machine is loaded, as it is in CI by the
 flow lane.
 
 The sign-off command is not changed here. CI runs the mutant check once
-more, into a folder of its own (``build/signoff_function_mutants_again``, and ``build/signoff_eco1_function_mutants_again`` for ECO 1), only when
-``scripts/ci_retry.py`` finds in the first run's ``report.json`` that the
-verdict is FAIL, the mutant check is the only check that failed, and each of
-its failing items names "Text file busy". The second run's verdict is then
-the step's, and both runs are in the step's log. A mutant check that fails
+more, into a folder of its own (``build/signoff_function_mutants_again``),
+only when ``scripts/ci_retry.py`` finds in the first run's ``report.json``
+that the verdict is FAIL, the mutant check is the only check that failed,
+and each of its failing items names "Text file busy". The second run's
+verdict is then the step's, and both runs are in the step's log. A mutant check that fails
 for any other reason, or beside another failed check, fails the step at
 once.
 
@@ -630,11 +650,15 @@ fails the sign-off run.
 9 CI Run Times
 --------------
 
-The landing checks (``bash .ci/run``) run in three lanes at once, the
-sign-off function checks, the scan-flop function check and the flow. The
-times below come from a dry run of
-commit 9fd15c9 from a clean clone, with an empty HOME and an empty build
-folder, on this machine of 15 cores and 47 GB while other flow runs kept its
+The landing checks (``bash .ci/run``) are eight steps in three lanes that run
+at once. The function lane runs the sign-off function checks (signoff
+function). The scan lane runs the scan-flop function check, the same check on
+a bad case and the check of the mutant retry rule (section 8). The flow lane
+runs the flow to placement and then, on the placed database, the floorplan
+and scan targets, the floorplan check on a bad case and the early sign-off.
+The times below come from a dry run of commit 9fd15c9, whose CI had the
+seven steps other than the retry rule, from a clean clone, with an empty HOME
+and an empty build folder, on this machine of 15 cores and 47 GB while other flow runs kept its
 load average between 10 and 13. The run was held to 6 of the cores
 (taskset) at nice 15. The column before the lanes is a run of commit
 e30942c, which ran the same steps one after another, held to the same cores
@@ -677,28 +701,17 @@ mutant check passed at its first run, so the repeat did not start. A dry run
 of commit b5392bd, the views correction, on the otherwise idle machine took
 908 s (flow to placement 879 s), and all eight steps passed.
 
-Since ECO 1, the function lane also runs the ECO configuration's function
-checks on the patched copy (``signoff function of ECO 1``), after the frozen
-ones, so that the two never share the cores. A dry run of commit 13c91de
-beside a 12-thread flow run and a 6-thread ECO route took 837 s, and all
-nine steps passed: signoff function 401 s, signoff function of ECO 1 348 s,
-flow to placement 806 s, signoff early 135 s. The function lane (749 s)
-stays shorter than the flow lane. A dry run of commit d400b26, the run 13
-record, on a machine with one 6-thread ECO session beside it, took 727 s,
-and all nine steps passed.
+10 Rule 12 Cases
+----------------
 
-10 ECO 1 Testbench
-------------------
+Rule 12 (tREFI) follows the refresh of each bank index (Ammolite-DTE
+Interface Specification, section 3.2), and the ID register reads 0x44544502,
+which marks revision 2. The reference model judges rule 12 in this way, and
+the second part of the multibank run holds the directed refresh cases of
+this section. The function checks of section 5 cover revision 2 as a whole.
 
-ECO 1 makes rule 12 follow the refresh of each bank index (Ammolite-DTE
-Interface Specification, section 3.2) and raises the ID register to
-0x44544502. The testbench and reference model of revision 2 are part of the
-ECO patch (``eco/eco1.patch``) beside the RTL change, and they are applied to
-the same copy of ``rtl/``, ``tb/`` and ``design.json``. The testbench of
-release 1.1 stays as it is on the main branch.
-
-10.1 Changes to the Model and the Runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+10.1 Model and Runs
+~~~~~~~~~~~~~~~~~~~
 
 The reference model keeps, for each subchannel and rank, the last REFab
 (stamp A) and the last REFsb of each index (stamp B_i) as full timestamps.
@@ -706,27 +719,26 @@ A stamp is valid when it was taken since mc_rst_n and fewer than three
 multiples of 2^14 lie among the cycle counts t_s + 2 to t + 1. Index i is
 overdue when neither valid stamp is within T_REFI_MAX and one of them is
 beyond it. A REFsb sets bit 12 when its own index is overdue and a REFab when
-any index of its rank is, with no bound at 2^14. The record former is
-unchanged, so a command with bit 12 forms an error record, is not predicted
-and still moves the expected refresh index, and its stamp is updated by the
-update step as for any refresh.
+any index of its rank is, with no bound at 2^14. The record former treats
+bit 12 as any other violation, so the command forms an error record on a
+traced subchannel and rank, is not predicted and moves the expected refresh
+index unless it is filtered, and its stamp is updated by the update step as
+for any refresh.
 
 Every ID read of the testbench expects 0x44544502 (the reset values of the
 registers run, the first access after an apb_clk reset in the resets run, the
-scan_clk run and the end of the refresh cases). No other expectation of the
-twelve runs changes, and the nine runs that read no ID pass on the revision 1
-RTL as well (section 10.4).
+scan_clk run and the end of the refresh cases). Apart from these reads, only
+the refresh cases tell revision 2 from revision 1 (section 10.4).
 
-Sign-off allows a testbench twelve runs, and the bench already has twelve.
-With a thirteenth run in the patched ``design.json`` the design check of
-``signoff/ammolite_dte_eco1.toml`` fails with "bench/runs: 13 runs (at most
-12)". The refresh cases (the refresh_interval cases of the ECO 1 review)
-therefore form the second part of the multibank run, which covers the
-all-bank and same-bank commands. After its own sequences the run settles the
-stream, checks the counters and resets mc_clk, so that the refresh cases
-start from stamps that are all invalid and timestamps from 0.
-The run then spans 84,157 mc_clk cycles instead of 7,925, and its watchdog is
-160 us.
+Sign-off allows a testbench at most twelve runs, and the bench has twelve
+without the refresh cases. With a thirteenth run in ``design.json`` the design
+check of sign-off fails with "bench/runs: 13 runs (at most 12)". The refresh
+cases, which include those of the Rule 12 Review (Ammolite-DTE Design
+Review, section 3), therefore form the second part of the multibank run,
+which covers the all-bank and same-bank commands. After its own sequences the
+run settles the stream, checks the counters and resets mc_clk, so that the
+refresh cases start from stamps that are all invalid and timestamps from 0.
+The run spans 84,157 mc_clk cycles, and its watchdog is 160 us.
 
 10.2 Checks of Each Case
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -743,7 +755,7 @@ Check                Expectation
 reference model      violation bitmap 0x1000 for a flagged case and 0 otherwise,
                      and the written outcome
 decoded record       ERR with bitmap 0x1000, or CMD, with the command's code, rank
-                     and index; no record for a predicted or filtered case
+                     and index, and no record for a predicted or filtered case
 trig_out[0]          1 four edges after the command exactly when a case of that
                      cycle, on either subchannel, is flagged
 counters             COUNT_COMMAND0 and 1, COUNT_PREDICTED0 and 1 and COUNT_ERROR
@@ -763,7 +775,8 @@ timing, with T_REFI_MAX at 12,480, T_RFC at 236 and T_RFCSB at 104, and
 places each command at a fixed timestamp from the reset. The cases of the
 first epoch are listed below, by subchannel and rank. The distance d is
 given against the stamp that decides the case, and the last column shows
-whether the same bench run on the revision 1 RTL reports the case.
+whether the testbench fails on the case when it runs on the revision 1 RTL
+(section 10.4).
 
 =================  =========  ========================================================  ======  ==========
 Subchannel, rank   Time       Case                                                      Bit 12  Revision 1
@@ -858,47 +871,43 @@ set (revision 1 fails). The ID register is read last.
 10.4 Runs
 ~~~~~~~~~
 
-Each run below was built by Verilator 5.046 with the options of the
-Makefile's bench build, at ``-j 4``, from a copy of the sources, and every
-run of the ``design.json`` list was started with ``+period_ns=1.25``. The revision 1 RTL
-is ``rtl/`` of release 1.1, and the revision 2 RTL and testbench are that copy
-after ``patch -p1 < eco/eco1.patch``.
+The runs below check that the refresh cases detect the revision 1 rule.
+Each was built by Verilator 5.046 with the options of the Makefile's bench
+build, at ``-j 4``, and every run of the ``design.json`` list was started
+with ``+period_ns=1.25``. The revision 1 RTL and testbench are those of
+commit 7dc2d27, and the revision 2 RTL and testbench those of commit
+6fb0335, whose rule 12 term, ID value and refresh cases are the tree's. The
+results are given below.
 
-=========================  ================  =============================================================
-Testbench                  RTL               Result
-=========================  ================  =============================================================
-release 1.1                revision 1        12 of 12 runs pass
-revision 2                 revision 1        9 runs pass; resets and registers fail on the ID read
-                                             (0x44544501), multibank fails 47 of its 152 refresh cases
-                                             and the ID read (201 failures with ``+print_limit=100000``)
-revision 2                 revision 2        12 of 12 runs pass
-=========================  ================  =============================================================
+=========================  =========================  ====================================================
+Testbench                  RTL                        Result
+=========================  =========================  ====================================================
+revision 1, 7dc2d27        revision 1, 7dc2d27        12 of 12 runs pass
+revision 2, 6fb0335        revision 1, 7dc2d27        resets and registers fail on the ID read
+                                                      (0x44544501), multibank fails 47 of its 152
+                                                      refresh cases and the ID read (201 failures with
+                                                      ``+print_limit=100000``), and the other 9 runs pass
+revision 2, 6fb0335        revision 2, 6fb0335        12 of 12 runs pass
+=========================  =========================  ====================================================
 
 On revision 1 the multibank run fails on every case that the tables above
 mark, on its decoded record (or the missing record of a predicted one) and on
 trig_out[0], and on the counters after each group. Its DR-4 sequences pass,
 as do all cases that revision 1 judges the same way. No case fails on the
-revision 2 RTL.
+revision 2 RTL. The testbench of the tree also holds the trace decoding cases
+of section 3.1, and it passes all twelve runs on the RTL of the tree
+(section 5.2).
 
-The run times of the revision 2 testbench on the revision 2 RTL are given
-below, with one run at a time and a load average of about 9. The multibank
-run adds about 4.5 s to the list, against the 40 s that sign-off allows.
+10.5 Mutants of the Rule 12 Term
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============  ===========  ============
-Run            mc_clk       Run time
-               cycles
-=============  ===========  ============
-multibank      84,157       5.1 s
-all twelve     439,452      24.1 s
-=============  ===========  ============
-
-10.5 Mutants of the New Term
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Before the sign-off draw, twelve single changes were made by hand in the
-rule 12 term of ``dte_rank_timing``, each built into its own copy of the
-patched RTL, and the multibank run failed on every one. They are listed
-below.
+The draw of section 5.2 places nine mutants in ``dte_rank_timing`` (in the
+age counts, the clock gates, the decode and the timing checks) and all are
+caught, but none lies in the rule 12 term. Twelve single changes were
+therefore made by hand in that term, each built into its own copy of the
+revision 2 RTL, and the multibank run failed on every one. They are listed
+below. No branch of ``dte_rank_timing`` or ``dte_regs`` is left unreached
+(section 5.1).
 
 ======  ================================================================  ===========================================
 Number  Change                                                            First case that fails
@@ -916,33 +925,3 @@ Number  Change                                                            First 
 11      A is taken from rank 0 for both ranks                             REFsb at d = 14,383 on rank 1
 12      REFsb sets no bit 12 (the revision 1 rule for REFsb)              REFsb at 12,700
 ======  ================================================================  ===========================================
-
-10.6 Sign-off of the Function Checks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The function checks of the ECO configuration were run on the patched copy
-that ``make eco1-source`` writes, with ``signoff run
-signoff/ammolite_dte_eco1.toml -j 4 --only lock,design,bench,mutants,coverage``
-(signoff 1.6d, nice 15, load average about 9). The lock check had nothing to
-compare in a worktree. The results are given below.
-
-=========  =======  ===================================================================
-Check      Verdict  Figures
-=========  =======  ===================================================================
-design     PASS     14 of 14 items
-bench      PASS     12 of 12 runs, 37.7 s of RTL simulation for the runs together
-                    (multibank 8.0 s, the other eleven 29.7 s)
-coverage   PASS     lines 99.13% (1,144 of 1,154), branches 98.13% (420 of 428)
-mutants    PASS     28 of 30 over all modules (one more proved equivalent), 19 of 20
-                    in control logic
-=========  =======  ===================================================================
-
-Nothing in ``dte_rank_timing`` or ``dte_regs`` is left uncovered. The draw
-changes with the text of ``dte_rank_timing``, so it differs from that of
-release 1.1. It placed eight mutants in ``dte_rank_timing`` (the stamps, the
-age counts, the clock gates and the decode) and all were caught, but none in
-the rule 12 term itself, which the mutants of section 10.5 cover. The three
-survivors are in frozen logic: number 12 holds ``!buffer_empty`` of the drain
-request at 1 (``dte_drain.sv``, line 30), number 18 is the trace buffer write
-enable of release 1.1 (section 5.2), and number 108 holds the reset term of a
-shadow row clock gate's enable at 1 (``dte_shadow.sv``, line 165).
