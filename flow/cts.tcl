@@ -137,20 +137,30 @@ repair_clock_nets
 # ============================================================================
 # Shared clock path
 # ============================================================================
-# The trunk, the root mux and the top two buffer levels below it carry
+# The trunk, the root mux and the top four buffer levels below it carry
 # every register's clock alike, so SLVT there shortens the insertion delay
-# without moving skew. Every path from the mux to a register passes two
-# buffers of those levels, so the balance of the tree builder holds.
+# without moving skew. Every path from the mux to a register passes four
+# buffers of those levels, so the balance of the tree builder holds. A
+# register or gate on the mux or on one of the first three levels would
+# break that, and stops the stage.
+set shared_levels 4
 set shared_cells [concat $trunk_cells [list $mux]]
 set level_cells [list $mux]
-for {set level 0} {$level < 2} {incr level} {
+for {set level 0} {$level < $shared_levels} {incr level} {
   set next {}
   foreach driver $level_cells {
     foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
-          && ![string match macro_clock* [[$iterm getInst] getName]]} {
-        lappend next [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
       }
+      set sink [$iterm getInst]
+      if {[string match macro_clock* [$sink getName]]} {
+        continue
+      }
+      if {![string match BUF* [[$sink getMaster] getName]]} {
+        error "shared clock path: level $level drives [$sink getName], not a buffer"
+      }
+      lappend next $sink
     }
   }
   set shared_cells [concat $shared_cells $next]
