@@ -85,8 +85,7 @@ The landing checks are run with
 
     bash .ci/run
 
-which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants,coverage`
-and the same for `signoff/ammolite_dte_eco1.toml` on the patched copy (`make eco1-source`),
+which runs `signoff run signoff/ammolite_dte.toml --only lock,design,bench,mutants,coverage`,
 the scan-flop function check with its bad case, the rule by which the mutant
 check is run a second time (below) with its cases, the flow through global
 placement (`make ci-place`), the floorplan and scan target check with its bad
@@ -125,7 +124,7 @@ section 9.
 | tb/ | top-level testbench, reference model and decoder, macro models |
 | constraints/ | SDC by mode (func, shift), by clock and interface |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| eco/ | ECO 1: the patch of RTL, model and testbench, and the scripts of its stage |
+| eco/ | ECO 1 on release 1.1's routed layout, kept outside the build and CI: the patch, the scripts of its stage and its sign-off configuration, which run at commit 7dc2d27 |
 | model/ | Murphi models of the record stream and the history pipeline |
 | doc/ | design plan, interface specification, review table, verification plan, integration notes |
 | signoff/ | sign-off configuration and locked limits |
@@ -133,28 +132,23 @@ section 9.
 | tests/cases/ | bad inputs for the project's own checks |
 
 `make place` builds the placed database, `make model` runs the protocol
-models, and `make signoff` rebuilds release 1.1's layout and the ECO 1
-layout and runs both sign-off configurations and the own checks on both.
-`make eco1` builds the ECO layout in `build/ammolite_dte_eco1` from release
-1.1's routed database: the patched copy and its resynthesis, the cones of
-the changed registers, their placement, route and setup repair, the frozen
-ECO stage's hold rounds, fill and the final stage. `make eco1-except`
-writes the removed cells into the ECO configuration's frozen table. Between the detailed route and fill, `make eco` repairs
-slew and hold on the extracted routed layout and routes only the nets that
-it touches, or passes the database through when nothing needs repair
-(runs/eco.rst). `make unit-area` counts the cells of each unit in a
-synthesis that keeps the units as modules, `make cell-origin` counts the
-placed cells of each stage database by the step that added them, and
-`make pictures` draws the layout pictures of a build folder.
-`ROUTE_ITERATIONS=N` stops the detailed route after pass N
+models, and `make signoff` rebuilds the layout and runs the sign-off
+configuration and the own checks with their bad cases. Between the detailed
+route and fill, `make eco` repairs slew and hold on the extracted routed
+layout and routes only the nets that it touches, or passes the database
+through when nothing needs repair (runs/eco.rst). `make unit-area` counts
+the cells of each unit in a synthesis that keeps the units as modules,
+`make cell-origin` counts the placed cells of each stage database by the
+step that added them, and `make pictures` draws the layout pictures of a
+build folder. `ROUTE_ITERATIONS=N` stops the detailed route after pass N
 (counted from 0) for a draft layout, `BUILD_DIR` chooses the build folder
 that is built and judged, `RUN_NAME` names the run in the offset section
 that the clock check writes into runs/clock_offsets.rst, and
-`SIGNOFF_ARGS=--record` records the run's figures of both configurations. In run 11 the stages to
+`SIGNOFF_ARGS=--record` records the run's figures. In run 11 the stages to
 GDS took 2 h 11 min at `THREADS=12` (67 minutes of detailed route and 28 of
 ECO) on a machine shared with other runs, and the sign-off run and own
 checks 45 minutes more. `make views`
-writes the hand-off views of the ECO 1 layout (GDS, LEF abstract with the M7 bands open, Liberty
+writes the hand-off views of the layout (GDS, LEF abstract with the M7 bands open, Liberty
 at SS and FF each from a session of its own that leaves the ports' driving
 cells out of the model, netlist, SPEF for each corner, SDC of both modes
 with the offset table), and fails when one of them is not written. The Ammolite-DTE Integration Notes give the pins, budgets, clocks,
