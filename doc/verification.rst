@@ -699,7 +699,10 @@ idle machine took 773 s, and all seven steps passed. A dry run of commit
 beside a four-thread writing of views. All eight steps passed, and the
 mutant check passed at its first run, so the repeat did not start. A dry run
 of commit b5392bd, the views correction, on the otherwise idle machine took
-908 s (flow to placement 879 s), and all eight steps passed.
+908 s (flow to placement 879 s), and all eight steps passed. A dry run of
+commit 511fa67, with revision 2 in the tree, from a clean clone with an
+empty HOME beside a 12-thread detailed route took 601 s (flow to placement
+582 s, signoff function 438 s), and all eight steps passed.
 
 10 Rule 12 Cases
 ----------------

@@ -111,10 +111,10 @@ all that failed (Ammolite-DTE Verification, section 8).
 
 ### CI time
 
-The latest dry run of CI from a clean clone, of commit d400b26, took 727 s
-with all nine steps passed, and the times of
-each step and of earlier runs are given in Ammolite-DTE Verification,
-section 9.
+The latest dry run of CI from a clean clone with an empty HOME, of commit
+511fa67, took 601 s beside a 12-thread detailed route, with all eight steps
+passed. The times of each step and of earlier runs are given in
+Ammolite-DTE Verification, section 9.
 
 ## Layout
 
