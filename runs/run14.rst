@@ -92,7 +92,12 @@ four-state control       control outputs known in 400 samples            pass
 scan-flop function       every SDFH cell takes SI alone while SE is 1    pass
 =======================  ==============================================  ========
 
-The bad cases of the own checks were all caught. The clock check's new
+Of the bad cases of the own checks, all but floorplan_step_down were
+caught. That case shrinks the outline by one step, which revision 2's
+cells and macros fill to 50.05%, inside the window, so it is no bad input
+for this netlist (``signoff/pending``). The make stops at that miss before
+the bad cases of the scan-flop function check and of the testbench, which
+were run by hand on run 15 (``run15.rst``, section 4). The clock check's new
 case, a late derate of 1.12, read 375.3 ps late against 334.4 ps midway, so
 only the late measure fails it. The worst FF hold at the macro inputs is
 +61.8, +13.8 and +12.6 ps (rclk, wclk, trace buffers).
