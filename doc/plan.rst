@@ -573,7 +573,7 @@ on mc_clk is at most 350 ps, and skew is at most 80 ps outside these groups.
 The mc_clk pin is on the west edge, so a buffered trunk takes the clock to a
 root near the centre of the die, about 95 um from the farthest sinks. The tree
 is built from there with M5 wire RC for clock nets and LVT clock buffers,
-and the trunk, the root mux and the top two buffer levels below it are then
+and the trunk, the root mux and the top four buffer levels below it are then
 taken to SLVT, since every register's clock passes them alike. The macros
 are detached before the tree is built and hung on taps of the right depth
 after it, each through a buffer beside the tapped driver and a buffer
@@ -717,7 +717,7 @@ the drops of the parent grid add to it.
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
 each saving a database, driven by make. Synthesis and repair use LVT cells,
-and the clock tree stage makes the shared mc_clk trunk, root mux and top two
+and the clock tree stage makes the shared mc_clk trunk, root mux and top four
 buffer levels SLVT. The block is implemented flat, so the sign-off timing is
 flat timing of ``ammolite_dte``, run at SS and at FF on the kit's single
 extraction, with 5% OCV.
@@ -871,6 +871,12 @@ the window of 49.2 to 50.8% that section 9 derives for the frozen RTL. At
 50%, the rounding of section 9 would now give the next smaller outline
 (core height 125.28 um, 50.1%), which the die area goal of the limits does
 not allow.
+
+The clock tree stage takes four buffer levels below the root mux to SLVT,
+where release 1.1 took two. With two, the latest register of revision 2
+arrives 351.9 ps late at SS with the derates, in the rank-timing stamps
+behind the longest branch of the gate tree, and with four, 333.4 ps,
+against the specification's 350 ps. The layout of release 1.2 is run 15.
 
 An ECO of the first change on release 1.1's routed layout (ECO 1) was also
 prepared. Its scripts, patch and sign-off configuration are kept under

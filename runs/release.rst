@@ -5,11 +5,58 @@ The releases of Ammolite-DTE are listed below, the latest first. Each is
 the layout of one run with the documents and records of the commit that
 carries its record.
 
-Release 1.2 (ECO 1, revision 2) is not recorded: run 13 rebuilt and signed
-off release 1.1's layout again but stopped in the ECO's setup step route, so
-no ECO layout was signed off (``run13.rst``).
+1 Release 1.2
+-------------
 
-1 Release 1.1
+Release 1.2 is the layout of run 15 (``run15.rst``), revision 2 of the
+block (ID 0x44544502). It is **not signed off**. The whole sign-off run
+passed and every own check passed except the floorplan utilization, and
+the utilization check's step-down bad case is no longer caught on this
+netlist. Both stand in ``signoff/pending``, so no ``--release`` run was
+made.
+
+1.1 Build
+~~~~~~~~~
+
+Run 14 built revision 2 by one ``make gds THREADS=12`` in a clean clone of
+commit 6060fe3 with an empty build folder (``run14.rst``). Run 15 is one
+``make signoff THREADS=12 RUN_NAME="run 15" SIGNOFF_ARGS=--record`` in a
+clean clone of commit e79a992, in a copy of run 14's build folder, which
+rebuilt the clock tree stage and every stage after it. The commits after
+e79a992 change records, documents, ``signoff/pending`` and the recorded
+figures, none of them an input of a stage.
+
+1.2 Verdict
+~~~~~~~~~~~
+
+The sign-off run of the make ended::
+
+  SIGNOFF PASS ammolite_dte: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It wrote 17 figures to ``runs/signoff.csv``. The lock check had no lock
+copies to compare in the clone, and the lock check of the project's
+checkout passes (2 of 2).
+
+1.3 Own checks
+~~~~~~~~~~~~~~
+
+The own checks gave mc_clk insertion 333.4 ps late at the latest register
+(305.4 ps midway, 279.4 ps mean) against 350 ps, skew 53.7 / 47.0 ps (SS /
+FF), offsets within 15.5, 3.4 and 0.6 ps of their plans, SLVT 26 of 65,780
+cells, hold buffers 1.38%, outline 210.816 x 131.760 um, scan flush of 16
+chains in 1,156 shift cycles, four-state control and the scan-flop
+function. The utilization at the floorplan is 48.38%, under the window of
+49.2 to 50.8%. 16 bad cases were caught and floorplan_step_down was
+missed. The worst FF hold at the macro inputs is +58.1, +16.7 and +10.8 ps
+(rclk, wclk, trace buffers).
+
+1.4 Views
+~~~~~~~~~
+
+``make views THREADS=4`` wrote the hand-off views of run 15, whose figures
+are in the Ammolite-DTE Integration Notes, section 11.
+
+2 Release 1.1
 -------------
 
 Release 1.1 is the layout of run 11 (``run11.rst``). The block is signed
@@ -17,7 +64,7 @@ off: the whole sign-off run passed, every own check passed and every bad
 case of the own checks was caught, and the release run of the signoff
 command passed with nothing pending.
 
-1.1 Build
+2.1 Build
 ~~~~~~~~~
 
 The layout was built by one ``make signoff THREADS=12 RUN_NAME="run 11"
@@ -27,10 +74,10 @@ the sign-off run, the own checks and their bad cases (14:47 to 17:43 UTC).
 The commits after d69afca change records, documents, the recorded
 figures, the pending list, three report scripts (``output_hold.tcl``,
 ``boundary_trace.tcl`` and ``lib_figures.py`` under ``scripts/``) and the
-cell check's count of hold buffers with a new bad case (section 1.5). None
+cell check's count of hold buffers with a new bad case (section 2.5). None
 of them is an input of a stage.
 
-1.2 Verdict
+2.2 Verdict
 ~~~~~~~~~~~
 
 The sign-off run of the make ended::
@@ -49,7 +96,7 @@ It took 1,325 s and compared the run's figures with ``runs/signoff.csv``
 (record, 19 items), which the recording run leaves out. Its other checks
 gave the same results as the recording run.
 
-1.3 Own checks
+2.3 Own checks
 ~~~~~~~~~~~~~~
 
 The own checks passed as listed in ``run11.rst``, section 4: mc_clk
@@ -62,7 +109,7 @@ function. 13 bad cases were caught and none was missed. The worst FF hold
 at the macro inputs is +48.9, +13.9 and +12.6 ps (rclk, wclk, trace
 buffers).
 
-1.4 Offsets
+2.4 Offsets
 ~~~~~~~~~~~
 
 Every offset group is within 20 ps of its plan at SS on the extracted final
@@ -71,7 +118,7 @@ layout, with errors of +3.9, +3.1 and +2.5 ps (release 1.0: +16.2, +6.1 and
 written by ``scripts/check_clocks.tcl`` from run 11, and the errors at the
 tap stage and at global route are in its section 2.
 
-1.5 Hold buffers
+2.5 Hold buffers
 ~~~~~~~~~~~~~~~~
 
 The hold buffers take 1.30% of the standard-cell area, against 1.49% in
@@ -81,7 +128,7 @@ counted 1,897 of them (138.3 um2), because it missed the ECO's own buffer.
 The check now counts it, and on the same layout reads 1,898 buffers, 138.4
 of 10,609.8 um2 (``run11.rst``, section 4).
 
-1.6 Views
+2.6 Views
 ~~~~~~~~~
 
 ``scripts/write_views.sh``, the script of ``make views``, wrote every view
@@ -104,7 +151,7 @@ figures of both timing models are those of the Integration Notes, section
 11, with the old and new figures in section 8. Release 1.1's views are the
 ones written this second time.
 
-1.7 Stage times
+2.7 Stage times
 ~~~~~~~~~~~~~~~
 
 The stages to GDS took 2 h 11 min at 12 threads, the sign-off run 20
@@ -112,7 +159,7 @@ minutes and the own checks 25, on a machine that the first 35 minutes shared
 with a trial of the ECO stage and the detailed route with that trial's
 sign-off run. The time of each stage is listed in ``run11.rst``, section 1.
 
-1.8 Open
+2.8 Open
 ~~~~~~~~
 
 - Hold at FF is met by +5.9 ps (func) and +6.1 ps (shift), and the shift
@@ -120,7 +167,7 @@ sign-off run. The time of each stage is listed in ``run11.rst``, section 1.
 - Flat timing of the block inside a parent may read hold a few ps worse
   than the block alone, and the FF hold margins above are of that size.
 
-2 Release 1.0
+3 Release 1.0
 -------------
 
 Release 1.0 of Ammolite-DTE is the layout of run 9 with the documents and
@@ -128,7 +175,7 @@ records of the commit that carries this file. The block is not signed off:
 the whole ``signoff run`` passes, and one of the project's own checks, the
 mc_clk insertion delay, fails by 4.2 ps.
 
-2.1 Build
+3.1 Build
 ~~~~~~~~~
 
 The layout was built by ``make signoff THREADS=12 RUN_NAME="run 9"
@@ -139,7 +186,7 @@ for the layout of the release (``run9.rst``, section 4). Between those
 commits no input of a stage before the ECO changed. The commits after
 9a50300 change records, documents and the pending row only.
 
-2.2 Verdict
+3.2 Verdict
 ~~~~~~~~~~~
 
 The sign-off run ended::
@@ -149,7 +196,7 @@ The sign-off run ended::
 ``signoff run signoff/ammolite_dte.toml --release`` was not run, because
 the insertion delay stands open in ``signoff/pending``.
 
-2.3 Own checks
+3.3 Own checks
 ~~~~~~~~~~~~~~
 
 The own checks of ``make signoff`` gave the results below on run 9.
@@ -182,7 +229,7 @@ macro-hold``) is +47.3 ps at the rclk inputs of the history macros, +10.7 ps
 at their wclk inputs (the 128 tied wmask pins carry no hold path) and
 +14.7 ps at the trace buffers. Run 8 read +80.8, +16.2 and +7.2 ps.
 
-2.4 Offset reconciliation
+3.4 Offset reconciliation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The offsets of the SDC table against their achieved arrivals are in
@@ -190,7 +237,7 @@ The offsets of the SDC table against their achieved arrivals are in
 from run 9. Every group is within 20 ps of its plan at SS (errors +16.2,
 +6.1 and +17.7 ps). The table was not revised since it was set.
 
-2.5 Views
+3.5 Views
 ~~~~~~~~~
 
 ``make views`` on run 9 wrote the GDS, the LEF abstract with the four M7
@@ -200,14 +247,14 @@ table, in 674 s at four threads. The views are generated, not committed.
 The Ammolite-DTE Integration Notes give their figures and say which rest on
 the macros' typical-only view.
 
-2.6 Open
+3.6 Open
 ~~~~~~~~
 
 - mc_clk insertion delay, 354.2 ps against 350 ps (``signoff/pending``).
 - The flow-only hold budget of the apb_clk outputs over-asks with the tree
   of run 9 (``run9.rst``, section 7). It is derived from the tree since.
 
-2.7 Candidate for release 1.1
+3.7 Candidate for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 10 was built for release 1.1 by one ``make signoff THREADS=12

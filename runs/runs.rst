@@ -28,6 +28,8 @@ Run  Description                                 Stage         WNS (ps)  TNS    
 T    ECO 1 trial on run 11, no setup step        ECO final     -219.7    -341.3  +5.6      0         n/a    10,831 um2   70,127  1.30%
 13   release 1.1 rebuilt                         full route    +89.1     0       +5.9      0         0      10,610 um2   68,134  1.30%
 13   ECO 1 on run 13's release 1.1 layout        ECO setup     -219.7    -341.2  +1.6      0         n/a    n/a          n/a     n/a
+14   revision 2 by the whole flow                full route    +39.7     0       +4.3      0         0      10,356 um2   65,843  1.42%
+15   run 14 with four SLVT clock levels          full route    +46.0     0       +4.5      0         0      10,351 um2   65,780  1.38%
 ===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======  ============
 
 Run 9 is recorded in ``run9.rst``. Its global route read -75.7 ps of hold
@@ -50,6 +52,13 @@ long nets beside a changed cell movable, met hold in one round. Its whole
 sign-off run ended SIGNOFF PASS and every own check passed, with the mc_clk
 insertion delay at 322.4 ps and every offset group within 3.9 ps of its
 plan.
+
+Run 14 is the first layout of revision 2, built by the whole flow
+(``run14.rst``). It signed off, and its latest mc_clk register arrived
+351.9 ps late at SS with the derates. Run 15 took four clock buffer levels
+to SLVT from run 14's scan database (``run15.rst``), which brought that
+register to 333.4 ps, and is release 1.2. Both miss the floorplan
+utilization window, which revision 2's smaller netlist no longer fills.
 
 Runs 2 and 3 were stopped in hold repair, with 11,983 and 7,187 endpoints
 under the margin, so their figures are from before repair. Run 4 was first stopped by a fault of the flow after its
