@@ -549,11 +549,12 @@ also runs in CI with its bad case.
 =========================  ==================================================  ==========================
 Check                      Fails where                                         Bad case
 =========================  ==================================================  ==========================
-check_clocks.tcl           mc_clk insertion over 350 ps, skew outside the      late_leaf, offset_off_plan,
-                           offset groups over 80 ps, a group's mean arrival    early_trace_buffer,
-                           more than 20 ps off the plan (SS, extracted), or    record_without_section
-                           a run record without the marker lines of its
-                           offset section
+check_clocks.tcl           the latest mc_clk register's late arrival at SS,    late_derate, late_leaf,
+                           with the constraints' derates, over 350 ps, skew    offset_off_plan,
+                           outside the offset groups over 80 ps, a group's     early_trace_buffer,
+                           mean arrival more than 20 ps off the plan (SS,      record_without_section
+                           extracted), or a run record without the marker
+                           lines of its offset section
 check_cells.tcl            SLVT over 28% of cells, hold buffers (the           slvt_swap, hold_buffers,
                            resizer's and the ECO's own) at 8% of cell area     eco_hold_buffers,
                            or more, the outline off 1.6:1, or the              hold_buffers_at_limit,
@@ -588,8 +589,17 @@ limit. On run 9 it reads::
   FIGURE routed_utilization_percent 53.2
 
 The bad cases ``floorplan_step_up`` and ``floorplan_step_down`` redraw the
-floorplan one step of the outline rule larger and smaller, and the check
-fails on them at 47.74% and 51.06%.
+floorplan one step of the outline rule larger and smaller. On run 9 the
+check fails on them at 47.74% and 51.06%. Revision 2 is smaller, so its
+floorplan reads 48.38%, under the window, and the step-down case reads
+50.05%, inside it, and passes. That case is a listed miss in
+``signoff/pending`` beside the utilization itself.
+
+Skew and offsets are judged on register arrivals midway between early and
+late, as the port budgets count them. The insertion delay is judged on the
+late arrival, with the derates, so the bad case ``late_derate``, which sets
+a late derate of 1.12 on cells and nets, fails it. On run 15 that case reads
+355.6 ps late against 316.5 ps midway, where a midway measure would pass.
 
 The hold-buffer share must be under 8%, so a share of exactly 8% fails. The
 check sums cell and hold-buffer area as integers in square database units,
