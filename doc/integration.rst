@@ -10,11 +10,11 @@ needs to place, connect, clock, power and time the block. What is seen at the
 ports is specified in the Ammolite-DTE Interface Specification, and the
 structure behind them in the Ammolite-DTE Design Plan.
 
-The block is signed off in run 11, which is release 1.1 and replaces run 9
-of release 1.0. Run 11 passed the whole sign-off and every one of the
-project's own checks (section 10), and its views are written from run 11.
-The figures that change from run to run are kept in the tables of sections
-10 and 11, which name the run that made them.
+The current layout is run 15, release 1.2, which carries revision 2 of the
+block. It passed the whole sign-off and every own check but the floorplan
+utilization, so it is not signed off (section 10). Its views are written
+from run 15. The figures that change from run to run are kept in the tables
+of sections 10 and 11, which name the run that made them.
 
 1 Block
 -------
@@ -39,18 +39,16 @@ Neither macro type has a layout in the ASAP7 kit. The GDS therefore holds
 them as empty cells under their own names, and the block's DRC and LVS treat
 them as black boxes. The parent's merge must supply their layouts.
 
-Two revisions of the block are defined. They have the same outline, pins,
-clock tree and placement of every cell that both contain, and differ only in
-rule 12 (tREFI) and the ID register, as listed below. Software tells them
-apart by the ID register. Release 1.2 is not signed off yet and has no views
-(runs/run13.rst), so the views and figures of this document are release
-1.1's.
+Two revisions of the block are defined. Each has a layout of its own with
+the same outline, pins, supply straps and M7 bands, and they differ in rule
+12 (tREFI), in two rules of the trace and in the ID register, as listed
+below. Software tells them apart by the ID register.
 
 ========  =======  ============  ====================================================================
 Release   Layout   ID            Rule 12
 ========  =======  ============  ====================================================================
 1.1       run 11   0x44544501    REFab only, against the last REFab of the rank, within 2^14 cycles
-1.2       ECO 1    0x44544502    every bank index, REFab and REFsb, up to the stamp validity bound
+1.2       run 15   0x44544502    every bank index, REFab and REFsb, up to the stamp validity bound
 ========  =======  ============  ====================================================================
 
 With revision 2 a parent or its software sees the following differences
@@ -59,10 +57,14 @@ With revision 2 a parent or its software sees the following differences
 flagged a REFsb. A REFab after a run of REFsb that kept every index within
 T_REFI_MAX is no longer flagged, and a gap of 2^14 cycles or more up to the
 validity bound is now flagged. The error, record and command counts follow
-from these records as before. Pins and register addresses are unchanged, so
-a parent built for release 1.1 takes release 1.2 without a change to its
-netlist or constraints. The views are written again from the ECO layout
-(section 8).
+from these records as before. A decoder of the trace also sees two changes
+(sections 2.3 and 4.6 there). A SYNC with reason loss or flush into which a
+waiting policy SYNC merges carries the time of the first command handled
+after the resynchronization, and counts every record dropped before it. A filtered REFsb no longer moves the expected REFsb index, which the
+decoder therefore rebuilds from the trace alone. Pins, pin positions and
+register addresses are unchanged, so a parent built for release 1.1 takes
+release 1.2 without a change to its netlist or constraints, but its timing
+is that of release 1.2's views (section 11).
 
 2 Pins
 ------
@@ -76,7 +78,7 @@ south edge. Pins on the west and east edges are on M4 with shapes of 0.084 x
 um. A position is the centre of the pin in um from the lower left corner of
 the outline, as y on the west and east edges and as x on the north edge. A
 bus is given as the span of its bits, which are not in bit order along the
-edge, and the LEF abstract gives each bit. The 337 signal pins of run 11 are
+edge, and the LEF abstract gives each bit. The 337 signal pins of runs 11 and 15 are
 listed below. The table is printed from the final database by
 ``scripts/pin_table.tcl``, which also checks that every signal pin has
 exactly one shape and lies on an edge. A run that keeps the floorplan keeps
@@ -215,11 +217,12 @@ mc_clk passes a buffered trunk and the scan root mux, which take it to a
 root near the centre of the die, and then a tree to about 13,300 registers,
 most of them behind clock gates. Its insertion delay at SS is measured by the
 project's own check, ``scripts/check_clocks.tcl`` (``make check-clocks``),
-on the extracted layout, midway between early and late arrival, with the
-macro clock pins left out. The specification limits the
-latest register arrival to 350 ps, scheduled offsets aside. Run 11 meets
-that limit with 322.4 ps at the latest register and 296.8 ps as the mean,
-and the register arrivals of every clock are in section 11.
+on the extracted layout, as the late arrival of the latest register with
+the constraints' derates, and with the macro clock pins left out. The
+specification limits it to 350 ps, scheduled offsets aside. Run 15 meets
+that limit with 333.4 ps. Its latest register lies at 305.4 ps midway
+between early and late arrival, the mean of the registers at 279.4 ps, and
+the register arrivals of every clock are in section 11.
 
 The port budgets count from the mean register arrival, so the parent
 balances the block's clock pin as a sink whose insertion delay is that mean.
@@ -467,7 +470,8 @@ also stops on a views folder that cannot be written.
 For the views of another build folder, ``make views BUILD_DIR=...`` is used.
 A folder that holds only ``6_final.gds``, ``.v``, ``.spef`` and ``.odb`` can
 be given to ``scripts/write_views.sh BUILD_DIR VIEWS_DIR`` directly, from the
-project's root. Writing the views of run 11 took 439 s at four threads
+project's root. Writing the views of run 15 took 226 s at four threads beside
+a 12-thread detailed route, and those of run 11 took 439 s at four threads
 in the four sessions, beside a CI dry run, and 582 s at three threads in
 the three sessions of the first views, beside the whole sign-off run; the
 memory of neither was measured. Those of
@@ -481,7 +485,7 @@ with the 10% macro derate of the constraints. No boundary arc of the models
 passes through a macro. Every path from an input ends at a register, or,
 from m_axis_tready, also at the enables of the 17 clock gates of the
 AXI4-Stream output register, which sample it on trc_clk. Every output is
-driven by exactly one register. This was traced on run 11's final database
+driven by exactly one register. This was traced on run 15's and run 11's final databases
 from every port, at SS and at FF in functional mode, by
 ``scripts/boundary_trace.tcl``, which fails on a path that ends at a macro
 or a port and on an output with more than one start. The trace reads no
@@ -509,87 +513,101 @@ kit's cells at their own corner. Power is not part of the views (section 6).
 10 Open Misses
 --------------
 
-No miss is open in run 11. Its whole sign-off run ended SIGNOFF PASS, with
-28 checks passed and six that do not apply to this block (frozen, antenna,
-rebuilt, levels, faults and record). The project's own checks all passed
-too. They are listed below with the figures that ``make signoff`` printed.
+Run 15's whole sign-off run ended SIGNOFF PASS, with 27 checks passed and
+seven that do not apply to this block or run (lock outside the project's
+workspace, frozen, antenna, rebuilt, levels, faults and record). Two items
+are open, and both stand in ``signoff/pending``. The floorplan utilization
+reads 48.38% against the window of 49.2 to 50.8%, because the outline is
+kept from RTL freeze and revision 2 is smaller than the frozen RTL
+(Ammolite-DTE Design Plan, section 13.2). For the same reason the
+utilization check's bad case that shrinks the outline by one step is no
+longer a bad input. Neither changes anything that the parent sees. The
+project's own checks are listed below with the figures that ``make
+signoff`` printed.
 
 ==================  ==========================  ==========================================
-Own check           Limit                       Run 11
+Own check           Limit                       Run 15
 ==================  ==========================  ==========================================
-mc_clk insertion    350 ps, latest register     322.4 ps latest, 296.8 ps mean
-                    at SS
-clock skew          80 ps outside the groups    worst 50.8 ps (mc_clk at SS)
-offset groups       20 ps from plan at SS       history_read 3.9 ps, history_write 3.1 ps,
-                                                trace_buffer 2.5 ps
-SLVT cells          28% of cells                8 of 68,134 cells
-hold buffers        8% of cell area             1.30%
+mc_clk insertion    350 ps, latest register     333.4 ps late, 305.4 ps midway,
+                    late at SS with derates     279.4 ps mean
+clock skew          80 ps outside the groups    worst 53.7 ps (mc_clk at SS)
+offset groups       20 ps from plan at SS       history_read 15.5 ps, history_write 3.4 ps,
+                                                trace_buffer 0.6 ps
+SLVT cells          28% of cells                26 of 65,780 cells
+hold buffers        8% of cell area             1.38%
 outline             aspect 1.6                  210.816 x 131.760 um, 1.600
-utilization         49.2 to 50.8% at floorplan  49.36%
+utilization         49.2 to 50.8% at floorplan  48.38%, open
 scan flush          every chain                 16 chains, 1,156 shift cycles
 reset X check       no unknown control output   known in 400 samples after reset
 scan cells          SI alone while SE is 1      every SDFH cell in 9 kit Liberty files
 ==================  ==========================  ==========================================
 
-mc_clk insertion, which run 9 missed by 4.2 ps, is met because the trunk,
-the root mux and the top two buffer levels are SLVT and each macro clock
-pin has a tap buffer beside the pin and one beside its driver (run record
-Clock Tree Structure, section 7). No pin is over the slew limit (worst
-0.278 ns at FF), and the 68,134 placed cells lie within the plan's corrected
-estimate of about 72,000. The hold slack at FF is met, with a thin margin
-(section 11): +5.9 ps in functional mode and +6.1 ps in shift. The sign-off
-command's help on closing (section "asap7, at 20,000 cells and more") gives
-flat timing of a block inside a parent as reading hold 4 to 6 ps worse than
-the block alone, so a parent that times the block flat should expect its
-worst hold paths at FF near zero, and the parent's own hold repair, not
-the block's, would mend them.
+Release 1.1 (run 11) was signed off with the insertion delay judged midway
+between early and late arrival, 322.4 ps at the latest register. Judged
+late with the derates, as above, its rebuilt layout reads 352.0 ps
+(runs/run16.rst), 2.0 ps over the limit, so release 1.1 is no longer
+signed off, and the miss stands in ``signoff/pending``. A parent that keeps
+release 1.1 sees its registers up to 2 ps later than the specification
+allows at SS with the derates.
+
+No pin is over the slew limit (worst 0.284 ns at FF), and the 65,780 placed
+cells lie within the plan's corrected estimate of about 72,000. The hold
+slack at FF is met, with a thin margin (section 11): +4.5 ps in functional
+mode and +6.0 ps in shift. The sign-off command's help on closing (section
+"asap7, at 20,000 cells and more") gives flat timing of a block inside a
+parent as reading hold 4 to 6 ps worse than the block alone, so a parent
+that times the block flat should expect its worst hold paths at FF near
+zero, and the parent's own hold repair, not the block's, would mend them.
 
 Some checks cannot judge everything. The kit has no antenna rules, so the
 antenna check does not apply. The macros are black boxes in DRC and LVS,
 taken as their LEF pins, and LVS traces the metal and vias of the GDS to the
 cells' pins without extracting devices, because the kit has no LVS deck. The
-DRC of run 11 ran 258 rules on 62 of the die's 308 windows and found no
-marker, and it leaves out 29,678 markers in 15 rules that stock blocks of
+DRC of run 15 ran 258 rules on 62 of the die's 308 windows and found no
+marker, and it leaves out 30,043 markers in 13 rules that stock blocks of
 the kit break too.
 
 11 Run Figures
 --------------
 
-The figures of run 11, on its extracted layout, are listed below. Times are
-in ps unless a unit is given. Register arrivals are taken after the clock
-pin, midway between early and late, and the clock tree paths of the Liberty
-views without the derate and without the driving cell of the constraints
-(sections 3.2 and 8). The setup and hold times are those of
-the worst bit of each group, and the clock-to-output times span the bits and
-both output edges at 10 fF, all on the rising clock edge.
+The figures of run 15 (release 1.2), on its extracted layout, are listed
+below. Times are in ps unless a unit is given. Register arrivals are taken
+after the clock pin, midway between early and late, except the late arrival
+of the latest register, which carries the constraints' derates. The clock
+tree paths of the Liberty views are without the derate and without the
+driving cell of the constraints (sections 3.2 and 8). The setup and hold
+times are those of the worst bit of each group, and the clock-to-output
+times span the bits and both output edges at 10 fF, all on the rising clock
+edge.
 
 ================================================  =============================  =============================  =================
 Figure                                            SS                             FF                             Source
 ================================================  =============================  =============================  =================
-mc_clk registers, mean (earliest to latest)       296.8 (271.6 to 322.4)         189.5 (172.0 to 213.3)         check-clocks
-mc_clk skew outside the offset groups             50.8                           41.3                           check-clocks
-trc_clk registers, mean (earliest to latest)      178.4 (169.7 to 188.4)         106.0 (98.9 to 114.3)          check-clocks
-apb_clk registers, mean (earliest to latest)      104.1 (99.3 to 106.4)          64.8 (59.0 to 67.1)            check-clocks
-scan_clk registers in shift, mean                 289.9                          178.2                          sign-off
-port registers from the mean, mc_clk              17.7 (limit 62.5)              16.2                           sign-off
-port registers from the mean, trc_clk / apb_clk   10.0 / 4.5                     8.3 / 5.4                      sign-off
-history_read against the mean, plan -100          -96.1                          -62.7                          check-clocks
-history_write against the mean, plan -60          -56.9                          -39.8                          check-clocks
-trace_buffer against the mean, plan -80           -77.5                          -51.0                          check-clocks
-mc_clk clock_tree_path, min / max                 170.2 / 313.1                  112.5 / 212.5                  Liberty
-trc_clk clock_tree_path, min / max                153.9 / 187.1                  91.8 / 115.0                   Liberty
-apb_clk clock_tree_path, min / max                83.8 / 99.9                    52.2 / 65.5                    Liberty
-clock pin capacitance, mc / trc / apb / scan_clk  7.76 / 2.69 / 3.51 / 0.90 fF   8.26 / 2.81 / 3.62 / 0.97 fF   Liberty
-scan_mode pin capacitance                         30.9 fF                        31.6 fF                        Liberty
-command inputs, setup / hold                      64.6 / 179.7                   9.3 / 133.5                    Liberty
-m_axis_tready, setup / hold                       344.9 / 77.9                   214.7 / 52.4                   Liberty
-APB inputs, setup / hold                          342.2 / 34.5                   172.0 / 33.1                   Liberty
-trig_out, clock to output                         389.9 to 423.6                 241.9 to 253.8                 Liberty
-m_axis outputs, clock to output                   283.0 to 409.8                 158.8 to 223.7                 Liberty
-APB outputs, clock to output                      302.9 to 337.1                 173.7 to 185.0                 Liberty
-setup / hold slack, functional                    +89.1 / +24.8                  +488.6 / +5.9                  sign-off
-setup / hold slack, shift                         +6.16 ns / +25.0               +6.40 ns / +6.1                sign-off
-power at the workload activity (macros)           48.6 mW (31.1 mW)              \-                             sign-off
+mc_clk registers, mean (earliest to latest)       279.4 (251.7 to 305.4)         181.1 (159.1 to 206.1)         check-clocks
+mc_clk latest register, late arrival              333.4                          \-                             check-clocks
+mc_clk skew outside the offset groups             53.7                           47.0                           check-clocks
+trc_clk registers, mean (earliest to latest)      170.1 (161.8 to 179.6)         99.6 (94.6 to 106.6)           check-clocks
+apb_clk registers, mean (earliest to latest)      102.4 (99.4 to 106.4)          62.5 (59.5 to 66.4)            check-clocks
+scan_clk registers in shift, mean                 283.1                          176.0                          sign-off
+port registers from the mean, mc_clk              23.0 (limit 62.5)              22.2                           sign-off
+port registers from the mean, trc_clk / apb_clk   8.6 / 3.9                      6.0 / 3.9                      sign-off
+history_read against the mean, plan -100          -84.5                          -57.4                          check-clocks
+history_write against the mean, plan -60          -56.6                          -39.9                          check-clocks
+trace_buffer against the mean, plan -80           -79.4                          -55.1                          check-clocks
+mc_clk clock_tree_path, min / max                 166.6 / 296.9                  109.9 / 205.4                  Liberty
+trc_clk clock_tree_path, min / max                142.2 / 174.1                  86.0 / 105.3                   Liberty
+apb_clk clock_tree_path, min / max                83.3 / 99.5                    52.3 / 64.6                    Liberty
+clock pin capacitance, mc / trc / apb / scan_clk  6.98 / 4.03 / 3.66 / 0.93 fF   7.47 / 4.14 / 3.77 / 1.01 fF   Liberty
+scan_mode pin capacitance                         29.9 fF                        30.6 fF                        Liberty
+command inputs, setup / hold                      89.2 / 161.4                   14.7 / 125.8                   Liberty
+m_axis_tready, setup / hold                       350.8 / 82.6                   202.4 / 55.9                   Liberty
+APB inputs, setup / hold                          278.1 / 30.9                   138.5 / 30.1                   Liberty
+trig_out, clock to output                         376.2 to 388.7                 235.2 to 238.6                 Liberty
+m_axis outputs, clock to output                   274.4 to 362.1                 155.2 to 193.3                 Liberty
+APB outputs, clock to output                      286.9 to 319.7                 164.5 to 178.4                 Liberty
+setup / hold slack, functional                    +46.0 / +26.7                  +490.8 / +4.5                  sign-off
+setup / hold slack, shift                         +6.16 ns / +20.3               +6.41 ns / +6.0                sign-off
+power at the workload activity (macros)           48.4 mW (31.1 mW)              \-                             sign-off
 mean supply current                               77 mA                          \-                             power / 0.63 V
 static IR drop of the block, VDD / VSS            5.03 / 5.12 mV                 \-                             sign-off
                                                   (0.80 / 0.81%)
@@ -607,4 +625,4 @@ Liberty views of ``make views`` (Liberty), ``reports/scan_lengths.txt``
 printed by ``python3 scripts/lib_figures.py VIEWS_DIR``, which gives the
 same figures for run 9's views as the table of release 1.0. The pin, supply
 and band tables were printed by ``scripts/pin_table.tcl`` from run 11's
-final database, and they are the same as those of run 9 and run 8.
+final database, and every row is the same for runs 8, 9 and 15.

@@ -59,10 +59,11 @@ are in the Ammolite-DTE Integration Notes, section 11.
 2 Release 1.1
 -------------
 
-Release 1.1 is the layout of run 11 (``run11.rst``). The block is signed
-off: the whole sign-off run passed, every own check passed and every bad
-case of the own checks was caught, and the release run of the signoff
-command passed with nothing pending.
+Release 1.1 is the layout of run 11 (``run11.rst``). It was signed off:
+the whole sign-off run passed, every own check passed and every bad case of
+the own checks was caught, and the release run of the signoff command
+passed with nothing pending. The insertion delay is now judged late, and
+release 1.1 misses it (section 2.8).
 
 2.1 Build
 ~~~~~~~~~
@@ -162,6 +163,10 @@ sign-off run. The time of each stage is listed in ``run11.rst``, section 1.
 2.8 Open
 ~~~~~~~~
 
+- Judged on the late arrival with the derates, the mc_clk insertion delay
+  of release 1.1's layout is 352.0 ps, 2.0 ps over the specification's
+  350 ps (``run16.rst``), so release 1.1 is no longer signed off. The miss
+  stands in ``signoff/pending``.
 - Hold at FF is met by +5.9 ps (func) and +6.1 ps (shift), and the shift
   output hold of the apb_clk outputs by +8.6 ps (``run11.rst``, section 5).
 - Flat timing of the block inside a parent may read hold a few ps worse

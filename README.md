@@ -11,9 +11,9 @@ buffer and drained as a 128-bit AXI4-Stream on the trace clock. The block is
 one flat level, `ammolite_dte`, in ASAP7, with two fakeregfile_64x64 history
 memories and four fakeram_256x64 trace buffer memories.
 
-![Routed layout of run 11](runs/run11_routed.png)
+![Routed layout of run 15](runs/run15_routed.png)
 
-The picture is the routed layout of run 11 before fill (runs/run11_placed.png
+The picture is the routed layout of run 15 before fill (runs/run15_placed.png
 is the placed one). Cells are coloured by unit and shaded by local density,
 the clock tree is drawn from its routed wires down to the clock gates, and
 the hatched columns are the four M7 bands reserved for the parent. The bank
@@ -26,50 +26,81 @@ draws both pictures.
 
 ## Status
 
-This is release 1.2, revision 2 of the block (ID 0x44544502). It differs
-from release 1.1 only in rule 12 (tREFI), which now follows the refresh of
-every bank index for REFab and REFsb, and in the ID register (Ammolite-DTE
-Interface Specification, section 3.2). It was made as ECO 1 on the routed
-layout of release 1.1, which stays frozen and is rebuilt by the same flow:
-the RTL, model and testbench changes are the patch `eco/eco1.patch`, the
-ECO stage is the scripts under `eco/`, and `signoff/ammolite_dte_eco1.toml`
-signs the ECO layout off against the same limits, with a frozen table on the
-start and goals of its own (Ammolite-DTE Design Plan, section 13).
+This is release 1.2, revision 2 of the block (ID 0x44544502). Revision 2
+judges rule 12 (tREFI) per bank index, gives a loss or flush SYNC the time
+of the first command after its resynchronization when a policy SYNC waits
+for it, and keeps the expected REFsb index from moving on a filtered REFsb
+(Ammolite-DTE Design Plan, section 13). Its layout is run 15, built by the
+whole flow with the outline, pins and floorplan of release 1.1
+(runs/run14.rst, runs/run15.rst).
 
-Release 1.2 is **not signed off**. Release 1.1 (run 11) stays the
-signed-off release. Run 13, one `make signoff THREADS=12 RUN_NAME="run 13"
-SIGNOFF_ARGS=--record` from a clean clone of commit d701417 with an empty
-build folder, rebuilt release 1.1's layout with the frozen flow and signed
-it off again (SIGNOFF PASS, 28 checks, with run 11's figures, and every own
-check and bad case passed), which shows that the frozen flow still rebuilds
-it. Its ECO half repeated the trial exactly up to the setup step and then
-stopped in the route of the resized cells, because the router's own pin
-access, which ran for 22 resized cells whose masters no unchanged cell
-shares, dropped the access point of an unchanged scan flop's SE pin
-(DRT-1231). The setup step now steps such cells down to drives that have a
-peer, which on the trial database leaves the worst new path at -13.7 ps
-estimated, so the ECO still misses setup. There is therefore no ECO layout, no ECO sign-off run, no
-`--release` run and no views of revision 2 (runs/run13.rst, and
-signoff/pending for the two open items).
+Release 1.2 is **not signed off**. The whole sign-off run of run 15 ended
+SIGNOFF PASS with 27 checks passed, and every own check passed except the
+floorplan utilization. The outline is kept from RTL freeze, as the
+die-area goal requires, and revision 2 is 2.6% smaller than the frozen RTL,
+so the floorplan reads 48.38% against the window of 49.2 to 50.8% of the
+Design Plan, section 9. For the same reason the utilization check's bad
+case that shrinks the outline by one step reads 50.05% and is no longer
+caught. Both items stand in signoff/pending, and no `--release` run was
+made, since that run allows nothing open.
 
-The ECO was first carried out by hand on run 11's routed database
-(runs/eco1_trial.rst), which decided the tap buffers on frozen nets, the
-setup step after the ECO route and the renamed start of the frozen
-comparison. On that trial the ECO configuration's lock, size, structure,
-design, placement, equiv, frozen, crossings, grid, parasitics, electrical,
-corners, lvs, constrained, exceptions, clocks, sdc and macros checks passed,
-setup missed by 219.7 ps before the setup step was added, and the own checks
-and their bad cases passed on the trial layout, the scan flush once the ECO
-folder was given the frozen chain lengths.
+Release 1.1 (run 11, revision 1) was signed off with the mc_clk insertion
+delay judged midway between early and late arrival. The own check now
+judges the latest register's late arrival at SS with the constraints'
+derates, and release 1.1's layout, rebuilt as run 16, reads 352.0 ps
+there, 2.0 ps over the specification's 350 ps. Release 1.1 is therefore
+**no longer signed off** either, and the miss stands in signoff/pending
+(runs/run16.rst).
 
-The ECO's own targets and the trial figures are given in the Ammolite-DTE
-Design Plan, section 13, and in runs/eco1_trial.rst. Release 1.1's targets
-against run 11 stand in runs/release.rst, section 1, and runs/run11.rst.
+The targets of the specification are listed below against both releases,
+from sign-off's extracted timing unless an own check is named. Every figure
+that involves the macros rests on their typical-only Liberty, so it is an
+estimate.
 
-The own checks are listed in the Ammolite-DTE Verification, section 7.
-The shift SDC declares D of every scan flop whose SE is held at 1 false; its proof is the case
-analysis from which the list is built and the project's scan-flop check
-(Ammolite-DTE Design Plan, section 3).
+| Target | Limit | Release 1.1, run 11 | Release 1.2, run 15 |
+|---|---|---|---|
+| Setup, func, SS | WNS >= 0 | +89.1 ps, TNS 0 | +46.0 ps, TNS 0 |
+| Hold, func | WNS >= 0 | +5.9 ps at FF | +4.5 ps at FF |
+| Setup and hold, shift | >= 0 | setup +6.16 ns, hold +6.1 ps at FF | setup +6.16 ns, hold +6.0 ps at FF |
+| Slew | <= 0.32 ns | 0.278 ns worst (FF), 0 pins over | 0.284 ns worst (FF), 0 pins over |
+| Placed cells | about 72,000, corrected at RTL freeze from a first estimate of about 50,000 | 68,134 (63,848 after synthesis) | 65,780 (61,454 after synthesis) |
+| Ordering window depth | 4 entries per subchannel (Design Plan, section 1) | 4 | 4 |
+| Outline | 210.816 x 131.760 um | 210.816 x 131.760 um | 210.816 x 131.760 um |
+| Utilization | 50% at the outline, window 49.2 to 50.8% (Design Plan, section 9) | 49.36% at the floorplan, 53.2% routed | **48.38%** at the floorplan, 52.2% routed |
+| SLVT share of cells | <= 28% | 8 cells (0.0%) | 26 cells (0.0%) |
+| mc_clk insertion delay, latest late arrival at SS | <= 350 ps | **352.0 ps** (322.4 ps midway, 296.8 ps mean; run 16, the rebuilt layout) | 333.4 ps (305.4 ps midway, 279.4 ps mean) |
+| Skew outside offset groups | <= 80 ps | 50.8 ps at SS, 41.3 ps at FF | 53.7 ps at SS, 47.0 ps at FF |
+| Offset groups, mean arrival | within 20 ps of -100, -60, -80 ps | -96.1, -56.9, -77.5 ps | -84.5, -56.6, -79.4 ps |
+| Hold buffers | < 8% of cell area | 1.30% | 1.38% |
+| Commands per cycle (bench) | >= 2.0 | 2.0, no loss | 2.0, no loss |
+| Line and branch coverage | >= 90% | 99.1% and 98.1% | 99.4% and 97.9% |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Static IR drop | 2% | 0.81% (5.1 mV) | 0.81% (5.1 mV) |
+| Power, SS, workload activity | none set | 48.6 mW | 48.4 mW |
+
+The sign-off run of run 15 passed the checks below, and antenna (the kit
+has no antenna rules), lock (no lock copies outside the project's
+workspace), frozen, rebuilt, levels, faults and record (written, not
+compared, in a recording run) did not apply.
+
+| Check | Result |
+|---|---|
+| design, size, structure, bench, coverage, mutants, goals | pass |
+| gatesim, equiv, rtl, crossings (11 of 11) | pass |
+| placement, macros, grid, parasitics, corners, power, ir (static) | pass |
+| routing (0 router markers), drc (0 markers, 258 rules), lvs | pass |
+| slack (both modes, three corners), electrical, clocks, sdc, constrained, exceptions | pass |
+
+The own checks are listed in the Ammolite-DTE Verification, section 7, and
+their results on run 15 in runs/run15.rst. The shift SDC declares D of every
+scan flop whose SE is held at 1 false; its proof is the case analysis from
+which the list is built and the project's scan-flop check (Ammolite-DTE
+Design Plan, section 3).
+
+ECO 1, the first change of revision 2 made on release 1.1's routed layout,
+was not completed (its setup step missed after routing, runs/eco1_trial.rst
+and runs/run13.rst). Its patch, scripts and sign-off configuration stay
+under eco/, outside the build and CI, and run at commit 7dc2d27.
 
 ## Tools
 
@@ -144,10 +175,10 @@ build folder. `ROUTE_ITERATIONS=N` stops the detailed route after pass N
 (counted from 0) for a draft layout, `BUILD_DIR` chooses the build folder
 that is built and judged, `RUN_NAME` names the run in the offset section
 that the clock check writes into runs/clock_offsets.rst, and
-`SIGNOFF_ARGS=--record` records the run's figures. In run 11 the stages to
-GDS took 2 h 11 min at `THREADS=12` (67 minutes of detailed route and 28 of
-ECO) on a machine shared with other runs, and the sign-off run and own
-checks 45 minutes more. `make views`
+`SIGNOFF_ARGS=--record` records the run's figures. In run 14 the stages to GDS
+took 58 minutes at `THREADS=12` (22 minutes of detailed route and 13 of
+ECO), and the sign-off run 16 minutes and the own checks with their bad
+cases 18 more beside another flow run. `make views`
 writes the hand-off views of the layout (GDS, LEF abstract with the M7 bands open, Liberty
 at SS and FF each from a session of its own that leaves the ports' driving
 cells out of the model, netlist, SPEF for each corner, SDC of both modes
