@@ -8,7 +8,7 @@ clean clone of commit e79a992, in a build folder that held a copy of run
 14's. Every stage up to the scan database has the same inputs in both
 commits and was taken from run 14, and the make rebuilt the clock tree
 stage and every stage after it, then ran the sign-off and the own checks,
-from 12:51 to 14:10 UTC. Run 15's layout is release 1.2.
+from 12:51 to 14:08 UTC. Run 15's layout is release 1.2.
 
 1 Change
 --------
