@@ -242,7 +242,7 @@ arrivals of the own check, and so the mean, are taken with the constraints'
 BUFx4 driving the clock pin, as the specification's insertion delay is;
 from an ideal edge the mc_clk registers clock earlier by about what the
 driver added to the views' clock tree paths, 20.4 to 22.1 ps at SS and 8.1
-to 8.5 ps at FF (section 8). If the parent balances the pin against another delay, the block's
+to 8.5 ps at FF on run 11's views (section 8). If the parent balances the pin against another delay, the block's
 registers clock earlier or later than the parent assumes by the difference.
 With a smaller delay, for example the specification's 350 ps, trig_out loses
 that much of its 625 ps output budget, and the command inputs lose as much
