@@ -276,7 +276,11 @@ of one subchannel are not changed by the other.
 Revision 1 of the block (ID 0x44544501) checks rule 12 on REFab alone: a REFab
 sets bit 12 when the last REFab of its rank was taken since mc_rst_n, less
 than 2^14 cycles earlier and at d greater than T_REFI_MAX. It ignores REFsb
-for this rule. Revision 2 (ID 0x44544502) is the rule above.
+for this rule. Revision 2 (ID 0x44544502) is the rule above. Revision 1
+also differs in two rules of the trace. A filtered REFsb moves its rank's
+expected refresh index (section 2.3), and a loss or flush SYNC that merges
+into a waiting policy SYNC keeps the policy SYNC's earlier time, with the
+records dropped from that time on counted by the next SYNC (section 4.6).
 
 3.3 Error records and triggers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
