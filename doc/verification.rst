@@ -712,7 +712,9 @@ of commit b5392bd, the views correction, on the otherwise idle machine took
 908 s (flow to placement 879 s), and all eight steps passed. A dry run of
 commit 511fa67, with revision 2 in the tree, from a clean clone with an
 empty HOME beside a 12-thread detailed route took 601 s (flow to placement
-582 s, signoff function 438 s), and all eight steps passed.
+582 s, signoff function 438 s), and all eight steps passed. A dry run of
+commit 74cbc46 in the same way beside a 12-thread flow run took 478 s (flow
+to placement 474 s, signoff function 212 s), and all eight steps passed.
 
 10 Rule 12 Cases
 ----------------
