@@ -24,7 +24,10 @@ commit 6060fe3 with an empty build folder (``run14.rst``). Run 15 is one
 clean clone of commit e79a992, in a copy of run 14's build folder, which
 rebuilt the clock tree stage and every stage after it. The commits after
 e79a992 change records, documents, ``signoff/pending`` and the recorded
-figures, none of them an input of a stage.
+figures, none of them an input of a stage. Run 17, one ``make signoff`` in
+a clean clone of commit 7938daa with an empty build folder, rebuilt the
+same final netlist, byte for byte, with the same figures and verdicts
+(``run15.rst``, section 5).
 
 1.2 Verdict
 ~~~~~~~~~~~

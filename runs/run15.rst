@@ -126,3 +126,17 @@ wclk, trace buffers). ``scripts/boundary_trace.tcl`` traced every port of
 the final database at SS and at FF with no failure, and its bad case
 input_to_macro failed on cmd0_valid. ``make views THREADS=4`` wrote the
 hand-off views in 226 s.
+
+5 Rebuild From an Empty Folder
+------------------------------
+
+Run 17 is one ``make signoff THREADS=12 RUN_NAME="run 17"
+SIGNOFF_ARGS=--record`` in a clean clone of commit 7938daa with an empty
+build folder, from 14:32 to 15:48 UTC, beside a CI dry run. Its stage
+inputs are those of run 15. It rebuilt release 1.2 from synthesis, and its
+final netlist is byte for byte run 15's. The tree stage, global route and
+final timing reports are the same, the sign-off run ended with the same
+verdict and wrote the same 17 figures to ``runs/signoff.csv``, and the own
+checks gave the same results, with the same miss of floorplan_step_down
+among the bad cases. The detailed route took 1,277 s.
+

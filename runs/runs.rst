@@ -31,6 +31,7 @@ T    ECO 1 trial on run 11, no setup step        ECO final     -219.7    -341.3 
 14   revision 2 by the whole flow                full route    +39.7     0       +4.3      0         0      10,356 um2   65,843  1.42%
 15   run 14 with four SLVT clock levels          full route    +46.0     0       +4.5      0         0      10,351 um2   65,780  1.38%
 16   release 1.1 rebuilt                         full route    +89.1     0       +5.9      0         n/a    n/a          n/a     n/a
+17   release 1.2 rebuilt from an empty folder    full route    +46.0     0       +4.5      0         0      10,351 um2   65,780  1.38%
 ===  ==========================================  ============  ========  ======  ========  ========  =====  ===========  ======  ============
 
 Run 9 is recorded in ``run9.rst``. Its global route read -75.7 ps of hold
@@ -62,7 +63,9 @@ register to 333.4 ps, and is release 1.2. Both miss the floorplan
 utilization window, which revision 2's smaller netlist no longer fills.
 Run 16 rebuilt release 1.1 with run 11's figures, and its latest register
 arrives 352.0 ps late (``run16.rst``). Its figures are those of the final
-stage's report, and no sign-off run was made on it.
+stage's report, and no sign-off run was made on it. Run 17 rebuilt release
+1.2 from an empty build folder to run 15's netlist and figures
+(``run15.rst``, section 5).
 
 Runs 2 and 3 were stopped in hold repair, with 11,983 and 7,187 endpoints
 under the margin, so their figures are from before repair. Run 4 was first stopped by a fault of the flow after its

@@ -32,7 +32,9 @@ of the first command after its resynchronization when a policy SYNC waits
 for it, and keeps the expected REFsb index from moving on a filtered REFsb
 (Ammolite-DTE Design Plan, section 13). Its layout is run 15, built by the
 whole flow with the outline, pins and floorplan of release 1.1
-(runs/run14.rst, runs/run15.rst).
+(runs/run14.rst, runs/run15.rst). Run 17, one `make signoff THREADS=12`
+from a clean clone of commit 7938daa with an empty build folder, rebuilt
+it to the same netlist, byte for byte, and the same sign-off figures.
 
 Release 1.2 is **not signed off**. The whole sign-off run of run 15 ended
 SIGNOFF PASS with 27 checks passed, and every own check passed except the
