@@ -714,7 +714,9 @@ commit 511fa67, with revision 2 in the tree, from a clean clone with an
 empty HOME beside a 12-thread detailed route took 601 s (flow to placement
 582 s, signoff function 438 s), and all eight steps passed. A dry run of
 commit 74cbc46 in the same way beside a 12-thread flow run took 478 s (flow
-to placement 474 s, signoff function 212 s), and all eight steps passed.
+to placement 474 s, signoff function 212 s), and all eight steps passed. A
+dry run of commit c86853f on the otherwise idle machine took 423 s (flow to
+placement 411 s, signoff function 197 s), and all eight steps passed.
 
 10 Rule 12 Cases
 ----------------

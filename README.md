@@ -145,7 +145,7 @@ all that failed (Ammolite-DTE Verification, section 8).
 ### CI time
 
 The latest dry run of CI from a clean clone with an empty HOME, of commit
-74cbc46, took 478 s beside a 12-thread flow run, with all eight steps
+c86853f, took 423 s on the otherwise idle machine, with all eight steps
 passed. The times of each step and of earlier runs are given in
 Ammolite-DTE Verification, section 9.
 
