@@ -371,7 +371,8 @@ check-ci-retry:
 own-checks: check-clocks check-cells check-scan check-xstate check-scan-function macro-hold
 
 # Each bad case must make its own check fail on the line that it names. The
-# clock cases write their offset section into a copy of the run record.
+# clock cases write their offset section into a copy of the run record. A
+# missed case fails the target only after the other two groups have run.
 own-checks-bad: $(OWN_CHECK_DEPS)
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@missed=0; \
@@ -393,10 +394,12 @@ own-checks-bad: $(OWN_CHECK_DEPS)
 	  elif ! grep -q "^FAIL  *$$expected" $$log; then echo "MISSED  $$name: $$expected did not fail"; missed=$$((missed + 1)); \
 	  else echo "CAUGHT  $$name: $$(grep -m1 "^FAIL  *$$expected" $$log)"; fi; \
 	done; \
-	if [ $$missed -gt 0 ]; then echo "OWN-CHECKS-BAD FAIL: $$missed cases missed"; exit 1; fi; \
-	echo "OWN-CHECKS-BAD PASS"
-	@$(MAKE) --no-print-directory check-scan-function-bad
-	@$(MAKE) --no-print-directory bench-bad
+	status=0; \
+	if [ $$missed -gt 0 ]; then echo "OWN-CHECKS-BAD FAIL: $$missed cases missed"; status=1; \
+	else echo "OWN-CHECKS-BAD PASS"; fi; \
+	$(MAKE) --no-print-directory check-scan-function-bad || status=1; \
+	$(MAKE) --no-print-directory bench-bad || status=1; \
+	exit $$status
 
 # ============================================================================
 # Sign-off, views and models
